@@ -1,0 +1,59 @@
+Design review
+=============
+
+The architecture was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed for each before the RTL was written. The last column names the bench run (``+test=`` of the top-level testbench) or run record that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Lookups go to bank 2 every cycle. Its queue fills because the lookup always wins the SRAM port, its credits reach zero, and a group with one bank-2 lane holds ``dec_ready`` low for as long as the lookups go on, stopping every allocation and rebuild.
+     - high
+     - A write is forced when the queue reaches ``WQ_DEPTH - 4`` entries or its head has waited eight cycles, and the lookup that loses the port answers a miss.
+     - ``test=drain``
+   * - DR-2
+     - Block tag 5 sends two branches, then a second group after an idle cycle. Chaining only from the previous cycle restarts the second group from the checkpoint (pointer 101 instead of 103). Chaining by tag alone continues a later block that reuses tag 5.
+     - high
+     - The last result is held with its tag and continued on a tag match, adjacent or not. A checkpoint write to the held tag, a back-end flush, a configuration flush or reset ends the chain.
+     - ``test=chain``
+   * - DR-3
+     - Report R1 is filtered in cycle 1, enqueued in cycle 4 and written in cycle 5. The same branch R2 arrives in cycle 3, after R1 has left the top and before it is written, and is allocated to the other way.
+     - high
+     - The intake head compares against the two groups behind it up to the banks' input registers, and each bank's enqueue compares against its queue and its last four writes.
+     - ``test=dup``
+   * - DR-4
+     - ``rst_n`` rises in cycle 10 and the predictor writes tag 0 in cycle 10 while the unit is still in reset. The write is lost with no way to refuse it.
+     - high
+     - ``ckpt_wr_ready`` is 0 while the unit is in reset and in the first cycle after.
+     - ``test=reset``
+   * - DR-5
+     - Bank 2 holds 16 allocations hashed with key K0. A packet sets key K1 and flushes. The old entries are written afterwards and a K1 lookup hits a target from before the flush.
+     - high
+     - Each allocation carries a one-bit epoch, toggled by every flush at the router and at the banks, and queued entries of the old epoch are discarded with their credits returned.
+     - ``test=config``
+   * - DR-6
+     - ``rst_n`` is low for one cycle. The top's credit counter leaves reset a cycle before bank 0, counts a credit that bank 0 returns afterwards, and reads 17 against a 16-entry queue.
+     - medium
+     - The reset is pipelined so that every register of every level is in reset in the same cycles. The shortest pulse is one cycle.
+     - ``test=reset``
+   * - DR-7
+     - From reset, X fills way 1, the toggle names way 1, A fills way 0, and B evicts A, the newest entry. A hit and a write to one set in one cycle leave a bit that depends on statement order.
+     - medium
+     - Invalid ways fill first (way 0 first). After a write the bit names the way not written, after a hit the way not hit, and the write wins in the same cycle.
+     - ``test=replace``
+   * - DR-8
+     - A return stage on the far banks only makes a bank-0 lookup in cycle *t* and a bank-1 lookup in *t+1* answer in one cycle on a port with no ready.
+     - medium
+     - Every lookup takes exactly 5 cycles, whichever bank it reads. An added stage would go on every bank.
+     - ``test=latency``
+   * - DR-9
+     - About 13,450 flip-flops bring 6,000 to 10,000 scan, hold, clock and port buffers, so a synthesized total of 112,000 places at 118,000 or more.
+     - medium
+     - ``WQ_DEPTH`` is set from the first synthesis and the growth to placed cells that the trial placement measures.
+     - trial placement run record
