@@ -35,7 +35,7 @@ The architecture was reviewed before design work by reviewers who had only the r
    * - DR-5
      - Bank 2 holds 16 allocations hashed with key K0. A packet sets key K1 and flushes. The old entries are written afterwards and a K1 lookup hits a target from before the flush.
      - high
-     - Each allocation carries a one-bit epoch, toggled by every flush at the router and at the banks, and queued entries of the old epoch are discarded with their credits returned.
+     - A flush reaches each bank behind every allocation hashed before it, clears the valid bits, and marks every queued entry stale. Stale entries are discarded with their credits returned. (The plan's one-bit epoch was replaced, see DR-10.)
      - ``test=config``
    * - DR-6
      - ``rst_n`` is low for one cycle. The top's credit counter leaves reset a cycle before bank 0, counts a credit that bank 0 returns afterwards, and reads 17 against a 16-entry queue.
@@ -57,3 +57,8 @@ The architecture was reviewed before design work by reviewers who had only the r
      - medium
      - ``WQ_DEPTH`` is set from the first synthesis and the growth to placed cells that the trial placement measures.
      - trial placement run record
+   * - DR-10
+     - Found while the bank was written, against the plan's fix for DR-5. Two flushes reach bank 2 in consecutive cycles while its queue holds entries from before the first. The one-bit epoch toggles twice, so the old entries count as current again and are written as valid, and recent writes from before both flushes match again and drop new allocations.
+     - high
+     - The epoch is removed. Flushes and allocations reach a bank in the order they left the intake head, so a flush marks every entry then queued as stale and empties the record of recent writes. The intake filter does not compare across a flush that lies between two router stages.
+     - ``test=config``

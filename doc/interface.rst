@@ -209,20 +209,20 @@ A group is accepted when ``dec_valid`` and ``dec_ready`` are both 1. Its *histor
 
 An accepted group enters the intake port register in cycle *t* and the intake buffer (four groups deep) at the end of *t+1*. ``dec_ready`` in cycle *c+1* is 1 when the buffer count plus the group in the port register, at the start of *c+1*, is at most 3.
 
-The group at the head of the buffer in cycle *H* is hashed with the key in force in *H*. An allocation lane is dropped as a duplicate when an earlier allocation lane of the same group has the same set index and tag, or when either of the two groups that left the head in *H-1* and *H-2* holds a lane with the same set index, tag and epoch. The lanes that survive are counted per bank. The group leaves the head at the end of *H* only if every bank has a credit for each of its lanes. Otherwise it stays and is filtered again in the next cycle. Each bank has ``WQ_DEPTH`` credits after reset, one for each write-queue entry.
+The group at the head of the buffer in cycle *H* is hashed with the key in force in *H*. An allocation lane is dropped as a duplicate when an earlier allocation lane of the same group has the same set index and tag, or when the group that left the head in *H-1* holds a lane with the same set index and tag. It is also compared with the group that left in *H-2*, unless a flush left the head in *H-1* between them. The lanes that survive are counted per bank. The group leaves the head at the end of *H* only if every bank has a credit for each of its lanes. Otherwise it stays and is filtered again in the next cycle. Each bank has ``WQ_DEPTH`` credits after reset, one for each write-queue entry.
 
-The surviving lanes reach their bank's allocation input register in cycle *H+3* and are enqueued at its end, in lane order. The bank drops a lane as a duplicate when its set and tag, with the same epoch, match an entry in the queue or one of the bank's last four writes. A dropped lane returns its credit.
+The surviving lanes reach their bank's allocation input register in cycle *H+3* and are enqueued at its end, in lane order. The bank drops a lane as a duplicate when its set and tag match an entry in the queue that is not stale, or one of the bank's last four writes since the last flush. A dropped lane returns its credit.
 
 Write draining
 --------------
 
 Each bank has a write queue of ``WQ_DEPTH`` entries and one SRAM port per way, used by one operation a cycle. In each cycle the bank does exactly one of the following, checked in this order:
 
-#. When the queue head belongs to an old epoch, it is discarded without an SRAM access, and a lookup in that cycle reads normally.
+#. When the queue head is stale (queued before a flush), it is discarded without an SRAM access, and a lookup in that cycle reads normally.
 #. When the queue holds an entry and there is no lookup, or the write is forced, the head is written. A lookup in that cycle answers a miss.
 #. When there is a lookup, both ways are read.
 
-The write is forced when the queue holds at least ``WQ_DEPTH - 4`` entries at the start of the cycle, or when the head has waited eight cycles behind lookups. The wait counts each cycle in which a current-epoch head is present and not written, and restarts when an entry leaves the queue.
+The write is forced when the queue holds at least ``WQ_DEPTH - 4`` entries at the start of the cycle, stale ones included, or when the head has waited eight cycles behind lookups. The wait counts each cycle in which a head that is not stale is present and not written, and restarts when an entry leaves the queue.
 
 A write goes to way 0 if its valid bit for that set is clear, else to way 1 if its bit is clear, else to the way named by the set's replacement bit. At the end of the cycle the way's valid bit is set and the replacement bit names the other way. When a hit and a write update one set's replacement bit in the same cycle, the write wins. An allocation never reads the SRAM. Each entry that leaves the queue, written or discarded, returns a credit. Credits reach the router two cycles after the entry leaves.
 
@@ -265,12 +265,8 @@ A group whose lane 0 is valid with type 3'b111 is a configuration packet. Lanes 
      - 1
      - 1
      - 0 makes every lookup miss and allocates nothing. Rebuilds go on
-   * - ``epoch``
-     - 1
-     - 0
-     - Toggled by every flush. Each allocation carries the epoch in force when it was hashed
 
-A flush clears every valid bit of every bank when the flush reaches the bank (in cycle *H+3*, and the clear wins over a write in that cycle), and the banks then discard every queued entry of the old epoch and return its credit. Nothing hashed before a flush or key change is written after it. Replacement bits are kept. A flush also ends the history chain.
+A flush travels from the intake head to every bank behind the allocations that left the head before it. When it reaches a bank (in cycle *H+3*) it clears every valid bit, and the clear wins over a write in that cycle. Every entry then in the bank's queue becomes stale, and the bank's record of its last writes empties. Stale entries are discarded one a cycle from the head, each returning its credit, so nothing hashed before a flush or key change is written after it, however close together the flushes come. Replacement bits are kept. A flush also ends the history chain.
 
 History rebuild
 ---------------
@@ -333,7 +329,7 @@ Where requests meet
    * - Duplicate reports in one group
      - The lowest lane is allocated, the others are dropped
    * - Report duplicating an allocation in flight
-     - Dropped at the intake head (two groups behind it) or at the bank's enqueue (its queue and last four writes), with the same epoch
+     - Dropped at the intake head (the two groups behind it, back to the last flush) or at the bank's enqueue (its queue and last four writes since the last flush)
    * - Checkpoint write and rebuild of one tag in one cycle
      - The group uses the old checkpoint, then the write ends the chain
    * - Back-to-back or separated groups of one fetch block
@@ -343,7 +339,7 @@ Where requests meet
    * - Configuration packet with other lanes valid
      - Lanes 1 to 3 are ignored
    * - Flush or key change with allocations queued
-     - Queued entries of the old epoch are discarded and their credits returned. Valid bits clear
+     - Queued entries become stale and are discarded with their credits returned. Valid bits clear
    * - Back-end flush in the cycle a group arrives
      - The group is rebuilt first (it may continue the chain), then the chain ends
    * - Reset in mid-traffic
@@ -352,7 +348,7 @@ Where requests meet
 Reset
 -----
 
-``rst_n`` is sampled at every rising edge. The top registers it twice and sends the second stage to every partition, and every level registers it once more before its fanout. Every register of the unit is therefore in reset in cycle *c* exactly when ``rst_n`` was 0 at the edge that ends cycle *c-3*, and the shortest reset pulse is one cycle. While the unit is in reset, every ready and every valid output is 0, and ``be_flush_valid`` is ignored. In the first cycle out of reset the ready outputs are still 0, so the first transfer on each port is accepted in the second cycle out of reset. Reset clears the queues, the intake buffer, the valid and replacement bits, the global history buffer and the chain, and sets the credits to ``WQ_DEPTH``, the key to 0, the enable bit to 1 and the epoch to 0. SRAM contents are kept, but entries become invisible because their valid bits clear. There is only one clock domain, so no part of the unit is reset alone.
+``rst_n`` is sampled at every rising edge. The top registers it twice and sends the second stage to every partition, and every level registers it once more before its fanout. Every register of the unit is therefore in reset in cycle *c* exactly when ``rst_n`` was 0 at the edge that ends cycle *c-3*, and the shortest reset pulse is one cycle. While the unit is in reset, every ready and every valid output is 0, and ``be_flush_valid`` is ignored. In the first cycle out of reset the ready outputs are still 0, so the first transfer on each port is accepted in the second cycle out of reset. Reset clears the queues, the intake buffer, the valid and replacement bits, the global history buffer and the chain, and sets the credits to ``WQ_DEPTH``, the key to 0 and the enable bit to 1. SRAM contents are kept, but entries become invisible because their valid bits clear. There is only one clock domain, so no part of the unit is reset alone.
 
 Scan
 ----

@@ -1,0 +1,235 @@
+longbill-btb specification
+==========================
+
+longbill-btb is the decode-side target buffer allocator and history repair unit of a server core's front end. Decode reports up to four branches a cycle that the predictor missed. The unit allocates them into a 2,048-entry branch target buffer held in four banks, and rebuilds the predictor's folded histories for the fetch block that held them. The fetch unit looks the buffer up once a cycle. The processor has 96 cores with one unit each.
+
+The unit is built in ASAP7 for 900 MHz (1,111 ps) at the SS corner (0.63 V, 100 C) as three levels, with twelve SRAM macros. The ports, their timing and every rule that verification needs are in the interface specification. This document covers the structure that implements them.
+
+Levels and units
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 18 12
+
+   * - Level
+     - Units
+     - Macros
+     - Planned cells
+   * - ``longbill_btb`` (top)
+     - reset pipeline, port registers, intake port register and buffer, configuration decoder, intake filter, allocation router with credit counters, lookup hash and distribution, response merge, history port registers
+     - none of its own
+     - 10,000
+   * - ``btb_bank`` (placed four times as ``u_bank0`` to ``u_bank3``)
+     - lookup input register, write queue with enqueue duplicate match and recent-write history, SRAM port arbiter, valid and replacement arrays, way compare and select, response and credit registers
+     - 2 x ``fakeram_256x64`` (``u_way0``, ``u_way1``)
+     - 20,000
+   * - ``btb_hist`` (``u_hist``)
+     - checkpoint store, 512-bit global history buffer with outgoing-bit read, fold loop for eight tables, path history, chain hold, output registers
+     - 4 x ``fakeregfile_64x64`` (``u_ckpt0`` to ``u_ckpt3``)
+     - 22,000
+
+The planned total is about 112,000 placed cells. The sizing parameter is ``WQ_DEPTH``, the write-queue depth of each bank, a parameter default of ``btb_bank`` (hardened blocks are instantiated without overrides). The top's credit counters use a parameter of the same name and value. ``WQ_DEPTH`` is set from the trial synthesis and placement within the allowed 8 to 24 (see Sizing).
+
+SRAMs are instantiated only through the wrappers ``sram_256x64`` and ``sram_64x64_2p``, and clock gates only through ``clock_gate``, which holds the kit's ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. Clock gates hold the write-queue and intake-buffer entries, which load far less often than every cycle. The branch predictor is the largest consumer of power in a recent out-of-order core (SimPoint-Based Microarchitectural Hotspot & Energy-Efficiency Analysis of RISC-V OoO CPUs, Section IV.B), so the unit gates what it can.
+
+Pipelines
+---------
+
+Every top port is registered in the top next to its pin, and every partition port is registered inside the partition next to its pin. A wire between a partition and the top therefore has a whole cycle, and no path crosses a level boundary combinationally except from a register on one side to a register on the other.
+
+Lookup
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Level
+     - Work
+   * - *u*
+     - top
+     - request registered at the north pins
+   * - *u+1*
+     - top, bank
+     - hash with the key, enable check, bank select, north-spine broadcast, bank lookup input register
+   * - *u+2*
+     - bank
+     - SRAM port arbitration, address into both ways, valid bits of both ways selected and registered
+   * - *u+3*
+     - bank
+     - SRAM read data, tag compare on both ways, way select, replacement update, bank response register
+   * - *u+4*
+     - top
+     - return along the north spine, merge of the four banks, response port register
+   * - *u+5*
+     - pins
+     - ``lkp_rsp_*`` valid
+
+Every lookup takes exactly five cycles, so the sixth cycle of the bound is unused. The far bank's response has the whole of cycle *u+4* to reach the north pins (about 220 um). If a further stage were ever needed it would go on every bank.
+
+Allocation
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Level
+     - Work
+   * - *t*
+     - top
+     - group registered at the south pins (intake port register)
+   * - *t+1*
+     - top
+     - group written into the intake buffer, PC part of the hash computed
+   * - *H* (at least *t+2*)
+     - top
+     - configuration decode, key XOR, duplicate filter in the group and against the two router stages, credit check, pop
+   * - *H+1*
+     - top
+     - router register
+   * - *H+2*
+     - top
+     - broadcast register, south-spine wires to every bank with a lane mask each
+   * - *H+3*
+     - bank
+     - allocation input register, enqueue duplicate match, enqueue
+   * - *H+4* or later
+     - bank
+     - SRAM write when the port is free or the write is forced
+
+The credit loop from a pop to the credit's return at the router is six cycles (pop in *H*, earliest write in *H+4*, credit register in *H+5*, counter in *H+6*). A bank can therefore sustain one write a cycle with six credits or more, and every legal ``WQ_DEPTH`` covers it. Three banks that see no lookup take three allocations a cycle.
+
+History rebuild
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 18 72
+
+   * - Cycle
+     - Level
+     - Work
+   * - *t*
+     - top
+     - group, checkpoint write and back-end flush registered at their pins
+   * - *t+1*
+     - hist
+     - registered at the history partition's ports (path bits and flush decoded in the top on the way)
+   * - *t+2*
+     - hist
+     - checkpoint SRAM read by tag, and the checkpoint write of the same acceptance cycle on the same edge
+   * - *t+3*
+     - hist
+     - outgoing-bit read from the global history buffer, buffer writes of rebuilds and checkpoint writes, chain decision
+   * - *t+4*
+     - hist
+     - fold loop for up to four branches
+   * - *t+5*
+     - hist
+     - partition output register
+   * - *t+6*
+     - top
+     - history port register
+   * - *t+7*
+     - pins
+     - ``hist_*`` valid
+
+A same-edge read and write of one checkpoint address returns the old word, which gives the interface's order (group before checkpoint write) without a bypass. Every access to the global history buffer and every change to the chain sits in cycle *t+3*, so acceptance order holds with no cross-stage hazard. The shortest history (5) is shorter than the 8 bits that two back-to-back groups insert, so the outgoing bits of a group can be bits that the group just ahead inserted in the same stage. Those are bypassed from that group's directions, which are known at the input. The fold update for four branches is the only one-cycle loop, and it holds nothing but the start select (held result or checkpoint) and four rotate-and-XOR steps per fold.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Ports
+     - Contents
+   * - ``btb_bank/u_way0``, ``u_way1``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - one read/write port
+     - entries of one way, 256 sets
+   * - ``btb_hist/u_ckpt0`` to ``u_ckpt3``
+     - ``fakeregfile_64x64``
+     - 8.36 x 28.0
+     - one write and one read port, both on ``clk``
+     - bits [64k+63:64k] of the checkpoint of 64 fetch blocks
+
+Both macros have only a typical Liberty view (0.7 V, 25 C), so every figure that rests on them is an estimate, and timing derates them by 10%. Their pins are all on the west edge on M4. The kit's Verilog models OR the write data into the old word and do not match the register file's ports, so the project has its own models (write and read on the rising edge, a same-edge read of a written address returns the old word, the single-port read data holds while ``ce`` is low).
+
+Clocks and modes
+----------------
+
+There is one clock port, ``clk``. In mode ``func`` the constraints name it ``core_clk`` at 1,111 ps with ``scan_en`` held at 0. In mode ``shift`` it is ``scan_clk`` at 10 ns with ``scan_en`` held at 1. Setup uncertainty is 33 ps and hold uncertainty 5 ps in both modes. Timing is checked at SS (0.63 V, 100 C) with 5% on-chip variation on cells and nets, early and late, and hold also at FF. The maximum transition is 150 ps on data nets and 90 ps on clock nets.
+
+``clk`` enters at the middle of the north edge. The top's tree runs along the north spine to each partition's clock pin and to both spines' registers. Each partition builds its own tree from its pin, and the top balances each partition pin so that the partition's insertion delay lands its port registers on the top's mean arrival. SRAM clock pins hang on the register tree, not on a separate macro tree.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The top's port budgets are the specification's, counted from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Input delay (ps)
+     - Output delay (ps)
+   * - ``lkp_req_*``, ``lkp_rsp_*``, ``lkp_req_ready``
+     - 445
+     - 500
+   * - ``ckpt_wr_*``, ``hist_*``
+     - 445
+     - 445
+   * - ``dec_*``
+     - 555
+     - 555
+   * - ``be_flush_valid``, ``rst_n``
+     - 610
+     -
+
+Because every port is registered next to its pin, a 555 ps input leaves 1,111 - 555 - 33 = 523 ps for the pin, its buffer and the register's setup, and a 500 ps output leaves 578 ps for clock to output and the output buffer.
+
+A partition port is driven by a register on one side of the boundary and captured by a register on the other, with only wire and repeaters between. The cycle is split 650 ps outside the partition and 428 ps inside (1,111 - 650 - 33), on every partition input and output. The outside share covers the top register's clock to output (about 60 ps at SS), up to about 300 um of repeated wire (about 0.9 ps/um) and the skew between the levels' port registers (within 30 ps). The inside share is enough for a register next to the pin with room for hold buffers.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. The top registers it at the south spine (first stage) and once more (second stage), and sends the second stage to every partition. Every level, the top included, registers it a third time next to its fanout, and every register of the unit takes its reset from that third stage. Every register therefore enters and leaves reset on the same edge, and credits, queues and responses never straddle a reset. Ready and valid outputs are ANDed with the top's third stage, so they are low in every reset cycle. Flip-flops use synchronous reset only, because ASAP7 scan flops have no asynchronous reset. There is no other clock domain and no synchronizer.
+
+Scan
+----
+
+Every level has mux-D scan chains of at most about 500 flops, stitched by placement: six in each bank, four in the history partition and eight in the top's own logic. Partition chains pass through partition ports to the top's ``scan_in`` and ``scan_out``. ``SDFHx*`` scan flops have only an inverted output, so a chain inverts at every stage that does not use the inverted output. In mode ``shift`` every clock gate passes the clock.
+
+Power
+-----
+
+Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. The top adds M7 straps over everything, and M8 and M9 straps that carry power only. Power enters at bump sites on M9. The static drop allowed per rail (2.5%) is shared out as 0.7% inside a partition, fed at its M6 pins, and 1.8% in the top's grid, because the drops of the two levels add. Each ``fakeram_256x64`` counts as 2.0 mW and each ``fakeregfile_64x64`` as 0.8 mW.
+
+Floorplan
+---------
+
+The die is a strip about six times as long as it is deep, held between the fetch unit to the north and decode to the south, which fix its depth of 90 um. From north to south it holds a north spine of 10 um, a row of partitions 66 um deep and a south spine of 14 um. West to east the row is ``u_bank0``, ``u_bank1``, ``u_hist``, ``u_bank2``, ``u_bank3``, with plain channels of 4 um between them (placement-blocked, power only, within the 12 um allowed). The history partition is 10 um shorter than the banks, and the south spine is deeper under it, where the intake, filter, configuration decoder and router sit.
+
+Partitions route on M1 to M6, and M7 runs vertically, so no top-level wire can run along the strip over a partition. Every horizontal top-level bus runs in a spine. The north spine carries the lookup broadcast and the four responses and holds the lookup, checkpoint and history port registers above the history partition. The south spine carries the allocation broadcast (285 bits shared by the four banks, each with its own lane mask) and the credit returns. Top pins sit on M5 and M7 over the middle 200 um of each long edge, above and below the history partition.
+
+Each bank takes its lookup ports and clock on its north face and its allocation and credit ports on its south face. Its two SRAMs stand at its west and east edges with their pins facing inward (way 0 mirrored), so both ways' read data meet at the compare in the middle. The history partition takes checkpoint writes and sends history from its north face, and takes the decode group on its south face. Its four checkpoint SRAMs stand in mirrored pairs across its north half.
+
+Each partition's width follows from its synthesized standard-cell area, its fixed depth and its starting utilization (52% for the bank and 46% for the history partition, counted as standard-cell area over core area less macro area):
+
+.. code-block:: none
+
+   width = (cell_area / utilization + macro_area) / depth
+
+Revisions
+---------
+
+Revision A0 is signed off on the base targets. Revision B0 runs at a lower minimum voltage, and its reliability guidance raises hold uncertainty to 10 ps and lowers the data-net transition limit to 110 ps. B0 is an ECO on each level's routed A0 database (cells added, resized or Vt-swapped, with at most 3% of a level's instances added or moved), with the clock tree, macros, pins and outlines frozen, and is proved equivalent to the frozen RTL.

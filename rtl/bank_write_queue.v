@@ -1,0 +1,173 @@
+module bank_write_queue #(
+    parameter DEPTH      = 16,
+    parameter HIGH_WATER = 12
+) (
+    input  wire                clk,
+    input  wire                reset,
+    input  wire                scan_en,
+    input  wire [3:0]          enqueue,
+    input  wire [31:0]         lane_set,
+    input  wire [47:0]         lane_tag,
+    input  wire [11:0]         lane_type,
+    input  wire [187:0]        lane_target,
+    input  wire                lane_epoch,
+    input  wire                dequeue,
+    output wire [DEPTH-1:0]    entry_valid,
+    output wire [8*DEPTH-1:0]  entry_set,
+    output wire [12*DEPTH-1:0] entry_tag,
+    output wire [DEPTH-1:0]    entry_epoch,
+    output wire                head_valid,
+    output wire                high_water,
+    output wire                head_epoch,
+    output wire [7:0]          head_set,
+    output wire [11:0]         head_tag,
+    output wire [2:0]          head_type,
+    output wire [46:0]         head_target
+);
+
+localparam WORD = 71;
+
+reg  [DEPTH-1:0]      head_q;
+reg  [DEPTH-1:0]      tail_q;
+reg  [4:0]            count_q;
+reg  [DEPTH-1:0]      valid_q;
+reg  [7:0]            head_set_q;
+reg                   head_epoch_q;
+wire [WORD*DEPTH-1:0] entry_word;
+
+// survivor count thresholds
+wire       count_ge1 = |enqueue;
+wire       count_ge2 = (enqueue[0] & (enqueue[1] | enqueue[2] | enqueue[3]))
+                     | (enqueue[1] & (enqueue[2] | enqueue[3]))
+                     | (enqueue[2] & enqueue[3]);
+wire       count_ge3 = (enqueue[0] & enqueue[1] & (enqueue[2] | enqueue[3]))
+                     | (enqueue[2] & enqueue[3] & (enqueue[0] | enqueue[1]));
+wire       count_ge4 = &enqueue;
+wire [2:0] enqueue_count = {count_ge4, count_ge2 & ~count_ge4, (count_ge1 & ~count_ge2) | (count_ge3 & ~count_ge4)};
+
+// survivor k goes to the entry k places past the tail
+wire [WORD-1:0] lane_word0 = {lane_epoch, lane_set[7:0], lane_tag[11:0], lane_type[2:0], lane_target[46:0]};
+wire [WORD-1:0] lane_word1 = {lane_epoch, lane_set[15:8], lane_tag[23:12], lane_type[5:3], lane_target[93:47]};
+wire [WORD-1:0] lane_word2 = {lane_epoch, lane_set[23:16], lane_tag[35:24], lane_type[8:6], lane_target[140:94]};
+wire [WORD-1:0] lane_word3 = {lane_epoch, lane_set[31:24], lane_tag[47:36], lane_type[11:9], lane_target[187:141]};
+
+wire [1:0] rank1 = {1'b0, enqueue[0]};
+wire [1:0] rank2 = rank1 + {1'b0, enqueue[1]};
+wire [1:0] rank3 = rank2 + {1'b0, enqueue[2]};
+
+wire [3:0] offset0 = {enqueue[3] & (rank3 == 2'd0), enqueue[2] & (rank2 == 2'd0), enqueue[1] & (rank1 == 2'd0), enqueue[0]};
+wire [3:1] offset1 = {enqueue[3] & (rank3 == 2'd1), enqueue[2] & (rank2 == 2'd1), enqueue[1] & (rank1 == 2'd1)};
+wire [3:2] offset2 = {enqueue[3] & (rank3 == 2'd2), enqueue[2] & (rank2 == 2'd2)};
+
+wire [WORD-1:0] offset_word0 = ({WORD{offset0[0]}} & lane_word0)
+                             | ({WORD{offset0[1]}} & lane_word1)
+                             | ({WORD{offset0[2]}} & lane_word2)
+                             | ({WORD{offset0[3]}} & lane_word3);
+wire [WORD-1:0] offset_word1 = ({WORD{offset1[1]}} & lane_word1)
+                             | ({WORD{offset1[2]}} & lane_word2)
+                             | ({WORD{offset1[3]}} & lane_word3);
+wire [WORD-1:0] offset_word2 = ({WORD{offset2[2]}} & lane_word2)
+                             | ({WORD{offset2[3]}} & lane_word3);
+wire [WORD-1:0] offset_word3 = lane_word3;
+
+// tail rotations
+wire [DEPTH-1:0] tail_plus1 = {tail_q[DEPTH-2:0], tail_q[DEPTH-1]};
+wire [DEPTH-1:0] tail_plus2 = {tail_q[DEPTH-3:0], tail_q[DEPTH-1:DEPTH-2]};
+wire [DEPTH-1:0] tail_plus3 = {tail_q[DEPTH-4:0], tail_q[DEPTH-1:DEPTH-3]};
+wire [DEPTH-1:0] tail_plus4 = {tail_q[DEPTH-5:0], tail_q[DEPTH-1:DEPTH-4]};
+
+wire [DEPTH-1:0] entry_write = (tail_q & {DEPTH{count_ge1}})
+                             | (tail_plus1 & {DEPTH{count_ge2}})
+                             | (tail_plus2 & {DEPTH{count_ge3}})
+                             | (tail_plus3 & {DEPTH{count_ge4}});
+
+wire [DEPTH-1:0] tail_next = count_ge4 ? tail_plus4
+                           : count_ge3 ? tail_plus3
+                           : count_ge2 ? tail_plus2
+                           : count_ge1 ? tail_plus1
+                           : tail_q;
+
+// pointers and occupancy
+always @(posedge clk) begin
+    if (reset) begin
+        head_q  <= {{(DEPTH-1){1'b0}}, 1'b1};
+        tail_q  <= {{(DEPTH-1){1'b0}}, 1'b1};
+        count_q <= 5'd0;
+        valid_q <= {DEPTH{1'b0}};
+    end else begin
+        if (dequeue) begin
+            head_q <= {head_q[DEPTH-2:0], head_q[DEPTH-1]};
+        end
+        tail_q  <= tail_next;
+        count_q <= count_q + {2'b0, enqueue_count} - {4'b0, dequeue};
+        valid_q <= (valid_q & ~(head_q & {DEPTH{dequeue}})) | entry_write;
+    end
+end
+
+// entry storage
+genvar entry;
+generate
+    for (entry = 0; entry < DEPTH; entry = entry + 1) begin : queue_entry
+        localparam BEHIND1 = (entry + DEPTH - 1) % DEPTH;
+        localparam BEHIND2 = (entry + DEPTH - 2) % DEPTH;
+        localparam BEHIND3 = (entry + DEPTH - 3) % DEPTH;
+
+        wire           gated_clk;
+        reg [WORD-1:0] word_q;
+
+        clock_gate u_gate (
+            .clk        (clk),
+            .enable     (entry_write[entry]),
+            .test_enable(scan_en),
+            .gated_clk  (gated_clk)
+        );
+
+        always @(posedge gated_clk) begin
+            word_q <= ({WORD{tail_q[entry]}} & offset_word0)
+                    | ({WORD{tail_q[BEHIND1]}} & offset_word1)
+                    | ({WORD{tail_q[BEHIND2]}} & offset_word2)
+                    | ({WORD{tail_q[BEHIND3]}} & offset_word3);
+        end
+
+        assign entry_word[WORD*entry +: WORD] = word_q;
+        assign entry_epoch[entry]             = word_q[70];
+        assign entry_set[8*entry +: 8]        = word_q[69:62];
+        assign entry_tag[12*entry +: 12]      = word_q[61:50];
+    end
+endgenerate
+
+assign entry_valid = valid_q;
+
+// head and next head read
+wire [DEPTH-1:0] head_plus1 = {head_q[DEPTH-2:0], head_q[DEPTH-1]};
+reg  [61:0]      head_word;
+reg  [8:0]       following_key;
+integer          index;
+
+always @(*) begin
+    head_word  = 62'b0;
+    following_key = 9'b0;
+    for (index = 0; index < DEPTH; index = index + 1) begin
+        head_word  = head_word | ({62{head_q[index]}} & entry_word[WORD*index +: 62]);
+        following_key = following_key | ({9{head_plus1[index]}} & entry_word[WORD*index+62 +: 9]);
+    end
+end
+
+// head set and epoch kept in their own flops, off the pointer mux, for the victim read
+wire       refill   = (count_q == 5'd0) | ((count_q == 5'd1) & dequeue);
+wire [8:0] key_next = refill ? offset_word0[70:62] : dequeue ? following_key : {head_epoch_q, head_set_q};
+
+always @(posedge clk) begin
+    head_epoch_q <= key_next[8];
+    head_set_q   <= key_next[7:0];
+end
+
+assign head_valid  = (count_q != 5'd0);
+assign high_water  = (count_q >= HIGH_WATER);
+assign head_epoch  = head_epoch_q;
+assign head_set    = head_set_q;
+assign head_tag    = head_word[61:50];
+assign head_type   = head_word[49:47];
+assign head_target = head_word[46:0];
+
+endmodule

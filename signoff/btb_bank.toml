@@ -1,0 +1,26 @@
+include = "signoff/btb_bank.limits.toml"
+design = "designs/btb_bank.json"
+patience = 2
+
+[files]
+synth = "build/btb_bank/1_synth.v"
+odb = "build/btb_bank/6_final.odb"
+gds = "build/btb_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_bank.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"

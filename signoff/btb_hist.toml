@@ -1,0 +1,26 @@
+include = "signoff/btb_hist.limits.toml"
+design = "designs/btb_hist.json"
+patience = 2
+
+[files]
+synth = "build/btb_hist/1_synth.v"
+odb = "build/btb_hist/6_final.odb"
+gds = "build/btb_hist/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/btb_hist.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/btb_hist.shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"

@@ -1,0 +1,42 @@
+include = "signoff/longbill_btb.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/longbill_btb/1_synth.v"
+odb = "build/longbill_btb/6_final.odb"
+gds = "build/longbill_btb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/longbill_btb.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/longbill_btb.shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "btb_bank"
+lef = "build/btb_bank/btb_bank.lef"
+gds = "build/btb_bank/6_final.gds"
+lib = { slow = "build/btb_bank/btb_bank_slow.lib", fast = "build/btb_bank/btb_bank_fast.lib" }
+
+[[macro]]
+name = "btb_hist"
+lef = "build/btb_hist/btb_hist.lef"
+gds = "build/btb_hist/6_final.gds"
+lib = { slow = "build/btb_hist/btb_hist_slow.lib", fast = "build/btb_hist/btb_hist_fast.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
