@@ -1,0 +1,6 @@
+LEVEL ?= btb_bank
+
+.PHONY: all
+all: place
+
+include flow/flow.mk

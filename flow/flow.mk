@@ -1,0 +1,127 @@
+LEVELS := btb_bank btb_hist longbill_btb
+PARTITIONS := btb_bank btb_hist
+CORNERS := slow fast
+RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+
+YOSYS ?= yosys
+OPENROAD ?= openroad -no_splash -threads 4 -exit
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth floorplan pdn gplace place place-all abstract views ci-flow check-floorplan check-floorplan-demo clean-level
+
+# a stamp holds the hashes of a stage's inputs and is rewritten only when they change,
+# so a fresh checkout with its build folder restored reruns nothing
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# $(call run,LEVEL,SCRIPT,LOG[,VARIABLES])
+define run
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): $(3)"
+	@LEVEL=$(1) $(4) $(OPENROAD) $(2) > build/$(1)/logs/$(3).log 2>&1 || { tail -25 build/$(1)/logs/$(3).log; exit 1; }
+endef
+
+COMMON := flow/settings.tcl flow/open.tcl
+
+# partition views read by the top
+VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef $(foreach corner,$(CORNERS),build/$(partition)/$(partition)_$(corner).lib))
+
+define level_rules
+build/$(1)/stamps/synth: $$(RTL_FILES) flow/synth.tcl flow/settings.tcl FORCE
+	$$(stamp)
+
+build/$(1)/1_synth.v: build/$(1)/stamps/synth
+	@mkdir -p build/$(1)/logs
+	@echo "$(1): 1_synth"
+	@LEVEL=$(1) RTL_FILES="$$(RTL_FILES)" $$(YOSYS) -c flow/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 || { tail -25 build/$(1)/logs/1_synth.log; exit 1; }
+
+build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $$(COMMON) flow/levels/$(1).tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/scan_swap.tcl $$(if $$(filter $(1),$$(PARTITIONS)),,$$(VIEWS)) FORCE
+	$$(stamp)
+
+build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
+	$$(call run,$(1),flow/floorplan.tcl,2_floorplan)
+
+build/$(1)/stamps/pdn: build/$(1)/2_floorplan.odb $$(COMMON) flow/levels/$(1).tcl flow/pdn.tcl flow/pdn/$$(if $$(filter $(1),$$(PARTITIONS)),partition,top).tcl FORCE
+	$$(stamp)
+
+build/$(1)/3_pdn.odb: build/$(1)/stamps/pdn
+	$$(call run,$(1),flow/pdn.tcl,3_pdn)
+
+build/$(1)/stamps/gplace: build/$(1)/3_pdn.odb $$(COMMON) flow/levels/$(1).tcl flow/global_place.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/4_1_gplace.odb: build/$(1)/stamps/gplace
+	$$(call run,$(1),flow/global_place.tcl,4_1_gplace)
+
+build/$(1)/stamps/place: build/$(1)/4_1_gplace.odb $$(COMMON) flow/levels/$(1).tcl flow/repair.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/4_place.odb: build/$(1)/stamps/place
+	$$(call run,$(1),flow/repair.tcl,4_place)
+
+build/$(1)/stamps/timing: build/$(1)/4_place.odb $$(COMMON) flow/timing.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/reports/4_place_%.summary.txt: build/$(1)/stamps/timing
+	$$(call run,$(1),flow/timing.tcl,4_place_timing_$$*,STAGE=4_place CORNER=$$*)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+define view_rules
+build/$(1)/stamps/abstract: build/$(1)/4_place.odb $$(COMMON) flow/abstract.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/$(1)_%.lib: build/$(1)/stamps/abstract
+	$$(call run,$(1),flow/abstract.tcl,abstract_$$*,CORNER=$$*)
+
+build/$(1)/$(1).lef: build/$(1)/$(1)_slow.lib
+	@test -f $$@
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
+
+# stage targets for LEVEL
+synth: build/$(LEVEL)/1_synth.v
+floorplan: build/$(LEVEL)/2_floorplan.odb
+pdn: build/$(LEVEL)/3_pdn.odb
+gplace: build/$(LEVEL)/4_1_gplace.odb
+place: $(foreach corner,$(CORNERS),build/$(LEVEL)/reports/4_place_$(corner).summary.txt)
+	@cat $^
+abstract: $(filter build/$(LEVEL)/%,$(VIEWS))
+views: $(VIEWS)
+place-all: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),build/$(level)/reports/4_place_$(corner).summary.txt))
+
+clean-level:
+	rm -rf build/$(LEVEL)
+
+# floorplan and scan targets on the placed design
+CHECK_DB ?= build/$(LEVEL)/4_place.odb
+
+check-floorplan: $(CHECK_DB)
+	@LEVEL=$(LEVEL) DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+# the check must fail on a settings file that contradicts the layout, and on a missing database
+check-floorplan-demo: build/btb_bank/4_place.odb
+	@mkdir -p build/check_demo
+	@sed 's/u_way0 {master fakeram_256x64 edge west orient MY}/u_way0 {master fakeram_256x64 edge west orient R0}/' flow/levels/btb_bank.tcl > build/check_demo/btb_bank.tcl
+	@cmp -s flow/levels/btb_bank.tcl build/check_demo/btb_bank.tcl && { echo "check-floorplan-demo: the settings were not altered"; exit 1; } || true
+	@if LEVEL=btb_bank SETTINGS=build/check_demo/btb_bank.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/check_demo/wrong_settings.log 2>&1; then \
+	  echo "check-floorplan-demo: a wrong settings file passed"; exit 1; fi
+	@grep -h "FAIL u_way0" build/check_demo/wrong_settings.log
+	@if LEVEL=btb_bank DB=build/check_demo/missing.odb $(OPENROAD) scripts/check_floorplan.tcl > build/check_demo/missing_database.log 2>&1; then \
+	  echo "check-floorplan-demo: a missing database passed"; exit 1; fi
+	@grep -h "is missing" build/check_demo/missing_database.log
+	@echo "check-floorplan-demo: both bad inputs failed as they should"
+
+# the bank through global placement, for CI
+ci-flow: build/btb_bank/4_1_gplace.odb
+	@for mode in func shift; do \
+	  LEVEL=btb_bank STAGE=4_1_gplace MODE=$$mode $(OPENROAD) flow/ci_checks.tcl > build/btb_bank/logs/ci_$$mode.log 2>&1 || { grep -E "FAIL|Error" build/btb_bank/logs/ci_$$mode.log; exit 1; }; \
+	  tail -1 build/btb_bank/logs/ci_$$mode.log; \
+	done
+	@LEVEL=btb_bank DB=build/btb_bank/4_1_gplace.odb $(OPENROAD) scripts/check_floorplan.tcl > build/btb_bank/logs/ci_floorplan.log 2>&1 || { grep -E "FAIL|Error" build/btb_bank/logs/ci_floorplan.log; exit 1; }
+	@tail -1 build/btb_bank/logs/ci_floorplan.log

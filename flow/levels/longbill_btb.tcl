@@ -1,0 +1,37 @@
+# outline
+set north_spine 10.8
+set south_spine 12.96
+set channel 4.32
+set end_margin 4.32
+set max_utilization 0.70
+
+# partitions, west to east, tops aligned under the north spine
+set macro_halo [list [expr {$channel / 2}] 1.08]
+set macros {
+  u_bank0 {master btb_bank orient R0}
+  u_bank1 {master btb_bank orient R0}
+  u_hist {master btb_hist orient R0}
+  u_bank2 {master btb_bank orient R0}
+  u_bank3 {master btb_bank orient R0}
+}
+
+# intake, filter, configuration decoder and router in the south spine under the history partition,
+# above a band of rows kept for the port buffers
+set south_logic {u_intake u_router}
+set port_band 2.16
+
+# pins
+set pin_layers {M5 M7}
+set pin_span 200
+set pin_faces {
+  north {clk lkp_* ckpt_wr_* hist_*}
+  south {dec_* be_flush_valid rst_n scan_*}
+}
+
+# power grid
+set pdn_style top
+set supply_pin_layer M9
+
+# routing
+set max_layer M7
+set place_density 0.60

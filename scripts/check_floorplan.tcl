@@ -1,0 +1,352 @@
+source flow/settings.tcl
+set level $::env(LEVEL)
+set settings [expr {[info exists ::env(SETTINGS)] ? $::env(SETTINGS) : "flow/levels/$level.tcl"}]
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/$level/4_place.odb"}]
+source $settings
+foreach file [list $database signoff/$level.limits.toml] {
+  if {![file readable $file]} {
+    error "$file is missing"
+  }
+}
+read_db $database
+set block [ord::get_db_block]
+set unit [$block getDbUnitsPerMicron]
+set failures 0
+
+proc fail {message} {
+  puts "FAIL $message"
+  incr ::failures
+}
+
+proc um {value} {
+  return [expr {double($value) / $::unit}]
+}
+
+proc near {a b} {
+  return [expr {abs($a - $b) < 0.002}]
+}
+
+proc overlaps {box left bottom right top} {
+  return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}]
+}
+
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_middle [expr {([$die xMin] + [$die xMax]) / 2}]
+
+# macros
+set placed_macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend placed_macros $inst
+  }
+}
+if {[llength $placed_macros] != [dict size $macros]} {
+  fail "[llength $placed_macros] macros placed, [dict size $macros] in the settings"
+}
+set found {}
+dict for {name spec} $macros {
+  set matches [lmap inst $placed_macros {
+    expr {[$inst getName] eq $name || [string match $name.* [$inst getName]] || [string match $name/* [$inst getName]] ? $inst : [continue]}
+  }]
+  if {[llength $matches] != 1} {
+    fail "macro $name: [llength $matches] instances match"
+    continue
+  }
+  set inst [lindex $matches 0]
+  dict set found $name $inst
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] ne [dict get $spec master]} {
+    fail "$name is [[$inst getMaster] getName], not [dict get $spec master]"
+  }
+  if {[$inst getOrient] ne [dict get $spec orient]} {
+    fail "$name is oriented [$inst getOrient], not [dict get $spec orient]"
+  }
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    fail "$name is [$inst getPlacementStatus], not fixed"
+  }
+  if {[$box xMin] < [$core xMin] || [$box xMax] > [$core xMax] || [$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+    fail "$name lies outside the core"
+  }
+  if {[dict exists $spec edge]} {
+    switch [dict get $spec edge] {
+      west { if {[$box xMin] != [$core xMin]} { fail "$name is not on the west edge of the core" } }
+      east { if {[$core xMax] - [$box xMax] >= [[lindex [$block getRows] 0] getSpacing]} { fail "$name is not on the east edge of the core" } }
+      north { if {[$box yMin] + [$box yMax] < [$core yMin] + [$core yMax]} { fail "$name is not in the north half" } }
+    }
+  }
+}
+puts "macros: [dict size $found] checked"
+
+# mirrored pairs stand back to back
+set pairs {}
+dict for {name spec} $macros {
+  if {[dict exists $spec pair] && [dict exists $found $name]} {
+    dict lappend pairs [dict get $spec pair] [dict get $found $name]
+  }
+}
+dict for {pair members} $pairs {
+  lassign [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $members] west east
+  if {[$west getOrient] ne "R0" || [$east getOrient] ne "MY" || [[$west getBBox] xMax] != [[$east getBBox] xMin]} {
+    fail "pair $pair is not back to back with its pins facing out"
+  }
+}
+
+# outline
+if {[info exists depth] && ![near [um [$die dy]] $depth]} {
+  fail "die is [um [$die dy]] um deep, not $depth"
+}
+set macro_area 0.0
+foreach inst $placed_macros {
+  set macro_area [expr {$macro_area + [um [[$inst getBBox] getDX]] * [um [[$inst getBBox] getDY]]}]
+}
+set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
+if {[info exists utilization]} {
+  set property [odb::dbDoubleProperty_find $block synth_cell_area]
+  if {$property eq "NULL"} {
+    fail "the database has no synthesized cell area"
+  } else {
+    set start [expr {[$property getValue] / $free_area}]
+    puts [format "starting utilization: %.3f (setting %.2f)" $start $utilization]
+    if {$frozen_width eq "" && ($start > $utilization || $start < $utilization - 0.02)} {
+      fail [format "starting utilization %.3f does not follow the setting %.2f" $start $utilization]
+    }
+  }
+}
+set cell_area 0.0
+set unplaced 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] eq "CORE_WELLTAP"} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  if {![$inst isPlaced]} {
+    incr unplaced
+  }
+}
+set placed_utilization [expr {$cell_area / $free_area}]
+puts [format "utilization: %.3f (at most %.2f)" $placed_utilization $max_utilization]
+if {$placed_utilization > $max_utilization} {
+  fail [format "utilization %.3f is over %.2f" $placed_utilization $max_utilization]
+}
+if {$unplaced} {
+  fail "$unplaced cells are not placed"
+}
+
+# channels between partitions, which the specification limits to 12 um
+if {[info exists channel]} {
+  set row [lmap name [dict keys $macros] { expr {[dict exists $found $name] ? [dict get $found $name] : [continue]} }]
+  foreach west [lrange $row 0 end-1] east [lrange $row 1 end] {
+    set gap [um [expr {[[$east getBBox] xMin] - [[$west getBBox] xMax]}]]
+    if {$gap <= 0 || $gap > 12.0 || ![near $gap $channel]} {
+      fail "channel between [$west getName] and [$east getName] is $gap um"
+    }
+    if {[[$west getBBox] yMax] != [[$east getBBox] yMax]} {
+      fail "[$west getName] and [$east getName] do not share a north edge"
+    }
+  }
+}
+
+# keep-outs around macros and in channels
+lassign [lmap value $macro_halo { expr {round($value * $unit)} }] halo_x halo_y
+set intruders 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced]} continue
+  set box [$inst getBBox]
+  foreach macro $placed_macros {
+    set keepout [$macro getBBox]
+    if {[overlaps $box [expr {[$keepout xMin] - $halo_x}] [expr {[$keepout yMin] - $halo_y}] [expr {[$keepout xMax] + $halo_x}] [expr {[$keepout yMax] + $halo_y}]]} {
+      incr intruders
+      if {$intruders <= 5} {
+        puts "  [$inst getName] is inside the keep-out of [$macro getName]"
+      }
+    }
+  }
+}
+if {$intruders} {
+  fail "$intruders cells inside macro keep-outs"
+}
+
+# pins
+set die_left [$die xMin]
+set die_right [$die xMax]
+set misplaced 0
+dict for {face patterns} $pin_faces {
+  foreach pattern $patterns {
+    set matched 0
+    foreach bterm [$block getBTerms] {
+      if {![string match $pattern [$bterm getName]]} continue
+      incr matched
+      dict set faces [$bterm getName] $face
+    }
+    if {!$matched} {
+      fail "pin pattern $pattern matches no port"
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  if {![dict exists $faces $name]} {
+    fail "port $name has no face in the settings"
+    continue
+  }
+  set face [dict get $faces $name]
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set layer [[$box getTechLayer] getName]
+      set on_face [expr {$face eq "north" ? [$box yMax] == [$die yMax] : [$box yMin] == [$die yMin]}]
+      set inside 1
+      if {[info exists pin_span]} {
+        set inside [expr {abs(([$box xMin] + [$box xMax]) / 2 - $die_middle) <= $pin_span * $unit / 2}]
+      }
+      if {!$on_face || !$inside || $layer ni $pin_layers} {
+        incr misplaced
+        if {$misplaced <= 5} {
+          puts "  $name on $layer at ([um [$box xMin]], [um [$box yMin]]) is off its $face face"
+        }
+      }
+    }
+  }
+  if {$name eq "clk"} {
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    if {abs(([$box xMin] + [$box xMax]) / 2 - $die_middle) > $unit} {
+      fail "clk is not at the middle of the north edge"
+    }
+  }
+}
+if {$misplaced} {
+  fail "$misplaced pin shapes off their faces"
+}
+
+# routing and supply layers against the limits
+set limits [read [open signoff/$level.limits.toml]]
+if {![regexp {\ntop_layer\s*=\s*"(\w+)"} $limits -> top_layer] || ![regexp {\ntop_supply_layer\s*=\s*"(\w+)"} $limits -> top_supply_layer]} {
+  error "signoff/$level.limits.toml has no routing layers"
+}
+set tech [ord::get_db_tech]
+set top_level [[$tech findLayer $top_layer] getRoutingLevel]
+if {$max_layer ne $top_layer} {
+  fail "the flow routes to $max_layer, the limit is $top_layer"
+}
+foreach layer $pin_layers {
+  if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} {
+    fail "pin layer $layer is above $top_layer"
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach bterm [$net getBTerms] {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
+            fail "supply pin [$bterm getName] on [[$box getTechLayer] getName], not $supply_pin_layer"
+          }
+        }
+      }
+    }
+    if {[llength [$net getBTerms]] == 0} {
+      fail "supply net [$net getName] has no pins"
+    }
+  }
+}
+if {$supply_pin_layer ne $top_supply_layer} {
+  fail "supply pins on $supply_pin_layer, the limit is $top_supply_layer"
+}
+puts "layers: signals to $max_layer, supply pins on $supply_pin_layer"
+
+# scan flops and chains
+set plain 0
+set flops {}
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match DFF* $name]} {
+    incr plain
+  } elseif {[string match SDF* $name]} {
+    lappend flops $inst
+  }
+}
+if {$plain} {
+  fail "$plain flops have no scan twin"
+}
+proc source_of {net} {
+  while {1} {
+    if {[llength [$net getBTerms]]} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      return [$inst getName]/[[$driver getMTerm] getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+set enable_nets {}
+set stitched 0
+foreach flop $flops {
+  set enable [[$flop findITerm SE] getNet]
+  if {![dict exists $enable_nets $enable]} {
+    dict set enable_nets $enable [source_of $enable]
+  }
+  if {[dict get $enable_nets $enable] ne "scan_en"} {
+    fail "[$flop getName] SE is not driven from scan_en"
+    break
+  }
+  if {[source_of [[$flop findITerm SI] getNet]] ne [source_of [[$flop findITerm D] getNet]]} {
+    incr stitched
+  }
+}
+if {$stitched == 0} {
+  puts "scan: [llength $flops] scan flops, chains not stitched yet"
+} else {
+  set chains 0
+  foreach bterm [$block getBTerms] {
+    if {![string match scan_in* [$bterm getName]]} continue
+    set net [$bterm getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= [llength $flops]} {
+      set next "NULL"
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI"} {
+          incr length
+          set next [[$inst findITerm QN] getNet]
+          break
+        }
+        if {$pin eq "A" && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+          set next [[$inst findITerm Y] getNet]
+        }
+      }
+      foreach out [$net getBTerms] {
+        if {[string match scan_out* [$out getName]]} {
+          set end [$out getName]
+        }
+      }
+      if {$end ne ""} break
+      set net $next
+    }
+    if {$end eq ""} {
+      fail "chain from [$bterm getName] reaches no scan output"
+    } elseif {$length > 500} {
+      fail "chain from [$bterm getName] has $length flops"
+    }
+    incr chains
+    set total($bterm) $length
+  }
+  puts "scan: $chains chains, $stitched of [llength $flops] flops stitched"
+  if {$stitched != [llength $flops]} {
+    fail "[expr {[llength $flops] - $stitched}] scan flops are not in a chain"
+  }
+}
+
+if {$failures} {
+  puts "check_floorplan $level: $failures failures"
+  exit 1
+}
+puts "check_floorplan $level: pass"
