@@ -5,24 +5,21 @@ module bank_enqueue_match #(
     input  wire [3:0]           lane_mask,
     input  wire [31:0]          lane_set,
     input  wire [47:0]          lane_tag,
-    input  wire                 lane_epoch,
     input  wire [DEPTH-1:0]     queue_valid,
+    input  wire [DEPTH-1:0]     queue_stale,
     input  wire [8*DEPTH-1:0]   queue_set,
     input  wire [12*DEPTH-1:0]  queue_tag,
-    input  wire [DEPTH-1:0]     queue_epoch,
     input  wire [RECENT-1:0]    recent_valid,
     input  wire [8*RECENT-1:0]  recent_set,
     input  wire [12*RECENT-1:0] recent_tag,
-    input  wire [RECENT-1:0]    recent_epoch,
     output wire [3:0]           lane_enqueue,
     output wire [3:0]           lane_drop
 );
 
 localparam ENTRIES = DEPTH + RECENT;
 
-// entries of the lanes' epoch, queue first
-wire [ENTRIES-1:0]    entry_live = {recent_valid & ~(recent_epoch ^ {RECENT{lane_epoch}}),
-                                    queue_valid & ~(queue_epoch ^ {DEPTH{lane_epoch}})};
+// entries a lane can match, queue first
+wire [ENTRIES-1:0]    entry_live = {recent_valid, queue_valid & ~queue_stale};
 wire [8*ENTRIES-1:0]  entry_set  = {recent_set, queue_set};
 wire [12*ENTRIES-1:0] entry_tag  = {recent_tag, queue_tag};
 

@@ -3,36 +3,25 @@ module bank_port_arbiter #(
 ) (
     input  wire clk,
     input  wire reset,
-    input  wire flush,
     input  wire lookup,
     input  wire head_valid,
-    input  wire head_epoch,
+    input  wire head_stale,
     input  wire high_water,
     output wire write,
     output wire read,
     output wire dequeue
 );
 
-reg       epoch_q;
 reg [3:0] wait_q;
 
-wire stale   = head_valid & (head_epoch ^ epoch_q);
-wire current = head_valid & ~stale;
+wire stale   = head_valid & head_stale;
+wire current = head_valid & ~head_stale;
 wire forced  = high_water | (wait_q >= WAIT_LIMIT);
 
 // a stale head leaves without the port, and a write leaves the lookup a miss
 assign write   = current & (~lookup | forced);
 assign read    = lookup & ~write;
 assign dequeue = stale | write;
-
-// bank epoch
-always @(posedge clk) begin
-    if (reset) begin
-        epoch_q <= 1'b0;
-    end else if (flush) begin
-        epoch_q <= ~epoch_q;
-    end
-end
 
 // cycles the head has waited behind lookups
 always @(posedge clk) begin

@@ -10,29 +10,30 @@ module bank_write_queue #(
     input  wire [47:0]         lane_tag,
     input  wire [11:0]         lane_type,
     input  wire [187:0]        lane_target,
-    input  wire                lane_epoch,
+    input  wire                flush,
     input  wire                dequeue,
     output wire [DEPTH-1:0]    entry_valid,
+    output wire [DEPTH-1:0]    entry_stale,
     output wire [8*DEPTH-1:0]  entry_set,
     output wire [12*DEPTH-1:0] entry_tag,
-    output wire [DEPTH-1:0]    entry_epoch,
     output wire                head_valid,
     output wire                high_water,
-    output wire                head_epoch,
+    output wire                head_stale,
     output wire [7:0]          head_set,
     output wire [11:0]         head_tag,
     output wire [2:0]          head_type,
     output wire [46:0]         head_target
 );
 
-localparam WORD = 71;
+localparam WORD = 70;
 
 reg  [DEPTH-1:0]      head_q;
 reg  [DEPTH-1:0]      tail_q;
 reg  [4:0]            count_q;
 reg  [DEPTH-1:0]      valid_q;
+reg  [DEPTH-1:0]      stale_q;
 reg  [7:0]            head_set_q;
-reg                   head_epoch_q;
+reg                   head_stale_q;
 wire [WORD*DEPTH-1:0] entry_word;
 
 // survivor count thresholds
@@ -46,10 +47,10 @@ wire       count_ge4 = &enqueue;
 wire [2:0] enqueue_count = {count_ge4, count_ge2 & ~count_ge4, (count_ge1 & ~count_ge2) | (count_ge3 & ~count_ge4)};
 
 // survivor k goes to the entry k places past the tail
-wire [WORD-1:0] lane_word0 = {lane_epoch, lane_set[7:0], lane_tag[11:0], lane_type[2:0], lane_target[46:0]};
-wire [WORD-1:0] lane_word1 = {lane_epoch, lane_set[15:8], lane_tag[23:12], lane_type[5:3], lane_target[93:47]};
-wire [WORD-1:0] lane_word2 = {lane_epoch, lane_set[23:16], lane_tag[35:24], lane_type[8:6], lane_target[140:94]};
-wire [WORD-1:0] lane_word3 = {lane_epoch, lane_set[31:24], lane_tag[47:36], lane_type[11:9], lane_target[187:141]};
+wire [WORD-1:0] lane_word0 = {lane_set[7:0], lane_tag[11:0], lane_type[2:0], lane_target[46:0]};
+wire [WORD-1:0] lane_word1 = {lane_set[15:8], lane_tag[23:12], lane_type[5:3], lane_target[93:47]};
+wire [WORD-1:0] lane_word2 = {lane_set[23:16], lane_tag[35:24], lane_type[8:6], lane_target[140:94]};
+wire [WORD-1:0] lane_word3 = {lane_set[31:24], lane_tag[47:36], lane_type[11:9], lane_target[187:141]};
 
 wire [1:0] rank1 = {1'b0, enqueue[0]};
 wire [1:0] rank2 = rank1 + {1'b0, enqueue[1]};
@@ -104,6 +105,13 @@ always @(posedge clk) begin
     end
 end
 
+// stale entries
+// a flush marks every slot and a write clears the mark. no lane arrives with a flush, so
+// exactly the entries queued at the flush are marked
+always @(posedge clk) begin
+    stale_q <= {DEPTH{flush}} | (stale_q & ~entry_write);
+end
+
 // entry storage
 genvar entry;
 generate
@@ -130,41 +138,45 @@ generate
         end
 
         assign entry_word[WORD*entry +: WORD] = word_q;
-        assign entry_epoch[entry]             = word_q[70];
         assign entry_set[8*entry +: 8]        = word_q[69:62];
         assign entry_tag[12*entry +: 12]      = word_q[61:50];
     end
 endgenerate
 
 assign entry_valid = valid_q;
+assign entry_stale = stale_q;
 
 // head and next head read
 wire [DEPTH-1:0] head_plus1 = {head_q[DEPTH-2:0], head_q[DEPTH-1]};
 reg  [61:0]      head_word;
-reg  [8:0]       following_key;
+reg  [7:0]       following_set;
 integer          index;
 
 always @(*) begin
-    head_word  = 62'b0;
-    following_key = 9'b0;
+    head_word     = 62'b0;
+    following_set = 8'b0;
     for (index = 0; index < DEPTH; index = index + 1) begin
-        head_word  = head_word | ({62{head_q[index]}} & entry_word[WORD*index +: 62]);
-        following_key = following_key | ({9{head_plus1[index]}} & entry_word[WORD*index+62 +: 9]);
+        head_word     = head_word | ({62{head_q[index]}} & entry_word[WORD*index +: 62]);
+        following_set = following_set | ({8{head_plus1[index]}} & entry_word[WORD*index+62 +: 8]);
     end
 end
 
-// head set and epoch kept in their own flops, off the pointer mux, for the victim read
-wire       refill   = (count_q == 5'd0) | ((count_q == 5'd1) & dequeue);
-wire [8:0] key_next = refill ? offset_word0[70:62] : dequeue ? following_key : {head_epoch_q, head_set_q};
+wire following_stale = |(head_plus1 & stale_q);
+
+// head set and stale bit kept in their own flops, off the pointer mux, for the victim read
+// and the port choice
+wire       refill     = (count_q == 5'd0) | ((count_q == 5'd1) & dequeue);
+wire [7:0] set_next   = refill ? offset_word0[69:62] : dequeue ? following_set : head_set_q;
+wire       stale_next = flush | (~refill & (dequeue ? following_stale : head_stale_q));
 
 always @(posedge clk) begin
-    head_epoch_q <= key_next[8];
-    head_set_q   <= key_next[7:0];
+    head_set_q   <= set_next;
+    head_stale_q <= stale_next;
 end
 
 assign head_valid  = (count_q != 5'd0);
 assign high_water  = (count_q >= HIGH_WATER);
-assign head_epoch  = head_epoch_q;
+assign head_stale  = head_stale_q;
 assign head_set    = head_set_q;
 assign head_tag    = head_word[61:50];
 assign head_type   = head_word[49:47];

@@ -16,7 +16,6 @@ module btb_bank #(
     input  wire [47:0]  alloc_tag,
     input  wire [11:0]  alloc_type,
     input  wire [187:0] alloc_target,
-    input  wire         alloc_epoch,
     input  wire         flush,
     output wire [2:0]   credit_count,
     input  wire         rst_n,
@@ -57,7 +56,6 @@ end
 
 // allocation input register
 reg [3:0]    alloc_mask_q;
-reg          alloc_epoch_q;
 reg          flush_q;
 wire [31:0]  lane_set;
 wire [47:0]  lane_tag;
@@ -72,10 +70,6 @@ always @(posedge clk) begin
         alloc_mask_q <= alloc_mask;
         flush_q      <= flush;
     end
-end
-
-always @(posedge clk) begin
-    alloc_epoch_q <= alloc_epoch;
 end
 
 genvar lane;
@@ -110,13 +104,12 @@ endgenerate
 
 // enqueue
 wire [WQ_DEPTH-1:0]         queue_valid;
+wire [WQ_DEPTH-1:0]         queue_stale;
 wire [8*WQ_DEPTH-1:0]       queue_set;
 wire [12*WQ_DEPTH-1:0]      queue_tag;
-wire [WQ_DEPTH-1:0]         queue_epoch;
 wire [RECENT_WRITES-1:0]    recent_valid;
 wire [8*RECENT_WRITES-1:0]  recent_set;
 wire [12*RECENT_WRITES-1:0] recent_tag;
-wire [RECENT_WRITES-1:0]    recent_epoch;
 wire [3:0]                  lane_enqueue;
 wire [3:0]                  lane_drop;
 
@@ -127,15 +120,13 @@ bank_enqueue_match #(
     .lane_mask   (alloc_mask_q),
     .lane_set    (lane_set),
     .lane_tag    (lane_tag),
-    .lane_epoch  (alloc_epoch_q),
     .queue_valid (queue_valid),
+    .queue_stale (queue_stale),
     .queue_set   (queue_set),
     .queue_tag   (queue_tag),
-    .queue_epoch (queue_epoch),
     .recent_valid(recent_valid),
     .recent_set  (recent_set),
     .recent_tag  (recent_tag),
-    .recent_epoch(recent_epoch),
     .lane_enqueue(lane_enqueue),
     .lane_drop   (lane_drop)
 );
@@ -144,7 +135,7 @@ bank_enqueue_match #(
 wire        dequeue;
 wire        head_valid;
 wire        high_water;
-wire        head_epoch;
+wire        head_stale;
 wire [7:0]  head_set;
 wire [11:0] head_tag;
 wire [2:0]  head_type;
@@ -162,15 +153,15 @@ bank_write_queue #(
     .lane_tag    (lane_tag),
     .lane_type   (lane_type),
     .lane_target (lane_target),
-    .lane_epoch  (alloc_epoch_q),
+    .flush       (flush_q),
     .dequeue     (dequeue),
     .entry_valid (queue_valid),
+    .entry_stale (queue_stale),
     .entry_set   (queue_set),
     .entry_tag   (queue_tag),
-    .entry_epoch (queue_epoch),
     .head_valid  (head_valid),
     .high_water  (high_water),
-    .head_epoch  (head_epoch),
+    .head_stale  (head_stale),
     .head_set    (head_set),
     .head_tag    (head_tag),
     .head_type   (head_type),
@@ -186,10 +177,9 @@ bank_port_arbiter #(
 ) u_port_arbiter (
     .clk        (clk),
     .reset      (reset),
-    .flush      (flush_q),
     .lookup     (lkp_valid_q),
     .head_valid (head_valid),
-    .head_epoch (head_epoch),
+    .head_stale (head_stale),
     .high_water (high_water),
     .write      (write),
     .read       (read),
@@ -202,14 +192,13 @@ bank_recent_writes #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
+    .flush       (flush_q),
     .push        (write),
     .push_set    (head_set),
     .push_tag    (head_tag),
-    .push_epoch  (head_epoch),
     .recent_valid(recent_valid),
     .recent_set  (recent_set),
-    .recent_tag  (recent_tag),
-    .recent_epoch(recent_epoch)
+    .recent_tag  (recent_tag)
 );
 
 // valid and replacement bits

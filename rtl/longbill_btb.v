@@ -102,7 +102,6 @@ top_intake u_intake (
 // configuration
 wire [21:0] key;
 wire        enable;
-wire        epoch;
 wire        flush_token;
 
 top_config u_config (
@@ -114,7 +113,6 @@ top_config u_config (
     .head_key    (head_fold[21:0]),
     .key         (key),
     .enable      (enable),
-    .epoch       (epoch),
     .flush_token (flush_token)
 );
 
@@ -125,7 +123,6 @@ wire [31:0]  alloc_set;
 wire [47:0]  alloc_tag;
 wire [11:0]  alloc_type;
 wire [187:0] alloc_target;
-wire         alloc_epoch;
 wire         alloc_flush;
 
 top_router #(
@@ -142,7 +139,6 @@ top_router #(
     .pop         (pop),
     .key         (key),
     .enable      (enable),
-    .epoch       (epoch),
     .flush_token (flush_token),
     .credit_count(credit_count),
     .alloc_mask  (alloc_mask),
@@ -150,7 +146,6 @@ top_router #(
     .alloc_tag   (alloc_tag),
     .alloc_type  (alloc_type),
     .alloc_target(alloc_target),
-    .alloc_epoch (alloc_epoch),
     .alloc_flush (alloc_flush)
 );
 
@@ -245,7 +240,6 @@ btb_bank u_bank0 (
     .alloc_tag   (alloc_tag),
     .alloc_type  (alloc_type),
     .alloc_target(alloc_target),
-    .alloc_epoch (alloc_epoch),
     .flush       (alloc_flush),
     .credit_count(credit_count[2:0]),
     .rst_n       (reset_n_2),
@@ -270,7 +264,6 @@ btb_bank u_bank1 (
     .alloc_tag   (alloc_tag),
     .alloc_type  (alloc_type),
     .alloc_target(alloc_target),
-    .alloc_epoch (alloc_epoch),
     .flush       (alloc_flush),
     .credit_count(credit_count[5:3]),
     .rst_n       (reset_n_2),
@@ -295,7 +288,6 @@ btb_bank u_bank2 (
     .alloc_tag   (alloc_tag),
     .alloc_type  (alloc_type),
     .alloc_target(alloc_target),
-    .alloc_epoch (alloc_epoch),
     .flush       (alloc_flush),
     .credit_count(credit_count[8:6]),
     .rst_n       (reset_n_2),
@@ -320,7 +312,6 @@ btb_bank u_bank3 (
     .alloc_tag   (alloc_tag),
     .alloc_type  (alloc_type),
     .alloc_target(alloc_target),
-    .alloc_epoch (alloc_epoch),
     .flush       (alloc_flush),
     .credit_count(credit_count[11:9]),
     .rst_n       (reset_n_2),

@@ -7,7 +7,6 @@ module top_config (
     input  wire [21:0] head_key,
     output reg  [21:0] key,
     output reg         enable,
-    output reg         epoch,
     output wire        flush_token
 );
 
@@ -22,14 +21,11 @@ always @(posedge clk) begin
     if (!reset_n) begin
         key <= 22'd0;
         enable <= 1'b1;
-        epoch <= 1'b0;
     end else begin
         if (write_key)
             key <= head_key;
         if (write_enable)
             enable <= head_command[2];
-        if (flush_token)
-            epoch <= ~epoch;
     end
 end
 

@@ -105,7 +105,7 @@ assign hist_dec_tag = group_tag;
 assign hist_flush = flush_valid | (group_valid & group_config & (group_target[0] | group_target[3]));
 
 // duplicates within the group
-// key and epoch are common to the group, so equal folds mean equal set index and tag
+// the key is common to the group, so equal folds mean equal set index and tag
 wire same_01 = lane_fold[21:0] == lane_fold[43:22];
 wire same_02 = lane_fold[21:0] == lane_fold[65:44];
 wire same_03 = lane_fold[21:0] == lane_fold[87:66];

@@ -14,7 +14,6 @@ module top_router #(
 
     input  wire [21:0]  key,
     input  wire         enable,
-    input  wire         epoch,
     input  wire         flush_token,
 
     input  wire [11:0]  credit_count,
@@ -23,7 +22,6 @@ module top_router #(
     output wire [47:0]  alloc_tag,
     output wire [11:0]  alloc_type,
     output wire [187:0] alloc_target,
-    output wire         alloc_epoch,
     output wire         alloc_flush
 );
 
@@ -40,20 +38,19 @@ reg [187:0] route_target;
 // broadcast register
 reg [15:0]  broadcast_mask;
 reg         broadcast_flush;
-reg         broadcast_epoch;
 reg [87:0]  broadcast_hash;
 reg [11:0]  broadcast_type;
 reg [187:0] broadcast_target;
 
 // lanes in flight
-// the epoch only changes when a configuration packet pops, so a group in the route
-// register always carries the current epoch and only the broadcast register needs the check
+// a flush token in the route register means the broadcast lanes were hashed before that
+// flush, so they are left out of the filter
 wire [3:0] broadcast_lane = broadcast_mask[3:0] | broadcast_mask[7:4] | broadcast_mask[11:8] | broadcast_mask[15:12];
-wire [3:0] broadcast_live = broadcast_lane & {4{broadcast_epoch == epoch}};
+wire [3:0] broadcast_live = broadcast_lane & {4{~route_flush}};
 
 // the stages hold keyed hashes, and removing the key again lets the head compare its
-// unkeyed folds with no key on the path. a key write always flushes, so a stage of the
-// current epoch was hashed with the current key
+// unkeyed folds with no key on the path. a key write always flushes, so every stage
+// that takes part in the filter was hashed with the current key
 wire [87:0] route_fold = route_hash ^ {4{key}};
 wire [87:0] broadcast_fold = broadcast_hash ^ {4{key}};
 
@@ -173,7 +170,6 @@ clock_gate u_broadcast_gate (
 );
 
 always @(posedge broadcast_clk) begin
-    broadcast_epoch <= epoch;
     broadcast_hash <= route_hash;
     broadcast_type <= route_type;
     broadcast_target <= route_target;
@@ -199,7 +195,6 @@ endgenerate
 assign alloc_mask = broadcast_mask;
 assign alloc_type = broadcast_type;
 assign alloc_target = broadcast_target;
-assign alloc_epoch = broadcast_epoch;
 assign alloc_flush = broadcast_flush;
 
 endmodule
