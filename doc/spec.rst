@@ -121,13 +121,13 @@ History rebuild
      - registered at the history partition's ports (path bits and flush decoded in the top on the way)
    * - *t+2*
      - hist
-     - checkpoint SRAM read by tag, and the checkpoint write of the same acceptance cycle on the same edge
+     - checkpoint SRAM read by tag, and the checkpoint write of the same acceptance cycle on the same edge. Chain decision for the group, against the chain state that this cycle leaves
    * - *t+3*
      - hist
-     - outgoing-bit read from the global history buffer, buffer writes of rebuilds and checkpoint writes, chain decision
+     - pointer from the held result or the checkpoint, window candidates selected from the global history buffer by the upper five pointer bits, buffer writes of rebuilds and checkpoint writes, chain update
    * - *t+4*
      - hist
-     - fold loop for up to four branches
+     - outgoing bits selected by the low four pointer bits, fold loop for up to four branches
    * - *t+5*
      - hist
      - partition output register
@@ -138,7 +138,7 @@ History rebuild
      - pins
      - ``hist_*`` valid
 
-A same-edge read and write of one checkpoint address returns the old word, which gives the interface's order (group before checkpoint write) without a bypass. Every access to the global history buffer and every change to the chain sits in cycle *t+3*, so acceptance order holds with no cross-stage hazard. The shortest history (5) is shorter than the 8 bits that two back-to-back groups insert, so the outgoing bits of a group can be bits that the group just ahead inserted in the same stage. Those are bypassed from that group's directions, which are known at the input. The fold update for four branches is the only one-cycle loop, and it holds nothing but the start select (held result or checkpoint) and four rotate-and-XOR steps per fold.
+A same-edge read and write of one checkpoint address returns the old word, which gives the interface's order (group before checkpoint write) without a bypass. Every write to the global history buffer and every change to the chain sits in cycle *t+3*, so acceptance order holds with no cross-stage hazard. The shortest history (5) is shorter than the 8 bits that two back-to-back groups insert, so the outgoing bits of a group can be bits that the group just ahead inserted. Those bits are already in the buffer, because every group writes it at the end of the stage in which the next group reads it, so no bypass is needed. A checkpoint write wins over a rebuild's write to the same bit in one cycle, which gives the interface's order. The 512-to-1 selection of each outgoing bit is split over two cycles (19 candidates a table by the upper pointer bits, then 4 of them by the lower bits), so the read behind the checkpoint SRAM leaves about 250 ps of slack in the trial placement. The fold update for four branches is the only one-cycle loop, and it holds nothing but the start select (held result or checkpoint) and four rotate-and-XOR steps per fold.
 
 Memories
 --------

@@ -11,7 +11,7 @@ module hist_buffer #(
     input  wire [8:0]   write_pointer,
     input  wire [2:0]   write_count,
     input  wire [3:0]   write_bits,
-    output wire [151:0] coarse
+    output reg  [151:0] coarse
 );
 
 reg  [511:0] history;
@@ -49,14 +49,9 @@ hist_insert u_write_insert (
     .word_bits(write_word_bits)
 );
 
-genvar position;
-generate
-    for (position = 0; position < 512; position = position + 1) begin : history_bit
-        assign history_next[position] = write_hit[position] ? write_word_bits[position % 4] :
-                                        group_hit[position] ? group_word_bits[position % 4] :
-                                        history[position];
-    end
-endgenerate
+assign history_next = (write_hit & {128{write_word_bits}}) |
+                      (~write_hit & group_hit & {128{group_word_bits}}) |
+                      (~write_hit & ~group_hit & history);
 
 always @(posedge clk) begin
     if (reset) begin
@@ -68,32 +63,28 @@ end
 
 // Rotate by the upper pointer bits, so rotated[j] = history[16 * start_pointer[8:4] + j].
 // The largest shift goes first, so the last levels keep only the bits the windows use.
-wire [512*6-1:0] rotated;
+reg [511:0] rotated;
+integer     level;
 
-assign rotated[511:0] = history;
-
-genvar level;
-genvar bit_index;
-generate
-    for (level = 0; level < 5; level = level + 1) begin : rotate_level
-        for (bit_index = 0; bit_index < 512; bit_index = bit_index + 1) begin : rotate_bit
-            assign rotated[512*(level+1) + bit_index] = start_pointer[8-level] ?
-                rotated[512*level + (bit_index + (256 >> level)) % 512] :
-                rotated[512*level + bit_index];
+always @(*) begin
+    rotated = history;
+    for (level = 0; level < 5; level = level + 1) begin
+        if (start_pointer[8-level]) begin
+            rotated = (rotated >> (256 >> level)) | (rotated << (512 - (256 >> level)));
         end
     end
-endgenerate
+end
 
 // candidate m of table k is history[16 * start_pointer[8:4] + m + 1 - L(k)]
-genvar k;
-genvar candidate;
-generate
-    for (k = 0; k < 8; k = k + 1) begin : coarse_table
-        for (candidate = 0; candidate < 19; candidate = candidate + 1) begin : coarse_bit
-            assign coarse[19*k + candidate] =
-                rotated[512*5 + (513 + candidate - LENGTHS[9*k +: 9]) % 512];
+integer k;
+integer m;
+
+always @(*) begin
+    for (k = 0; k < 8; k = k + 1) begin
+        for (m = 0; m < 19; m = m + 1) begin
+            coarse[19*k + m] = rotated[(513 + m - {23'd0, LENGTHS[9*k +: 9]}) % 512];
         end
     end
-endgenerate
+end
 
 endmodule

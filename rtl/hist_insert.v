@@ -2,7 +2,7 @@ module hist_insert (
     input  wire [8:0]   pointer,
     input  wire [3:0]   enable,
     input  wire [3:0]   bits,
-    output wire [511:0] hit,
+    output reg  [511:0] hit,
     output wire [3:0]   word_bits
 );
 
@@ -30,15 +30,17 @@ endgenerate
 // word select
 wire [7:0]   word_low  = 8'd1 << pointer[4:2];
 wire [15:0]  word_high = 16'd1 << pointer[8:5];
-wire [127:0] word_hot;
+reg  [127:0] word_hot;
+integer      word;
 
-genvar word;
-generate
-    for (word = 0; word < 128; word = word + 1) begin : insert_word
-        assign word_hot[word] = word_high[word / 8] & word_low[word % 8];
-        assign hit[4*word +: 4] = ({4{word_hot[word]}} & this_hit) |
-                                  ({4{word_hot[(word + 127) % 128]}} & next_hit);
+always @(*) begin
+    for (word = 0; word < 128; word = word + 1) begin
+        word_hot[word] = word_high[word / 8] & word_low[word % 8];
     end
-endgenerate
+    for (word = 0; word < 128; word = word + 1) begin
+        hit[4*word +: 4] = ({4{word_hot[word]}} & this_hit) |
+                           ({4{word_hot[(word + 127) % 128]}} & next_hit);
+    end
+end
 
 endmodule
