@@ -48,9 +48,19 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 30,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=reset",
+      "+test=drain",
+      "+test=chain",
+      "+test=dup",
+      "+test=config",
+      "+test=replace",
+      "+test=latency"
     ],
     "instance": "dut.u_bank0"
   },

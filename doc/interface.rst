@@ -266,7 +266,7 @@ A group whose lane 0 is valid with type 3'b111 is a configuration packet. Lanes 
      - 1
      - 0 makes every lookup miss and allocates nothing. Rebuilds go on
 
-A flush travels from the intake head to every bank behind the allocations that left the head before it. When it reaches a bank (in cycle *H+3*) it clears every valid bit, and the clear wins over a write in that cycle. Every entry then in the bank's queue becomes stale, and the bank's record of its last writes empties. Stale entries are discarded one a cycle from the head, each returning its credit, so nothing hashed before a flush or key change is written after it, however close together the flushes come. Replacement bits are kept. A flush also ends the history chain.
+A flush travels from the intake head to every bank behind the allocations that left the head before it. When it reaches a bank (in cycle *H+3*) it clears every valid bit, and the clear wins over a write in that cycle. Every entry then in the bank's queue becomes stale, and the bank's record of its last writes empties, a write in that same cycle included. Stale entries are discarded one a cycle from the head, each returning its credit, so nothing hashed before a flush or key change is written after it, however close together the flushes come. Replacement bits are kept. A flush also ends the history chain.
 
 History rebuild
 ---------------
