@@ -84,10 +84,10 @@ Allocation
      - group registered at the south pins (intake port register)
    * - *t+1*
      - top
-     - group written into the intake buffer, PC part of the hash computed
+     - group written into the intake buffer (a head register and a three-entry ring), PC part of the hash and the in-group duplicate check computed. A group that finds the head empty loads it directly, with the bank bits and enable of the configuration in force in the next cycle, and is compared with the router stage that the head's survivors will occupy
    * - *H* (at least *t+2*)
      - top
-     - configuration decode, key XOR, duplicate filter in the group and against the two router stages, credit check, pop
+     - configuration packets pop and change the key and enable. A branch group combines its registered matches against the two router stages with the registered credit thresholds, and pops
    * - *H+1*
      - top
      - router register
@@ -101,7 +101,7 @@ Allocation
      - bank
      - SRAM write when the port is free or the write is forced
 
-The credit loop from a pop to the credit's return at the router is six cycles (pop in *H*, earliest write in *H+4*, credit register in *H+5*, counter in *H+6*). A bank can therefore sustain one write a cycle with six credits or more, and every legal ``WQ_DEPTH`` covers it. Three banks that see no lookup take three allocations a cycle.
+The head cycle reads only flops: the key is applied when a group loads into the head (only a configuration packet that pops can change it), the compare against the broadcast stage is made a cycle early against the router stage, and each bank's credits are kept as registered thresholds. The credit loop from a pop to the credit's return at the router is six cycles (pop in *H*, earliest write in *H+4*, credit register in *H+5*, counter in *H+6*). A bank can therefore sustain one write a cycle with six credits or more, and every legal ``WQ_DEPTH`` covers it. Three banks that see no lookup take three allocations a cycle.
 
 History rebuild
 ~~~~~~~~~~~~~~~

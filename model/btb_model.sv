@@ -1,7 +1,7 @@
 `timescale 1ns/1ps
 
 module btb_model #(
-    parameter int WQ_DEPTH = 16
+    parameter int WQ_DEPTH = 24
 ) (
     input  logic         clk,
     input  logic         lkp_req_valid,

@@ -1,5 +1,5 @@
 module btb_bank #(
-    parameter WQ_DEPTH = 16
+    parameter WQ_DEPTH = 24
 ) (
     input  wire         clk,
     input  wire         lkp_valid,

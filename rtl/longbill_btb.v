@@ -1,6 +1,6 @@
 module longbill_btb #(
     // must equal the btb_bank default, which the banks use since they take no override
-    parameter WQ_DEPTH = 16
+    parameter WQ_DEPTH = 24
 ) (
     input  wire         clk,
 
@@ -62,6 +62,10 @@ wire [3:0]   head_mask;
 wire [87:0]  head_fold;
 wire [11:0]  head_type;
 wire [187:0] head_target;
+wire [7:0]   head_bank;
+wire [87:0]  next_fold;
+wire [21:0]  next_key;
+wire         next_enable;
 wire         pop;
 
 wire         hist_dec_valid;
@@ -96,6 +100,10 @@ top_intake u_intake (
     .head_fold          (head_fold),
     .head_type          (head_type),
     .head_target        (head_target),
+    .head_bank          (head_bank),
+    .next_fold          (next_fold),
+    .next_key_bank      (next_key[1:0]),
+    .next_enable        (next_enable),
     .pop                (pop)
 );
 
@@ -113,6 +121,8 @@ top_config u_config (
     .head_key    (head_fold[21:0]),
     .key         (key),
     .enable      (enable),
+    .next_key    (next_key),
+    .next_enable (next_enable),
     .flush_token (flush_token)
 );
 
@@ -133,12 +143,13 @@ top_router #(
     .reset_n     (reset_n_3),
     .head_valid  (head_valid),
     .head_mask   (head_mask),
+    .head_bank   (head_bank),
     .head_fold   (head_fold),
     .head_type   (head_type),
     .head_target (head_target),
+    .next_fold   (next_fold),
     .pop         (pop),
     .key         (key),
-    .enable      (enable),
     .flush_token (flush_token),
     .credit_count(credit_count),
     .alloc_mask  (alloc_mask),

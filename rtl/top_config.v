@@ -7,6 +7,8 @@ module top_config (
     input  wire [21:0] head_key,
     output reg  [21:0] key,
     output reg         enable,
+    output wire [21:0] next_key,
+    output wire        next_enable,
     output wire        flush_token
 );
 
@@ -17,15 +19,17 @@ wire write_enable = command_valid & head_command[1];
 
 assign flush_token = command_valid & (head_command[0] | head_command[3]);
 
+// the configuration in force in the next cycle, for the group loaded into the intake head
+assign next_key = write_key ? head_key : key;
+assign next_enable = write_enable ? head_command[2] : enable;
+
 always @(posedge clk) begin
     if (!reset_n) begin
         key <= 22'd0;
         enable <= 1'b1;
     end else begin
-        if (write_key)
-            key <= head_key;
-        if (write_enable)
-            enable <= head_command[2];
+        key <= next_key;
+        enable <= next_enable;
     end
 end
 

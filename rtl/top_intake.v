@@ -26,15 +26,17 @@ module top_intake (
     output wire [87:0]  head_fold,
     output wire [11:0]  head_type,
     output wire [187:0] head_target,
+    output wire [7:0]   head_bank,
+    output wire [87:0]  next_fold,
+    input  wire [1:0]   next_key_bank,
+    input  wire         next_enable,
     input  wire         pop
 );
 
 localparam INTAKE_DEPTH = 4;
+localparam RING_DEPTH = INTAKE_DEPTH - 1;
 localparam ENTRY_BITS = 293;
 localparam COUNT_BITS = $clog2(INTAKE_DEPTH + 1);
-localparam SLOT_BITS = $clog2(INTAKE_DEPTH);
-localparam FIELD_BITS = 93;
-localparam PAYLOAD_BITS = 200;
 
 // port registers
 reg         ready_q;
@@ -124,19 +126,23 @@ wire [21:0] slot_fold = group_config ? group_pc[21:0] : lane_fold[21:0];
 
 wire [ENTRY_BITS-1:0] write_entry = {group_config, candidate & ~duplicate, lane_fold[87:22], slot_fold, group_type, group_target};
 
-// intake fifo
-// the filter fields and the payload have separate read pointers to keep the select
-// fanout off the head cycle path
-reg [INTAKE_DEPTH-1:0] write_slot;
-reg [INTAKE_DEPTH-1:0] read_slot;
-reg [SLOT_BITS-1:0]    read_index;
-reg [COUNT_BITS-1:0]   count;
+// intake buffer
+// the head entry has its own register, so the filter and the pop decision read flops. every
+// group is written into the ring and goes straight on to an empty head, so ring writes never wait for pop
+reg [COUNT_BITS-1:0] count;
+reg [RING_DEPTH-1:0] write_slot;
+reg [RING_DEPTH-1:0] read_slot;
 
-wire [INTAKE_DEPTH*ENTRY_BITS-1:0] slot_data;
+assign head_valid = count != {COUNT_BITS{1'b0}};
+
+wire ring_valid = count > 1;
+wire head_load = (~head_valid | pop) & (ring_valid | group_valid);
+
+wire [RING_DEPTH*ENTRY_BITS-1:0] ring_data;
 
 genvar k;
 generate
-    for (k = 0; k < INTAKE_DEPTH; k = k + 1) begin : slot
+    for (k = 0; k < RING_DEPTH; k = k + 1) begin : slot
         wire                  slot_clk;
         reg  [ENTRY_BITS-1:0] entry;
 
@@ -150,27 +156,54 @@ generate
         always @(posedge slot_clk)
             entry <= write_entry;
 
-        assign slot_data[k*ENTRY_BITS +: ENTRY_BITS] = entry;
+        assign ring_data[k*ENTRY_BITS +: ENTRY_BITS] = entry;
     end
 endgenerate
 
-reg [FIELD_BITS-1:0] head_field;
+reg [ENTRY_BITS-1:0] ring_head;
 integer n;
 
 always @* begin
-    head_field = {FIELD_BITS{1'b0}};
-    for (n = 0; n < INTAKE_DEPTH; n = n + 1)
-        head_field = head_field | (slot_data[n*ENTRY_BITS+PAYLOAD_BITS +: FIELD_BITS] & {FIELD_BITS{read_slot[n]}});
+    ring_head = {ENTRY_BITS{1'b0}};
+    for (n = 0; n < RING_DEPTH; n = n + 1)
+        ring_head = ring_head | (ring_data[n*ENTRY_BITS +: ENTRY_BITS] & {ENTRY_BITS{read_slot[n]}});
 end
 
-wire [PAYLOAD_BITS-1:0] head_payload = slot_data[read_index*ENTRY_BITS +: PAYLOAD_BITS];
+wire [ENTRY_BITS-1:0] next_entry = ring_valid ? ring_head : write_entry;
 
-assign head_valid = count != {COUNT_BITS{1'b0}};
-assign head_config = head_field[92];
-assign head_mask = head_field[91:88];
-assign head_fold = head_field[87:0];
-assign head_type = head_payload[199:188];
-assign head_target = head_payload[187:0];
+// head register
+// lane banks and the enable are applied as the group loads, with the configuration of the next
+// cycle, to keep the key and enable registers off the pop path. only a popping packet changes them
+wire                 head_clk;
+reg [ENTRY_BITS-1:0] head_entry;
+reg [7:0]            head_lane_bank;
+wire [7:0]           next_bank;
+
+generate
+    for (i = 0; i < 4; i = i + 1) begin : lane_bank
+        assign next_bank[2*i +: 2] = next_entry[200+22*i +: 2] ^ next_key_bank;
+    end
+endgenerate
+
+clock_gate u_head_gate (
+    .clk        (clk),
+    .enable     (head_load),
+    .test_enable(scan_en),
+    .gated_clk  (head_clk)
+);
+
+always @(posedge head_clk) begin
+    head_entry <= {next_entry[292], next_entry[291:288] & {4{next_enable}}, next_entry[287:0]};
+    head_lane_bank <= next_bank;
+end
+
+assign head_config = head_entry[292];
+assign head_mask = head_entry[291:288];
+assign head_fold = head_entry[287:200];
+assign head_type = head_entry[199:188];
+assign head_target = head_entry[187:0];
+assign head_bank = head_lane_bank;
+assign next_fold = next_entry[287:200];
 
 // both outcomes are ready before pop settles
 wire [COUNT_BITS-1:0] count_hold = count + {{(COUNT_BITS-1){1'b0}}, group_valid};
@@ -180,18 +213,15 @@ wire                  ready_pop = count_pop + accept < INTAKE_DEPTH;
 
 always @(posedge clk) begin
     if (!reset_n) begin
-        write_slot <= {{(INTAKE_DEPTH-1){1'b0}}, 1'b1};
-        read_slot <= {{(INTAKE_DEPTH-1){1'b0}}, 1'b1};
-        read_index <= {SLOT_BITS{1'b0}};
+        write_slot <= {{(RING_DEPTH-1){1'b0}}, 1'b1};
+        read_slot <= {{(RING_DEPTH-1){1'b0}}, 1'b1};
         count <= {COUNT_BITS{1'b0}};
         ready_q <= 1'b0;
     end else begin
         if (group_valid)
-            write_slot <= {write_slot[INTAKE_DEPTH-2:0], write_slot[INTAKE_DEPTH-1]};
-        if (pop) begin
-            read_slot <= {read_slot[INTAKE_DEPTH-2:0], read_slot[INTAKE_DEPTH-1]};
-            read_index <= read_index + {{(SLOT_BITS-1){1'b0}}, 1'b1};
-        end
+            write_slot <= {write_slot[RING_DEPTH-2:0], write_slot[RING_DEPTH-1]};
+        if (head_load)
+            read_slot <= {read_slot[RING_DEPTH-2:0], read_slot[RING_DEPTH-1]};
         count <= pop ? count_pop : count_hold;
         ready_q <= pop ? ready_pop : ready_hold;
     end

@@ -7,13 +7,14 @@ module top_router #(
 
     input  wire         head_valid,
     input  wire [3:0]   head_mask,
+    input  wire [7:0]   head_bank,
     input  wire [87:0]  head_fold,
     input  wire [11:0]  head_type,
     input  wire [187:0] head_target,
+    input  wire [87:0]  next_fold,
     output wire         pop,
 
     input  wire [21:0]  key,
-    input  wire         enable,
     input  wire         flush_token,
 
     input  wire [11:0]  credit_count,
@@ -29,11 +30,16 @@ localparam CREDIT_BITS = $clog2(WQ_DEPTH + 1);
 localparam [CREDIT_BITS-1:0] CREDIT_RESET = WQ_DEPTH;
 
 // route register
-reg [3:0]   route_valid;
+// pop loads only popped, which qualifies the lanes, matches and claims taken every cycle
+reg         popped;
+reg [3:0]   route_lane;
 reg         route_flush;
-reg [87:0]  route_hash;
+reg [7:0]   route_bank;
+reg [87:0]  route_fold;
 reg [11:0]  route_type;
 reg [187:0] route_target;
+
+wire [3:0] route_valid = route_lane & {4{popped}};
 
 // broadcast register
 reg [15:0]  broadcast_mask;
@@ -42,80 +48,130 @@ reg [87:0]  broadcast_hash;
 reg [11:0]  broadcast_type;
 reg [187:0] broadcast_target;
 
-// lanes in flight
-// a flush token in the route register means the broadcast lanes were hashed before that
-// flush, so they are left out of the filter
-wire [3:0] broadcast_lane = broadcast_mask[3:0] | broadcast_mask[7:4] | broadcast_mask[11:8] | broadcast_mask[15:12];
-wire [3:0] broadcast_live = broadcast_lane & {4{~route_flush}};
+// head against the route and broadcast stages, compared a cycle early
+reg [3:0]   route_match;
+reg [3:0]   broadcast_match;
 
-// the stages hold keyed hashes, and removing the key again lets the head compare its
-// unkeyed folds with no key on the path. a key write always flushes, so every stage
-// that takes part in the filter was hashed with the current key
-wire [87:0] route_fold = route_hash ^ {4{key}};
-wire [87:0] broadcast_fold = broadcast_hash ^ {4{key}};
-
-// filter against route and broadcast
+// filter
+// folds are compared unkeyed, which is exact because a key write always flushes the stages.
+// each stage is compared a cycle ahead with the group that will then be at the head, the
+// entry being loaded against the surviving head lanes (the next route stage) and the head or
+// that entry against the route stage (the next broadcast stage)
+wire [3:0]  head_match;
+wire [3:0]  next_match;
+wire [3:0]  next_match_head;
 wire [3:0]  survivor;
-wire [7:0]  head_bank;
 
 genvar i;
 genvar j;
 generate
     for (i = 0; i < 4; i = i + 1) begin : lane
-        wire [7:0] match;
+        wire [3:0] next_same_head;
+        wire [3:0] next_same_route;
 
-        for (j = 0; j < 4; j = j + 1) begin : stage_lane
-            assign match[j] = route_valid[j] & (head_fold[22*i +: 22] == route_fold[22*j +: 22]);
-            assign match[4+j] = broadcast_live[j] & (head_fold[22*i +: 22] == broadcast_fold[22*j +: 22]);
+        for (j = 0; j < 4; j = j + 1) begin : lane_compare
+            assign next_same_head[j] = next_fold[22*i +: 22] == head_fold[22*j +: 22];
+            assign next_same_route[j] = next_fold[22*i +: 22] == route_fold[22*j +: 22];
         end
 
-        assign survivor[i] = enable & head_mask[i] & ~|match;
-        assign head_bank[2*i +: 2] = head_fold[22*i +: 2] ^ key[1:0];
+        assign head_match[i] = route_match[i] & popped;
+        assign next_match_head[i] = |(next_same_head & survivor);
+        assign next_match[i] = |(next_same_route & route_valid);
+        assign survivor[i] = head_mask[i] & ~head_match[i] & ~broadcast_match[i];
+    end
+endgenerate
+
+// a flush token in the route stage hides the broadcast stage behind it
+wire       head_stays = head_valid & ~pop;
+wire [3:0] match_ahead = (head_stays ? head_match : next_match) & {4{~flush_token}};
+
+// route stage
+wire [87:0] route_hash = route_fold ^ {4{key}};
+wire [15:0] route_mask;
+
+genvar b;
+generate
+    for (b = 0; b < 4; b = b + 1) begin : route_select
+        for (j = 0; j < 4; j = j + 1) begin : route_select_lane
+            assign route_mask[4*b+j] = route_valid[j] & (route_bank[2*j +: 2] == b);
+        end
     end
 endgenerate
 
 // credits per bank
-// the credits a pop takes are subtracted a cycle later, so pop only loads the small
-// taken register. available is the credit count as the head sees it
+// credits and its thresholds in flops count the free entries before the last pop, whose lanes
+// are the route stage's. returned credits arrive late, so they select thresholds instead of passing an adder
 wire [3:0] fits;
 
-genvar b;
 generate
     for (b = 0; b < 4; b = b + 1) begin : bank
         reg  [CREDIT_BITS-1:0] credits;
-        reg  [2:0]             taken;
+        reg  [8:1]             credits_at_least;
+        reg  [4:1]             claimed_at_least;
+        wire [4:1]             taken_at_least = claimed_at_least & {4{popped}};
+        wire [2:0]             taken;
         wire [CREDIT_BITS-1:0] available;
+        wire [8:1]             available_reaches;
+        wire [4:1]             available_at_least;
+        wire [2:0]             returned = credit_count[3*b +: 3];
+        wire [8:1]             credits_at_least_next;
         wire [3:0]             lane_to_bank;
-        wire [2:0]             survivors;
-        wire [3:0]             survivors_at_least;
-        wire [3:0]             available_at_least;
+        wire [4:1]             survivors_at_least;
+        genvar                 c;
 
+        // taken by the last pop
+        assign taken[2] = taken_at_least[4];
+        assign taken[1] = taken_at_least[2] & ~taken_at_least[4];
+        assign taken[0] = (taken_at_least[1] & ~taken_at_least[2]) | (taken_at_least[3] & ~taken_at_least[4]);
+        assign available = credits - {{(CREDIT_BITS-3){1'b0}}, taken};
+
+        // available after the last pop
+        for (j = 1; j <= 4; j = j + 1) begin : threshold
+            assign available_at_least[j] = credits_at_least[j]
+                                         & (~taken_at_least[1] | credits_at_least[j+1])
+                                         & (~taken_at_least[2] | credits_at_least[j+2])
+                                         & (~taken_at_least[3] | credits_at_least[j+3])
+                                         & (~taken_at_least[4] | credits_at_least[j+4]);
+        end
+
+        // next thresholds
+        for (j = 1; j <= 8; j = j + 1) begin : next_threshold
+            wire [7:0] reach;
+
+            assign available_reaches[j] = available >= j;
+
+            for (c = 0; c < 8; c = c + 1) begin : returned_value
+                if (c >= j) begin : covered
+                    assign reach[c] = returned == c;
+                end else begin : short
+                    assign reach[c] = (returned == c) & available_reaches[j-c];
+                end
+            end
+
+            assign credits_at_least_next[j] = |reach;
+        end
+
+        // survivors for this bank
         for (j = 0; j < 4; j = j + 1) begin : bank_lane
             assign lane_to_bank[j] = survivor[j] & (head_bank[2*j +: 2] == b);
         end
 
-        assign available = credits - {{(CREDIT_BITS-3){1'b0}}, taken};
-
-        // fits unless some survivor count passes the credits
-        assign survivors_at_least[0] = |lane_to_bank;
-        assign survivors_at_least[1] = (lane_to_bank[0] & lane_to_bank[1]) | (lane_to_bank[2] & lane_to_bank[3]) | ((lane_to_bank[0] | lane_to_bank[1]) & (lane_to_bank[2] | lane_to_bank[3]));
-        assign survivors_at_least[2] = (lane_to_bank[0] & lane_to_bank[1] & (lane_to_bank[2] | lane_to_bank[3])) | (lane_to_bank[2] & lane_to_bank[3] & (lane_to_bank[0] | lane_to_bank[1]));
-        assign survivors_at_least[3] = &lane_to_bank;
-        assign available_at_least[0] = available >= 1;
-        assign available_at_least[1] = available >= 2;
-        assign available_at_least[2] = available >= 3;
-        assign available_at_least[3] = available >= 4;
+        assign survivors_at_least[1] = |lane_to_bank;
+        assign survivors_at_least[2] = (lane_to_bank[0] & lane_to_bank[1]) | (lane_to_bank[2] & lane_to_bank[3]) | ((lane_to_bank[0] | lane_to_bank[1]) & (lane_to_bank[2] | lane_to_bank[3]));
+        assign survivors_at_least[3] = (lane_to_bank[0] & lane_to_bank[1] & (lane_to_bank[2] | lane_to_bank[3])) | (lane_to_bank[2] & lane_to_bank[3] & (lane_to_bank[0] | lane_to_bank[1]));
+        assign survivors_at_least[4] = &lane_to_bank;
         assign fits[b] = ~|(survivors_at_least & ~available_at_least);
-
-        assign survivors = {2'b00, lane_to_bank[0]} + {2'b00, lane_to_bank[1]} + {2'b00, lane_to_bank[2]} + {2'b00, lane_to_bank[3]};
 
         always @(posedge clk) begin
             if (!reset_n) begin
                 credits <= CREDIT_RESET;
-                taken <= 3'd0;
+                // every legal WQ_DEPTH is 8 or more
+                credits_at_least <= {8{1'b1}};
+                claimed_at_least <= 4'd0;
             end else begin
-                credits <= available + {{(CREDIT_BITS-3){1'b0}}, credit_count[3*b +: 3]};
-                taken <= pop ? survivors : 3'd0;
+                credits <= available + {{(CREDIT_BITS-3){1'b0}}, returned};
+                credits_at_least <= credits_at_least_next;
+                claimed_at_least <= survivors_at_least;
             end
         end
     end
@@ -123,7 +179,7 @@ endgenerate
 
 assign pop = head_valid & (&fits);
 
-// route stage
+// route stage loads
 wire route_clk;
 
 clock_gate u_route_gate (
@@ -134,32 +190,30 @@ clock_gate u_route_gate (
 );
 
 always @(posedge route_clk) begin
-    route_hash <= head_fold ^ {4{key}};
+    route_bank <= head_bank;
+    route_fold <= head_fold;
     route_type <= head_type;
     route_target <= head_target;
 end
 
 always @(posedge clk) begin
     if (!reset_n) begin
-        route_valid <= 4'd0;
+        popped <= 1'b0;
+        route_lane <= 4'd0;
         route_flush <= 1'b0;
+        route_match <= 4'd0;
+        broadcast_match <= 4'd0;
     end else begin
-        route_valid <= survivor & {4{pop}};
+        popped <= pop;
+        route_lane <= survivor;
         route_flush <= flush_token;
+        route_match <= next_match_head;
+        broadcast_match <= match_ahead;
     end
 end
 
 // broadcast stage, drives the banks straight from its flops
-wire [15:0] route_mask;
-
-generate
-    for (b = 0; b < 4; b = b + 1) begin : route_bank
-        for (j = 0; j < 4; j = j + 1) begin : route_bank_lane
-            assign route_mask[4*b+j] = route_valid[j] & (route_hash[22*j +: 2] == b);
-        end
-    end
-endgenerate
-
+// the key is applied here, unchanged since the head because only a configuration packet changes it
 wire broadcast_clk;
 
 clock_gate u_broadcast_gate (

@@ -7,7 +7,7 @@ module longbill_btb_tb;
     localparam int LOOKUP_LATENCY = 5;
     localparam int HISTORY_LATENCY = 7;
     localparam int WAIT_LIMIT = 8;
-    localparam int WQ_DEPTH = 16;
+    localparam int WQ_DEPTH = 24;
 
     // longest dec_ready low stretch under lookups pinned to one bank. a blocked head holds at
     // most 3 credits against a need of at most 4, so once the lanes in the router stages and
