@@ -24,3 +24,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+
+# the top-level bench simulates the history partition's register files too
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]

@@ -24,3 +24,8 @@ hold = { scan_en = 0 }
 ports = ["scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and the chains are stitched after placement"
+
+# the top-level bench simulates the banks' SRAMs too
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
