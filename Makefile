@@ -4,3 +4,4 @@ LEVEL ?= btb_bank
 all: place
 
 include flow/flow.mk
+include flow/ci.mk

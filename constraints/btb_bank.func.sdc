@@ -19,8 +19,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
-# clk has no driving cell, because write_timing_model would add it to every arc of the partition's views
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets: registers next to the pins, the rest of the cycle outside
@@ -36,7 +35,7 @@ set_output_delay {*}$outside -max 650 $lookup_outputs
 set_output_delay {*}$outside -min 0 $lookup_outputs
 
 # allocation and credits
-set allocation_inputs [get_ports {alloc_mask[*] alloc_set[*] alloc_tag[*] alloc_type[*] alloc_target[*] alloc_epoch flush}]
+set allocation_inputs [get_ports {alloc_mask[*] alloc_set[*] alloc_tag[*] alloc_type[*] alloc_target[*] flush}]
 set_input_delay {*}$outside -max 650 $allocation_inputs
 set_input_delay {*}$outside -min 0 $allocation_inputs
 set_output_delay {*}$outside -max 650 [get_ports {credit_count[*]}]

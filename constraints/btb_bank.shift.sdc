@@ -19,8 +19,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x64]
 
 # drivers and loads
-# clk has no driving cell, because write_timing_model would add it to every arc of the partition's views
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets: 30% of the shift period outside
@@ -34,7 +33,7 @@ set_output_delay {*}$outside -max 3000 [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]
 
 # functional ports, timed too so that no endpoint is left unconstrained
-set functional_inputs [get_ports {lkp_valid lkp_set[*] lkp_tag[*] alloc_mask[*] alloc_set[*] alloc_tag[*] alloc_type[*] alloc_target[*] alloc_epoch flush rst_n}]
+set functional_inputs [get_ports {lkp_valid lkp_set[*] lkp_tag[*] alloc_mask[*] alloc_set[*] alloc_tag[*] alloc_type[*] alloc_target[*] flush rst_n}]
 set_input_delay {*}$outside -max 3000 $functional_inputs
 set_input_delay {*}$outside -min 0 $functional_inputs
 set functional_outputs [get_ports {rsp_valid rsp_hit rsp_way rsp_type[*] rsp_hyst[*] rsp_target[*] credit_count[*]}]

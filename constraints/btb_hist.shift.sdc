@@ -19,8 +19,7 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 
 # drivers and loads
-# clk has no driving cell, because write_timing_model would add it to every arc of the partition's views
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
 set_load 10 [all_outputs]
 
 # port budgets: 30% of the shift period outside

@@ -1,7 +1,17 @@
 source flow/open.tcl
 set corner $::env(CORNER)
 open_stage 4_place $corner
-read_constraints func
+
+# write_timing_model adds the clock port's driving cell to every arc, so the views are written from a copy of the
+# constraints without drivers
+set constraints [open constraints/$level.func.sdc]
+set text [read $constraints]
+close $constraints
+set copy [open $out/views.$corner.sdc w]
+puts $copy [join [lsearch -all -inline -not -glob [split $text \n] set_driving_cell*] \n]
+close $copy
+read_sdc $out/views.$corner.sdc
+source $platform/setRC.tcl
 estimate_parasitics -placement
 
 # one corner a session, since with several loaded every view takes the slow clock to output

@@ -25,7 +25,26 @@ estimate_parasitics -placement
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_input_delay -no_output_delay -no_clock -multiple_clock -loops -generated_clocks
 set setup_log [string trim [utl::teeStringEnd]]
-if {$setup_log ne ""} {
+
+# OpenSTA passes no clock edge through a gate whose SE is held at 1, so in shift mode the registers behind
+# the gates show as unconstrained, although sign-off times them
+set gated {}
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    dict set gated [string map {\\ ""} [[$iterm getInst] getName]] 1
+  }
+}
+set open_lines {}
+foreach line [split $setup_log \n] {
+  if {$mode eq "shift" && [regexp {^\s+(\S+)/\w+$} $line -> owner] && [dict exists $gated $owner]} continue
+  if {[regexp {^Warning: There are \d+ unconstrained endpoints} $line]} continue
+  if {[string trim $line] ne ""} {
+    lappend open_lines $line
+  }
+}
+if {[llength $open_lines]} {
+  puts [join [lrange $open_lines 0 9] \n]
   fail "check_setup in $mode is not clean"
 }
 
@@ -71,6 +90,7 @@ foreach inst [$block getInsts] {
 if {$unconnected} {
   fail "$unconnected supply pins left unconnected"
 }
+
 # cells are not on their rows before detailed placement, so only the grid itself is traced there
 set grid_only [expr {$stage eq "4_place" ? {} : "-floorplanning"}]
 foreach net {VDD VSS} {

@@ -1,7 +1,11 @@
 LEVELS := btb_bank btb_hist longbill_btb
 PARTITIONS := btb_bank btb_hist
 CORNERS := slow fast
-RTL_FILES ?= $(sort $(wildcard rtl/*.v rtl/*.sv))
+VIEW_CORNERS := slow typical fast
+
+# each level reads the sources that its design file lists, unless RTL_FILES names others
+design_file = $(firstword $(wildcard designs/$(1).json) design.json)
+sources = $(or $(RTL_FILES),$(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(call design_file,$(1))))
 
 YOSYS ?= yosys
 OPENROAD ?= openroad -no_splash -threads 4 -exit
@@ -26,19 +30,20 @@ endef
 
 COMMON := flow/settings.tcl flow/open.tcl
 
-# partition views read by the top
-VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef $(foreach corner,$(CORNERS),build/$(partition)/$(partition)_$(corner).lib))
+# partition views: the top's flow reads the slow and fast ones, and sign-off the typical one too
+VIEWS := $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef $(foreach corner,$(VIEW_CORNERS),build/$(partition)/$(partition)_$(corner).lib))
+TOP_VIEWS := $(filter-out %_typical.lib,$(VIEWS))
 
 define level_rules
-build/$(1)/stamps/synth: $$(RTL_FILES) flow/synth.tcl flow/settings.tcl FORCE
+build/$(1)/stamps/synth: $$(call sources,$(1)) $$(call design_file,$(1)) flow/synth.tcl flow/settings.tcl FORCE
 	$$(stamp)
 
 build/$(1)/1_synth.v: build/$(1)/stamps/synth
 	@mkdir -p build/$(1)/logs
 	@echo "$(1): 1_synth"
-	@LEVEL=$(1) RTL_FILES="$$(RTL_FILES)" $$(YOSYS) -c flow/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 || { tail -25 build/$(1)/logs/1_synth.log; exit 1; }
+	@LEVEL=$(1) RTL_FILES="$$(call sources,$(1))" $$(YOSYS) -c flow/synth.tcl > build/$(1)/logs/1_synth.log 2>&1 || { tail -25 build/$(1)/logs/1_synth.log; exit 1; }
 
-build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $$(COMMON) flow/levels/$(1).tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/scan_swap.tcl $$(if $$(filter $(1),$$(PARTITIONS)),,$$(VIEWS)) FORCE
+build/$(1)/stamps/floorplan: build/$(1)/1_synth.v $$(COMMON) flow/levels/$(1).tcl flow/floorplan.tcl flow/floorplan/$(1).tcl flow/scan_swap.tcl $$(if $$(filter $(1),$$(PARTITIONS)),,$$(TOP_VIEWS)) FORCE
 	$$(stamp)
 
 build/$(1)/2_floorplan.odb: build/$(1)/stamps/floorplan
@@ -93,7 +98,7 @@ place: $(foreach corner,$(CORNERS),build/$(LEVEL)/reports/4_place_$(corner).summ
 	@cat $^
 abstract: $(filter build/$(LEVEL)/%,$(VIEWS))
 views: $(VIEWS)
-place-all: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),build/$(level)/reports/4_place_$(corner).summary.txt))
+place-all: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),build/$(level)/reports/4_place_$(corner).summary.txt)) $(VIEWS)
 
 clean-level:
 	rm -rf build/$(LEVEL)

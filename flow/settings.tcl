@@ -10,7 +10,7 @@ set sram_masters {fakeram_256x64 fakeregfile_64x64}
 set corners {slow fast}
 
 proc cell_libs {corner vt} {
-  set process [dict get {slow SS fast FF} $corner]
+  set process [dict get {slow SS typical TT fast FF} $corner]
   return [lsort [glob $::lib_dir/asap7sc7p5t_{AO,INVBUF,OA,SEQ,SIMPLE}_${vt}_${process}_nldm_*]]
 }
 

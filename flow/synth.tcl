@@ -32,7 +32,7 @@ if {$level ni $partitions} {
   }
 }
 
-# generic
+# generic, with fast carry chains and no full-adder cells, so that ABC maps the adders for delay
 synth -top $level -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 opt_clean -purge
 

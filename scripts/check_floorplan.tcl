@@ -26,8 +26,10 @@ proc near {a b} {
   return [expr {abs($a - $b) < 0.002}]
 }
 
-proc overlaps {box left bottom right top} {
-  return [expr {[$box xMax] > $left && [$box xMin] < $right && [$box yMax] > $bottom && [$box yMin] < $top}]
+proc overlaps {a b} {
+  lassign $a left bottom right top
+  lassign $b other_left other_bottom other_right other_top
+  return [expr {$right > $other_left && $left < $other_right && $top > $other_bottom && $bottom < $other_top}]
 }
 
 set die [$block getDieArea]
@@ -146,19 +148,43 @@ if {[info exists channel]} {
   }
 }
 
-# keep-outs around macros and in channels
+# keep-outs around macros and in channels: no row inside one, and once placement is legal, no cell
 lassign [lmap value $macro_halo { expr {round($value * $unit)} }] halo_x halo_y
-set intruders 0
+set keepouts [lmap macro $placed_macros {
+  set box [$macro getBBox]
+  list [$macro getName] [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+}]
+set crossed 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach {name keepout} [concat {*}$keepouts] {
+    if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+      incr crossed
+    }
+  }
+}
+if {$crossed} {
+  fail "$crossed rows run into macro keep-outs"
+}
+set first_row [lindex [$block getRows] 0]
+set legal 1
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || ![$inst isPlaced]} continue
-  set box [$inst getBBox]
-  foreach macro $placed_macros {
-    set keepout [$macro getBBox]
-    if {[overlaps $box [expr {[$keepout xMin] - $halo_x}] [expr {[$keepout yMin] - $halo_y}] [expr {[$keepout xMax] + $halo_x}] [expr {[$keepout yMax] + $halo_y}]]} {
-      incr intruders
-      if {$intruders <= 5} {
-        puts "  [$inst getName] is inside the keep-out of [$macro getName]"
+  if {![[$inst getMaster] isBlock] && [$inst isPlaced] && ([lindex [$inst getLocation] 0] - [[$first_row getBBox] xMin]) % [$first_row getSpacing]} {
+    set legal 0
+    break
+  }
+}
+set intruders 0
+if {$legal} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    foreach {name keepout} [concat {*}$keepouts] {
+      if {[overlaps [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] $keepout]} {
+        incr intruders
+        if {$intruders <= 5} {
+          puts "  [$inst getName] is inside the keep-out of $name"
+        }
       }
     }
   }
@@ -166,10 +192,9 @@ foreach inst [$block getInsts] {
 if {$intruders} {
   fail "$intruders cells inside macro keep-outs"
 }
+puts "keep-outs: rows checked, [expr {$legal ? {cells checked} : {cells not checked before detailed placement}}]"
 
 # pins
-set die_left [$die xMin]
-set die_right [$die xMax]
 set misplaced 0
 dict for {face patterns} $pin_faces {
   foreach pattern $patterns {
@@ -235,19 +260,17 @@ foreach layer $pin_layers {
   }
 }
 foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} {
-    foreach bterm [$net getBTerms] {
-      foreach bpin [$bterm getBPins] {
-        foreach box [$bpin getBoxes] {
-          if {[[$box getTechLayer] getName] ne $supply_pin_layer} {
-            fail "supply pin [$bterm getName] on [[$box getTechLayer] getName], not $supply_pin_layer"
-          }
-        }
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  set layers {}
+  foreach bterm [$net getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        dict set layers [[$box getTechLayer] getName] 1
       }
     }
-    if {[llength [$net getBTerms]] == 0} {
-      fail "supply net [$net getName] has no pins"
-    }
+  }
+  if {[dict keys $layers] ne [list $supply_pin_layer]} {
+    fail "supply net [$net getName] has pins on [expr {[dict size $layers] ? [dict keys $layers] : {no layer}}], not $supply_pin_layer"
   }
 }
 if {$supply_pin_layer ne $top_supply_layer} {
@@ -255,7 +278,8 @@ if {$supply_pin_layer ne $top_supply_layer} {
 }
 puts "layers: signals to $max_layer, supply pins on $supply_pin_layer"
 
-# scan flops and chains
+# scan flops and chains, each chain within the specification's length
+set chain_limit 500
 set plain 0
 set flops {}
 foreach inst [$block getInsts] {
@@ -333,11 +357,10 @@ if {$stitched == 0} {
     }
     if {$end eq ""} {
       fail "chain from [$bterm getName] reaches no scan output"
-    } elseif {$length > 500} {
+    } elseif {$length > $chain_limit} {
       fail "chain from [$bterm getName] has $length flops"
     }
     incr chains
-    set total($bterm) $length
   }
   puts "scan: $chains chains, $stitched of [llength $flops] flops stitched"
   if {$stitched != [llength $flops]} {

@@ -7,6 +7,24 @@ synth = "build/btb_hist/1_synth.v"
 odb = "build/btb_hist/6_final.odb"
 gds = "build/btb_hist/6_final.gds"
 
+# port budgets: registers next to the pins, 650 ps of the cycle outside the partition
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.650]
+output_ns = [0.0, 0.650]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+# scan shift, 30% of the 10 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/btb_hist.func.sdc"]

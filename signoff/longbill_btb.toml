@@ -7,6 +7,15 @@ synth = "build/longbill_btb/1_synth.v"
 odb = "build/longbill_btb/6_final.odb"
 gds = "build/longbill_btb/6_final.gds"
 
+# scan shift, 30% of the 10 ns period outside
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
 [[mode]]
 name = "func"
 sdc = ["constraints/longbill_btb.func.sdc"]
@@ -27,13 +36,13 @@ model = ["models/fakeregfile_64x64.v"]
 name = "btb_bank"
 lef = "build/btb_bank/btb_bank.lef"
 gds = "build/btb_bank/6_final.gds"
-lib = { slow = "build/btb_bank/btb_bank_slow.lib", fast = "build/btb_bank/btb_bank_fast.lib" }
+lib = { slow = "build/btb_bank/btb_bank_slow.lib", typical = "build/btb_bank/btb_bank_typical.lib", fast = "build/btb_bank/btb_bank_fast.lib" }
 
 [[macro]]
 name = "btb_hist"
 lef = "build/btb_hist/btb_hist.lef"
 gds = "build/btb_hist/6_final.gds"
-lib = { slow = "build/btb_hist/btb_hist_slow.lib", fast = "build/btb_hist/btb_hist_fast.lib" }
+lib = { slow = "build/btb_hist/btb_hist_slow.lib", typical = "build/btb_hist/btb_hist_typical.lib", fast = "build/btb_hist/btb_hist_fast.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -29,19 +29,23 @@ foreach inst $row {
   set x [expr {$x + [microns [$master getWidth]] + $channel}]
 }
 
-# south spine registers fenced under the history partition, so that the filter and the credit check stay short
+# south spine registers fenced around the history partition, so that the filter and the credit check stay short
+# the placer takes a region's bounding box, so the fence is one rectangle below the banks
 set block [ord::get_db_block]
 set hist [[$block findInst u_hist] getBBox]
 set region [odb::dbRegion_create $block south_logic]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [$hist xMin] [dbu [expr {$core_margin + $port_band}]] [$hist xMax] [expr {[$hist yMin] - [dbu [lindex $macro_halo 1]]}]
+odb::dbBox_create $region [expr {[$hist xMin] - [dbu $south_logic_reach]}] [dbu [expr {$core_margin + $port_band}]] \
+  [expr {[$hist xMax] + [dbu $south_logic_reach]}] [dbu [expr {$south_spine - [lindex $macro_halo 1]}]]
 set group [odb::dbGroup_create $region south_logic]
 set fenced 0
 foreach inst [$block getInsts] {
-  foreach module $south_logic {
-    if {[string match $module.* [$inst getName]]} {
+  set name [string map {\\ ""} [$inst getName]]
+  foreach pattern $south_logic {
+    if {[string match $pattern $name]} {
       $group addInst $inst
       incr fenced
+      break
     }
   }
 }

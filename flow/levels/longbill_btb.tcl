@@ -15,9 +15,11 @@ set macros {
   u_bank3 {master btb_bank orient R0}
 }
 
-# intake, filter, configuration decoder and router in the south spine under the history partition,
-# above a band of rows kept for the port buffers
-set south_logic {u_intake u_router}
+# intake, filter, configuration decoder and router in the south spine, within a bank's width of the
+# history partition and above a band of rows kept for the port buffers
+# the key and broadcast registers take the names of the top-level nets that they drive
+set south_logic {u_intake.* u_router.* u_config.* key\[* alloc_*}
+set south_logic_reach 86.4
 set port_band 2.16
 
 # pins

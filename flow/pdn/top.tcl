@@ -1,5 +1,5 @@
 # spines: rails with M5 and M6 straps
-define_pdn_grid -name core -pins M9
+define_pdn_grid -name core -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 4.32 -offset 1.08
