@@ -12,11 +12,13 @@ test: test-function ci-flow test-early check-floorplan-demo
 # bench and mutants of the three levels side by side
 test-function:
 	@mkdir -p build/signoff
-	@for level in $(LEVELS); do \
+	@pids=""; \
+	for level in $(LEVELS); do \
 	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 & \
+	  pids="$$pids $$!"; \
 	done; \
 	status=0; \
-	for job in $$(jobs -p); do wait $$job || status=1; done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
 	for level in $(LEVELS); do grep -E "^(PASS|FAIL|ERROR|OPEN)|survivor|SIGNOFF" build/signoff/ci_$$level.log; done; \
 	exit $$status
 

@@ -110,11 +110,11 @@ check-floorplan: $(CHECK_DB)
 	@LEVEL=$(LEVEL) DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 # the check must fail on a settings file that contradicts the layout, and on a missing database
-check-floorplan-demo: build/btb_bank/4_place.odb
+check-floorplan-demo: build/btb_bank/4_1_gplace.odb
 	@mkdir -p build/check_demo
 	@sed 's/u_way0 {master fakeram_256x64 edge west orient MY}/u_way0 {master fakeram_256x64 edge west orient R0}/' flow/levels/btb_bank.tcl > build/check_demo/btb_bank.tcl
 	@cmp -s flow/levels/btb_bank.tcl build/check_demo/btb_bank.tcl && { echo "check-floorplan-demo: the settings were not altered"; exit 1; } || true
-	@if LEVEL=btb_bank SETTINGS=build/check_demo/btb_bank.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/check_demo/wrong_settings.log 2>&1; then \
+	@if LEVEL=btb_bank DB=build/btb_bank/4_1_gplace.odb SETTINGS=build/check_demo/btb_bank.tcl $(OPENROAD) scripts/check_floorplan.tcl > build/check_demo/wrong_settings.log 2>&1; then \
 	  echo "check-floorplan-demo: a wrong settings file passed"; exit 1; fi
 	@grep -h "FAIL u_way0" build/check_demo/wrong_settings.log
 	@if LEVEL=btb_bank DB=build/check_demo/missing.odb $(OPENROAD) scripts/check_floorplan.tcl > build/check_demo/missing_database.log 2>&1; then \
