@@ -31,6 +31,33 @@ Levels and units
 
 The planned total is about 112,000 placed cells. The sizing parameter is ``WQ_DEPTH``, the write-queue depth of each bank, a parameter default of ``btb_bank`` (hardened blocks are instantiated without overrides). The top's credit counters use a parameter of the same name and value. ``WQ_DEPTH`` is set from the trial synthesis and placement within the allowed 8 to 24 (see Sizing).
 
+Sizing
+~~~~~~
+
+``WQ_DEPTH`` is 24. Each queue entry costs about 440 synthesized cells, and the trial placement (runs depth-24 and trial-2) measured:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized cells
+     - Flops
+     - Placed cells
+   * - ``btb_bank`` (each of four)
+     - 19,359
+     - 3,034
+     - 19,714
+   * - ``btb_hist``
+     - 11,712
+     - 1,796
+     - 12,709
+   * - ``longbill_btb`` (own cells)
+     - 8,306
+     - 2,927
+     - 12,360
+
+The placed total is 103,925 cells without taps, against the plan's 112,000. Depth 24, the largest allowed, comes nearest. The history partition is about half its planned size because its datapath is smaller than the plan estimated, and no logic is added to make up the difference. The clock trees and hold repair will add to every level.
+
 SRAMs are instantiated only through the wrappers ``sram_256x64`` and ``sram_64x64_2p``, and clock gates only through ``clock_gate``, which holds the kit's ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. Clock gates hold the write-queue and intake-buffer entries, which load far less often than every cycle. The branch predictor is the largest consumer of power in a recent out-of-order core (SimPoint-Based Microarchitectural Hotspot & Energy-Efficiency Analysis of RISC-V OoO CPUs, Section IV.B), so the unit gates what it can.
 
 Pipelines
@@ -217,7 +244,7 @@ Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. Th
 Floorplan
 ---------
 
-The die is a strip about six times as long as it is deep, held between the fetch unit to the north and decode to the south, which fix its depth of 90 um. From north to south it holds a north spine of 10 um, a row of partitions 66 um deep and a south spine of 14 um. West to east the row is ``u_bank0``, ``u_bank1``, ``u_hist``, ``u_bank2``, ``u_bank3``, with plain channels of 4 um between them (placement-blocked, power only, within the 12 um allowed). The history partition is 10 um shorter than the banks, and the south spine is deeper under it, where the intake, filter, configuration decoder and router sit.
+The die is a strip 498.96 um long and 90.72 um deep (5.5 to 1), held between the fetch unit to the north and decode to the south, which fix its depth. From north to south it holds a north spine of 10.80 um, a row of partitions 66.96 um deep and a south spine of 12.96 um. West to east the row is ``u_bank0``, ``u_bank1``, ``u_hist``, ``u_bank2``, ``u_bank3``, with plain channels of 4.32 um between them (placement-blocked, power only, within the 12 um allowed) and 4.32 um at each end. The history partition is 10.80 um shorter than the banks, and the south spine is deeper under it, where the intake, filter, configuration decoder and router sit in one fenced rectangle that reaches 86.4 um past each side of the history partition. All sizes are multiples of the 2.16 um outline grid, which the 0.27 um rows and the 0.054 um sites divide.
 
 Partitions route on M1 to M6, and M7 runs vertically, so no top-level wire can run along the strip over a partition. Every horizontal top-level bus runs in a spine. The north spine carries the lookup broadcast and the four responses and holds the lookup, checkpoint and history port registers above the history partition. The south spine carries the allocation broadcast (285 bits shared by the four banks, each with its own lane mask) and the credit returns. Top pins sit on M5 and M7 over the middle 200 um of each long edge, above and below the history partition.
 
@@ -228,6 +255,30 @@ Each partition's width follows from its synthesized standard-cell area, its fixe
 .. code-block:: none
 
    width = (cell_area / utilization + macro_area) / depth
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - Cell area at synthesis (um2)
+     - Macro area (um2)
+     - Depth (um)
+     - Outline (um)
+     - Starting utilization
+   * - ``btb_bank``
+     - 2,646
+     - 1,404
+     - 66.96
+     - 99.36 x 66.96
+     - 51.3%
+   * - ``btb_hist``
+     - 1,482
+     - 936
+     - 56.16
+     - 75.60 x 56.16
+     - 45.8%
+
+The widths are rounded to the outline grid, which leaves the starting utilization just under its target. Placement raised it to 57.9% in the bank and 53.1% in the history partition (run trial-2).
 
 Revisions
 ---------

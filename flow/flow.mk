@@ -130,3 +130,10 @@ ci-flow: build/btb_bank/4_1_gplace.odb
 	done
 	@LEVEL=btb_bank DB=build/btb_bank/4_1_gplace.odb $(OPENROAD) scripts/check_floorplan.tcl > build/btb_bank/logs/ci_floorplan.log 2>&1 || { grep -E "FAIL|Error" build/btb_bank/logs/ci_floorplan.log; exit 1; }
 	@tail -1 build/btb_bank/logs/ci_floorplan.log
+
+# the README's layout picture, rendered offscreen from a stage database
+PICTURE_STAGE ?= 4_place
+.PHONY: picture
+picture: build/longbill_btb/$(PICTURE_STAGE).odb
+	QT_QPA_PLATFORM=offscreen LEVEL=longbill_btb STAGE=$(PICTURE_STAGE) PICTURE=build/longbill_btb/layout_full.png openroad -no_splash -exit flow/picture.tcl > build/longbill_btb/logs/picture.log 2>&1
+	convert build/longbill_btb/layout_full.png -resize 1400x -strip doc/layout.png

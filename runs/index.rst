@@ -1,0 +1,93 @@
+Runs
+====
+
+Every run below used the project's own flow (``make place-all`` or one level of it) at 4 threads, at the SS corner with 5% on-chip variation, 33 ps setup uncertainty, ideal clocks, scan flops and clock gates in. No run has reached clock tree synthesis or routing yet, so overflow and DRC counts do not exist. The SRAMs have typical-only Liberty views derated by 10%, so every slack here is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 10 10 14 9 6 11 10
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS slow / fast (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Placed cells
+   * - trial-1
+     - 994599d
+     - ``btb_bank`` (``WQ_DEPTH`` 16)
+     - placement
+     - +129.3
+     - 0
+     - +11.5 / not read
+     - not run
+     - not run
+     - 2,366
+     - 15,999
+   * - trial-1
+     - 994599d
+     - ``btb_hist``
+     - placement
+     - +247.6
+     - 0
+     - +12.4 / not read
+     - not run
+     - not run
+     - 1,748
+     - 13,003
+   * - trial-1
+     - 994599d
+     - ``longbill_btb``
+     - placement
+     - -223.5
+     - -9,216.4
+     - +12.4 / not read
+     - not run
+     - not run
+     - 2,114
+     - 13,417
+   * - depth-24
+     - 5f69880
+     - ``btb_bank`` (``WQ_DEPTH`` 24)
+     - placement
+     - +69.1
+     - 0
+     - +11.5 / -2.2
+     - not run
+     - not run
+     - 2,985
+     - 19,714
+   * - trial-2
+     - bf13076
+     - ``btb_hist``
+     - placement
+     - +210.8
+     - 0
+     - +11.9 / -9.9
+     - not run
+     - not run
+     - 1,720
+     - 12,709
+   * - trial-2
+     - bf13076
+     - ``longbill_btb``
+     - placement
+     - +133.4
+     - 0
+     - +12.3 / +3.9
+     - not run
+     - not run
+     - 1,955
+     - 12,360
+
+Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
+
+Records:
+
+- `Trial placement and the write-queue depth <trial_placement.rst>`_
+- `Intake head cycle of the top <intake_head_cycle.rst>`_
