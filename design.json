@@ -75,8 +75,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/longbill_btb.func.sdc",
-      "constraints/longbill_btb.shift.sdc"
+      "constraints/longbill_btb.func.sdc"
     ]
   },
   "goal": {

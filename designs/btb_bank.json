@@ -73,8 +73,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/btb_bank.func.sdc",
-      "constraints/btb_bank.shift.sdc"
+      "constraints/btb_bank.func.sdc"
     ]
   },
   "goal": {

@@ -73,8 +73,7 @@
   "flow": {
     "config": "Makefile",
     "sdc": [
-      "constraints/btb_hist.func.sdc",
-      "constraints/btb_hist.shift.sdc"
+      "constraints/btb_hist.func.sdc"
     ]
   },
   "goal": {

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The architecture was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed for each before the RTL was written. The last column names the bench run (``+test=`` of the top-level testbench) or run record that covers it.
+The architecture was reviewed before design work by reviewers who had only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed for each before the RTL was written (DR-1 to DR-9). DR-10 was found while the bank was written, and the change it caused was reviewed again in the same way against the specification alone (DR-11 to DR-15). The last column names the bench run (``+test=`` of the top-level testbench) or run record that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -61,4 +61,29 @@ The architecture was reviewed before design work by reviewers who had only the r
      - Found while the bank was written, against the plan's fix for DR-5. Two flushes reach bank 2 in consecutive cycles while its queue holds entries from before the first. The one-bit epoch toggles twice, so the old entries count as current again and are written as valid, and recent writes from before both flushes match again and drop new allocations.
      - high
      - The epoch is removed. Flushes and allocations reach a bank in the order they left the intake head, so a flush marks every entry then queued as stale and empties the record of recent writes. The intake filter does not compare across a flush that lies between two router stages.
+     - ``test=config``
+   * - DR-11
+     - A branch Y is written under key 0. A key-write packet to K1 leaves the intake head in cycle 12, and a lookup accepted in cycle 12 for a PC that hashes under K1 to Y's set and tag compares in cycle 15, the cycle the flush reaches the bank, while Y's valid bit is still set. It returns Y's target from before the flush.
+     - medium
+     - A flush in a lookup's compare cycle wins over the hit, so the lookup misses and leaves the replacement bit alone.
+     - ``test=config``
+   * - DR-12
+     - Whether ``be_flush_valid`` clears the banks, empties the record of recent writes or cuts the intake compare was not stated, because "flush" named both kinds.
+     - low
+     - The interface names configuration flushes apart and states that the back-end flush only ends the history chain.
+     - ``test=chain``
+   * - DR-13
+     - Read literally, the intake filter dropped a taken report of PC Y behind a group that held Y as a not-taken lane, which never went to a bank.
+     - low
+     - The rule compares only with the lanes that the two groups ahead sent on to their banks, with the enable bit in force in the head cycle.
+     - ``test=dup``
+   * - DR-14
+     - The cycle in which a lane dropped at the enqueue returns its credit was not stated, so ``dec_ready`` could not be checked cycle by cycle when credits run short.
+     - low
+     - Every returned credit, from a leaving entry or a dropped lane, is usable by a pop two cycles later, and a bank returns at most five in one cycle.
+     - ``test=drain``
+   * - DR-15
+     - A flush that reaches a bank in a lookup's read cycle was cleared at the start of the compare cycle in the interface, but the pipeline table had the valid bits registered in the read cycle, which could keep them.
+     - low
+     - The valid bits registered in the read cycle include that cycle's flush clear, as the interface states.
      - ``test=config``

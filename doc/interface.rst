@@ -146,7 +146,7 @@ Addresses are 48 bits and halfword aligned, so PC and target ports carry bits 47
    * - ``be_flush_valid``
      - in
      - 1
-     - Back-end flush. It has no ready and is taken in every cycle that the unit is out of reset
+     - Back-end flush. It has no ready, is taken in every cycle that the unit is out of reset, and only ends the history chain
    * - ``rst_n``
      - in
      - 1
@@ -182,7 +182,7 @@ A lookup accepted in cycle *u* answers in cycle *u+5*, whichever bank it reads, 
 
 PC bits 47 to 45 take no part, so partial tags can alias. The key and the enable bit are those in force in cycle *u+1*. A lookup while the unit is disabled answers a miss and does not reach a bank.
 
-The bank's SRAM port is the lookup's in cycle *u+2* unless the bank's write queue takes it (see write draining). A lookup that loses the port answers a miss. Otherwise both ways are read, and in cycle *u+3* a way hits when its valid bit (as at the start of *u+3*) is set and its stored tag equals the lookup tag. When both ways hit, way 0 is returned. A hit sets the set's replacement bit to the way not hit, at the end of *u+3*. A miss answers ``lkp_rsp_hit`` = 0 with all data fields 0.
+The bank's SRAM port is the lookup's in cycle *u+2* unless the bank's write queue takes it (see write draining). A lookup that loses the port answers a miss. Otherwise both ways are read, and in cycle *u+3* a way hits when its valid bit (as at the start of *u+3*) is set and its stored tag equals the lookup tag. When both ways hit, way 0 is returned. A lookup whose cycle *u+3* is the cycle in which a flush reaches its bank misses, because the flush wins over the hit (a lookup accepted in the cycle a key write leaves the intake head is hashed with the new key, and must not see an entry from before the flush). A hit sets the set's replacement bit to the way not hit, at the end of *u+3*. A miss answers ``lkp_rsp_hit`` = 0 with all data fields 0.
 
 The entry is one 64-bit SRAM word:
 
@@ -209,7 +209,7 @@ A group is accepted when ``dec_valid`` and ``dec_ready`` are both 1. Its *histor
 
 An accepted group enters the intake port register in cycle *t* and the intake buffer (four groups deep) at the end of *t+1*. ``dec_ready`` in cycle *c+1* is 1 when the buffer count plus the group in the port register, at the start of *c+1*, is at most 3.
 
-The group at the head of the buffer in cycle *H* is hashed with the key in force in *H*. An allocation lane is dropped as a duplicate when an earlier allocation lane of the same group has the same set index and tag, or when the group that left the head in *H-1* holds a lane with the same set index and tag. It is also compared with the group that left in *H-2*, unless a flush left the head in *H-1* between them. The lanes that survive are counted per bank. The group leaves the head at the end of *H* only if every bank has a credit for each of its lanes. Otherwise it stays and is filtered again in the next cycle. Each bank has ``WQ_DEPTH`` credits after reset, one for each write-queue entry.
+The group at the head of the buffer in cycle *H* is hashed with the key in force in *H*. An allocation lane is dropped as a duplicate when an earlier allocation lane of the same group has the same set index and tag, or when the group that left the head in *H-1* sent a lane with the same set index and tag on to its bank. It is also compared with the lanes that the group that left in *H-2* sent on, unless a flush left the head in *H-1* between them. Whether the unit is enabled is decided by the enable bit in force in *H*. The lanes that survive are counted per bank. The group leaves the head at the end of *H* only if every bank has a credit for each of its lanes. Otherwise it stays and is filtered again in the next cycle. Each bank has ``WQ_DEPTH`` credits after reset, one for each write-queue entry.
 
 The surviving lanes reach their bank's allocation input register in cycle *H+3* and are enqueued at its end, in lane order. The bank drops a lane as a duplicate when its set and tag match an entry in the queue that is not stale, or one of the bank's last four writes since the last flush. A dropped lane returns its credit.
 
@@ -224,10 +224,12 @@ Each bank has a write queue of ``WQ_DEPTH`` entries and one SRAM port per way, u
 
 The write is forced when the queue holds at least ``WQ_DEPTH - 4`` entries at the start of the cycle, stale ones included, or when the head has waited eight cycles behind lookups. The wait counts each cycle in which a head that is not stale is present and not written, and restarts when an entry leaves the queue.
 
-A write goes to way 0 if its valid bit for that set is clear, else to way 1 if its bit is clear, else to the way named by the set's replacement bit. At the end of the cycle the way's valid bit is set and the replacement bit names the other way. When a hit and a write update one set's replacement bit in the same cycle, the write wins. An allocation never reads the SRAM. Each entry that leaves the queue, written or discarded, returns a credit. Credits reach the router two cycles after the entry leaves.
+A write goes to way 0 if its valid bit for that set is clear, else to way 1 if its bit is clear, else to the way named by the set's replacement bit. At the end of the cycle the way's valid bit is set and the replacement bit names the other way. When a hit and a write update one set's replacement bit in the same cycle, the write wins. An allocation never reads the SRAM. Each entry that leaves the queue, written or discarded, returns a credit, and so does each lane dropped at the enqueue. A credit returned in cycle *E* can be used by a pop in cycle *E+2*. A bank returns at most five credits in one cycle (one leaving entry and four dropped lanes).
 
 Configuration
 -------------
+
+In this section and in the allocation rules, a flush is a configuration flush: a packet with the flush bit or with a key write. The back-end flush only ends the history chain.
 
 A group whose lane 0 is valid with type 3'b111 is a configuration packet. Lanes 1 to 3 of such a group are ignored. A packet produces no allocation and no rebuilt history. It changes the configuration registers at the end of the cycle in which it leaves the intake buffer head, so it takes effect behind every older group and needs no credit.
 
@@ -341,7 +343,9 @@ Where requests meet
    * - Flush or key change with allocations queued
      - Queued entries become stale and are discarded with their credits returned. Valid bits clear
    * - Back-end flush in the cycle a group arrives
-     - The group is rebuilt first (it may continue the chain), then the chain ends
+     - The group is rebuilt first (it may continue the chain), then the chain ends. The banks and the intake are not affected
+   * - Lookup compared in the cycle a flush reaches its bank
+     - Misses, and the replacement bit is not changed
    * - Reset in mid-traffic
      - Every register of every level is reset in the same cycles, so no credit, queue entry or response crosses the reset
 

@@ -83,10 +83,10 @@ Lookup
      - hash with the key, enable check, bank select, north-spine broadcast, bank lookup input register
    * - *u+2*
      - bank
-     - SRAM port arbitration, address into both ways, valid bits of both ways selected and registered
+     - SRAM port arbitration, address into both ways, valid bits of both ways selected and registered (a flush in this cycle clears them)
    * - *u+3*
      - bank
-     - SRAM read data, tag compare on both ways, way select, replacement update, bank response register
+     - SRAM read data, tag compare on both ways (a flush in this cycle forces a miss), way select, replacement update, bank response register
    * - *u+4*
      - top
      - return along the north spine, merge of the four banks, response port register
@@ -111,7 +111,7 @@ Allocation
      - group registered at the south pins (intake port register)
    * - *t+1*
      - top
-     - group written into the intake buffer (a head register and a three-entry ring), PC part of the hash and the in-group duplicate check computed. A group that finds the head empty loads it directly, with the bank bits and enable of the configuration in force in the next cycle, and is compared with the router stage that the head's survivors will occupy
+     - group written into the intake buffer (a head register and a three-entry ring), PC part of the hash and the in-group duplicate check computed. A group that finds the head empty, or leaving in that cycle, loads it directly, with the bank bits and enable of the configuration in force in the next cycle, and is compared with the router stage that the head's survivors will occupy
    * - *H* (at least *t+2*)
      - top
      - configuration packets pop and change the key and enable. A branch group combines its registered matches against the two router stages with the registered credit thresholds, and pops

@@ -406,9 +406,10 @@ module btb_model #(
         hit_update = 1'b0;
         hit_set = compare[bank].set;
         hit_way = 1'b0;
+        // a flush reaching the bank in the compare cycle wins over the hit
         if (compare[bank].valid) begin
             next_response.valid = 1'b1;
-            if (!compare[bank].forced) begin
+            if (!compare[bank].forced && !(input_stage.valid && input_stage.flush)) begin
                 logic hit0;
                 logic hit1;
                 logic [63:0] word;

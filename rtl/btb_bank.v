@@ -273,8 +273,12 @@ always @(posedge clk) begin
     compare_tag_q <= lkp_tag_q;
 end
 
+// a flush in the compare cycle also wins over the hit. a lookup accepted in the cycle a key write pops
+// is hashed with the new key but compares in the cycle the flush arrives, and must not see an old entry
+wire [1:0] compare_live = compare_way_valid_q & {2{~flush_q}};
+
 bank_way_select u_way_select (
-    .way_valid (compare_way_valid_q),
+    .way_valid (compare_live),
     .lookup_tag(compare_tag_q),
     .way0_word (way0_word),
     .way1_word (way1_word),

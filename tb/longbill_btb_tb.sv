@@ -537,10 +537,11 @@ module longbill_btb_tb;
                     fail("ckpt_wr_ready low out of reset");
             end
 
-            // nothing accepted before a reset comes out after it
+            // nothing accepted before a reset comes out after it, and the key returns to 0
             if (in_reset) begin
                 lookups_pending.delete();
                 histories_pending.delete();
+                bench_key = '0;
                 foreach (tag_defined[tag])
                     tag_defined[tag] = 1'b0;
             end
@@ -1194,6 +1195,53 @@ module longbill_btb_tb;
             for (int slot = 0; slot < 160; slot++)
                 void'(push_lookup(lookup_hit(check_pc[slot], check_target[slot], check_kind[slot]), 0));
             run_until_idle(20);
+
+            reset_history_buffer();
+            reset_behind_group();
+        endtask
+
+        // the buffer holds ones before a reset. after it, checkpoints that append nothing start
+        // rebuilds whose outgoing bits come from positions that nothing has written since
+        task automatic reset_history_buffer();
+            int start;
+            int first_after;
+
+            for (int word = 0; word < 128; word++)
+                void'(push_ckpt(6'd30, checkpoint_with(9'(4 * word + 3), 15'($urandom)), 4'b1111, 3'd4, 0));
+            run_until_idle(4);
+
+            start = cycle + 2;
+            pulse_reset(start, 1);
+            first_after = start + 4;
+            for (int block = 0; block < 4; block++)
+                void'(push_ckpt(6'(31 + block), checkpoint_with(9'(128 * block + $urandom % 128), 15'($urandom)), 4'($urandom), 3'd0,
+                                first_after));
+            for (int block = 0; block < 4; block++) begin
+                void'(push_group(branches(6'(31 + block), 4), first_after + 6));
+                void'(push_group(branches(6'(31 + block), 4), first_after + 6));
+            end
+            run_until_idle(12);
+        endtask
+
+        // a one-cycle reset at each offset from a group's acceptance. the group's history comes out
+        // only when its cycle, 7 after acceptance, comes before the unit's reset cycle, 3 after the pulse
+        task automatic reset_behind_group();
+            for (int offset = 0; offset <= 8; offset++) begin
+                int t;
+                int group_id;
+
+                void'(push_ckpt(6'd35, checkpoint_with(9'($urandom), 15'($urandom)), 4'($urandom), 3'($urandom), 0));
+                run_until_idle(4);
+                t = cycle + 2;
+                group_id = push_group(branches(6'd35, 4), t);
+                void'(push_lookup(lookup_of(random47()), t));
+                pulse_reset(t + offset, 1);
+                run_to(t + offset + 12);
+                expect_accept(group_cycle(group_id), t, "group ahead of a reset");
+                expect_true(history_result.exists(group_id) == (offset + 3 > HISTORY_LATENCY),
+                            $sformatf("reset %0d cycles after a group: history %s", offset,
+                                      history_result.exists(group_id) ? "came out" : "missing"));
+            end
         endtask
 
         // DR-1: lookups pinned to bank 2 every cycle while reports go to it
@@ -1382,6 +1430,57 @@ module longbill_btb_tb;
                     gaps++;
             end
             expect_true(gaps > 0 && ready_low_cycles > 0, "block 7 groups were never held off by dec_ready");
+
+            // every buffer position through both insert paths, with the unit disabled so that the
+            // taken branches allocate nothing
+            void'(push_group(config_packet(1'b0, 22'd0, 1'b1, 1'b0, 1'b0), 0));
+            run_until_idle(8);
+            sweep_checkpoint_bits(1'b1);
+            sweep_checkpoint_bits(1'b0);
+            sweep_group_bits();
+            void'(push_group(config_packet(1'b0, 22'd0, 1'b1, 1'b1, 1'b0), 0));
+            run_until_idle(8);
+        endtask
+
+        // four-branch group whose lanes all go one way
+        function automatic group_item_t uniform(logic [5:0] tag, logic taken);
+            group_item_t group;
+            group = branches(tag, 4);
+            group.dir = {4{taken}};
+            return group;
+        endfunction
+
+        // checkpoint writes append four bits of one value at pointers four apart, from each pointer
+        // alignment. a group starting 5 past each pointer reads the four bits through table 0, and
+        // its own branches of the other value land where the next write appends, so that every
+        // appended bit changes its position before it is read
+        task automatic sweep_checkpoint_bits(logic value);
+            for (int alignment = 0; alignment < 4; alignment++) begin
+                int t;
+                t = cycle + 2;
+                for (int step = 0; step < 130; step++) begin
+                    logic [8:0] pointer;
+                    pointer = 9'(4 * step + alignment);
+                    void'(push_ckpt(6'd40, checkpoint_with(pointer, 15'($urandom)), {4{value}}, 3'd4, t + 2 * step));
+                    void'(push_ckpt(6'd42, checkpoint_with(pointer + 9'd5, 15'($urandom)), 4'($urandom), 3'd0, t + 2 * step + 1));
+                    void'(push_group(uniform(6'd42, !value), t + 2 * step + 2));
+                end
+                run_until_idle(12);
+            end
+        endtask
+
+        // chains of back-to-back four-branch groups, one lap of the buffer from each pointer
+        // alignment. each lap's branches go the other way from the lap before, so every inserted
+        // bit changes its position, and the next groups read it through table 0
+        task automatic sweep_group_bits();
+            for (int lap = 0; lap < 5; lap++) begin
+                int t;
+                t = cycle + 2;
+                void'(push_ckpt(6'd43, checkpoint_with(9'(4 * $urandom + lap % 4), 15'($urandom)), 4'($urandom), 3'd0, t));
+                for (int n = 0; n < 130; n++)
+                    void'(push_group(uniform(6'd43, lap % 2 == 0), t + 1 + n));
+                run_until_idle(12);
+            end
         endtask
 
         // DR-3: the same branch reported again around its first report's write; exactly one entry
@@ -1468,6 +1567,144 @@ module longbill_btb_tb;
                 run_until_idle(10);
             end
             run(10);
+
+            // every queue slot and recent-write entry of every bank against every lane
+            void'(push_group(config_packet(1'b0, 22'd0, 1'b0, 1'b0, 1'b1), 0));
+            run_until_idle(8);
+            for (int bank = 0; bank < 4; bank++) begin
+                sweep_queue_duplicates(bank);
+                sweep_recent_duplicates(bank, 1'b0);
+                sweep_recent_duplicates(bank, 1'b1);
+            end
+        endtask
+
+        // each set holds one entry, so the next branch of the set goes to way 1
+        task automatic expect_single_entries(int bank, logic [7:0] sets [$], logic [11:0] tags [$]);
+            logic [46:0] other_pc [$];
+
+            for (int first = 0; first < sets.size(); first += 4) begin
+                group_item_t group;
+                group = new_group(6'($urandom));
+                for (int lane = 0; lane < 4 && first + lane < sets.size(); lane++) begin
+                    other_pc.push_back(pc_for(bench_key, bank, int'(sets[first + lane]), tags[first + lane] ^ 12'h0c0));
+                    group = with_lane(group, lane, other_pc[first + lane], random47(), 3'($urandom % 7), 1'b1);
+                end
+                void'(push_group(group, 0));
+            end
+            run_until_idle(WQ_DEPTH + 16);
+
+            foreach (sets[entry]) begin
+                void'(push_lookup(lookup_hit_way(pc_for(bench_key, bank, int'(sets[entry]), tags[entry]), 1'b0), 0));
+                void'(push_lookup(lookup_hit_way(other_pc[entry], 1'b1), 0));
+            end
+            run_until_idle(10);
+        endtask
+
+        // duplicates of queued entries. lookups hold the bank's port in 11 of every 15 cycles, so
+        // the queue stays near the fillers' depth and each entry waits long enough to be reported
+        // again on every lane, in groups three cycles apart that the intake filter never compares.
+        // two laps of WQ_DEPTH entries in a row put an entry in every queue slot twice, the second
+        // lap with the complement of the first lap's set and tag
+        task automatic sweep_queue_duplicates(int bank);
+            logic [7:0]  sets [$];
+            logic [11:0] tags [$];
+            int          ids [$];
+            int          planned [$];
+            int          start;
+            int          t;
+
+            for (int entry = 0; entry < 2 * WQ_DEPTH; entry++) begin
+                logic [7:0]  set;
+                logic [11:0] tag;
+                set = 8'(entry % WQ_DEPTH);
+                tag = 12'h300 | 12'(entry % WQ_DEPTH);
+                sets.push_back(entry < WQ_DEPTH ? set : ~set);
+                tags.push_back(entry < WQ_DEPTH ? tag : ~tag);
+            end
+
+            // lookups with a gap in four of every fifteen cycles
+            start = cycle + 2;
+            for (int n = 0; n < 6 + 15 * sets.size() / 4 + 10; n++)
+                if (n % 15 != 2 && n % 15 != 6 && n % 15 != 10 && n % 15 != 14)
+                    void'(push_lookup(lookup_miss(pc_for(bench_key, bank, 120 + int'($urandom % 64), 12'hf00 | 12'($urandom % 256))),
+                                      start + n));
+
+            // fillers
+            t = start;
+            for (int filler = 0; filler < 2; filler++) begin
+                group_item_t group;
+                group = new_group(6'($urandom));
+                for (int lane = 0; lane < 4; lane++)
+                    group = with_lane(group, lane, pc_for(bench_key, bank, 100 + 4 * filler + lane, 12'h7f0), random47(), 3'd0, 1'b1);
+                ids.push_back(push_group(group, t));
+                planned.push_back(t);
+                t += 3;
+            end
+
+            // four new entries, then the same four once on each lane
+            for (int batch = 0; batch < sets.size() / 4; batch++) begin
+                for (int round = 0; round < 5; round++) begin
+                    group_item_t group;
+                    group = new_group(6'($urandom));
+                    for (int lane = 0; lane < 4; lane++) begin
+                        int entry;
+                        entry = 4 * batch + (round == 0 ? lane : (lane + round - 1) % 4);
+                        group = with_lane(group, lane, pc_for(bench_key, bank, int'(sets[entry]), tags[entry]), random47(),
+                                          3'($urandom % 7), 1'b1);
+                    end
+                    ids.push_back(push_group(group, t));
+                    planned.push_back(t);
+                    t += 3;
+                end
+            end
+            run_until_idle(WQ_DEPTH + 10);
+
+            foreach (ids[n])
+                expect_accept(group_cycle(ids[n]), planned[n], $sformatf("bank %0d queue duplicate group %0d", bank, n));
+            expect_single_entries(bank, sets, tags);
+        endtask
+
+        // duplicates of recent writes. with no lookups an entry is written in the cycle after it is
+        // queued, so with groups three cycles apart the queue is empty when a group reaches the bank,
+        // and the entry of the group r + 1 places back is the rth newest write. each group brings
+        // one new entry and repeats older ones on its other lanes, so every lane meets every age
+        task automatic sweep_recent_duplicates(int bank, bit complement);
+            localparam int GROUPS = 20;
+            logic [7:0]  sets [$];
+            logic [11:0] tags [$];
+            int          ids [GROUPS];
+            int          t;
+
+            for (int entry = 0; entry < GROUPS; entry++) begin
+                sets.push_back(complement ? ~(8'd32 + 8'(entry)) : 8'd32 + 8'(entry));
+                tags.push_back(complement ? ~(12'h500 | 12'(entry)) : 12'h500 | 12'(entry));
+            end
+
+            t = cycle + 2;
+            for (int index = 0; index < GROUPS; index++) begin
+                group_item_t group;
+                int fresh_lane;
+                fresh_lane = index % 4;
+                group = new_group(6'($urandom));
+                for (int lane = 0; lane < 4; lane++) begin
+                    int entry;
+                    if (lane == fresh_lane) begin
+                        entry = index;
+                    end else begin
+                        entry = index - 1 - ((lane - fresh_lane + 3) % 4 + index / 4) % 4;
+                        if (entry < 0)
+                            continue;
+                    end
+                    group = with_lane(group, lane, pc_for(bench_key, bank, int'(sets[entry]), tags[entry]), random47(),
+                                      3'($urandom % 7), 1'b1);
+                end
+                ids[index] = push_group(group, t + 3 * index);
+            end
+            run_until_idle(12);
+
+            for (int index = 0; index < GROUPS; index++)
+                expect_accept(group_cycle(ids[index]), t + 3 * index, $sformatf("bank %0d recent duplicate group %0d", bank, index));
+            expect_single_entries(bank, sets, tags);
         endtask
 
         // DR-5 and DR-10: flushes with a full queue, after which no pre-flush entry may hit. two
@@ -1717,6 +1954,55 @@ module longbill_btb_tb;
             run_until_idle(10);
             expect_true(lookup_result.exists(lookup_id) && lookup_result[lookup_id].way == 1'b0,
                         "a lookup that hits both ways did not return way 0");
+
+            sweep_sets();
+        endtask
+
+        // every set of every bank, emptied by a flush: A and B fill way 0 and way 1, C evicts way 0
+        // with the replacement bit at 0, hits on B then C leave it at 1, and D evicts way 1
+        task automatic sweep_sets();
+            logic [46:0] entry_pc [4][4][256];
+            logic [46:0] entry_target [4][4][256];
+            logic [2:0]  entry_kind [4][4][256];
+
+            void'(push_group(config_packet(1'b0, 22'd0, 1'b0, 1'b0, 1'b1), 0));
+            run_until_idle(8);
+
+            for (int entry = 0; entry < 4; entry++) begin
+                for (int set = 0; set < 256; set++) begin
+                    group_item_t group;
+                    group = new_group(6'(set % 64));
+                    for (int bank = 0; bank < 4; bank++) begin
+                        entry_pc[entry][bank][set] = pc_for(bench_key, bank, set, 12'h400 + 12'(entry));
+                        entry_target[entry][bank][set] = random47();
+                        entry_kind[entry][bank][set] = 3'($urandom % 7);
+                        group = with_lane(group, bank, entry_pc[entry][bank][set], entry_target[entry][bank][set],
+                                          entry_kind[entry][bank][set], 1'b1);
+                    end
+                    void'(push_group(group, 0));
+                end
+                run_until_idle(12);
+
+                // survivors of the eviction just made
+                if (entry >= 2) begin
+                    for (int set = 0; set < 256; set++) begin
+                        for (int bank = 0; bank < 4; bank++) begin
+                            lookup_item_t item;
+                            item = lookup_hit(entry_pc[entry - 1][bank][set], entry_target[entry - 1][bank][set],
+                                              entry_kind[entry - 1][bank][set]);
+                            item.check_way = 1'b1;
+                            item.way = entry == 2;
+                            void'(push_lookup(item, 0));
+                            item = lookup_hit(entry_pc[entry][bank][set], entry_target[entry][bank][set],
+                                              entry_kind[entry][bank][set]);
+                            item.check_way = 1'b1;
+                            item.way = entry == 3;
+                            void'(push_lookup(item, 0));
+                        end
+                    end
+                    run_until_idle(10);
+                end
+            end
         endtask
 
         // DR-8 and the interface cases at the ports
