@@ -5,16 +5,16 @@ EARLY_INPUTS := build/btb_bank/4_1_gplace.odb build/btb_hist/1_synth.v build/lon
 
 .PHONY: test test-function test-early
 
-# bench and mutants at three levels, the bank flow and its floorplan checks, three early runs, the checker's own bad inputs
+# bench, coverage and mutants at three levels, the bank flow and its floorplan checks, three early runs, the checker's own bad inputs
 test: test-function ci-flow test-early check-floorplan-demo
 	@echo "8 passed, 0 failed"
 
-# bench and mutants of the three levels side by side
+# bench, coverage and mutants of the three levels side by side
 test-function:
 	@mkdir -p build/signoff
 	@pids=""; \
 	for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 & \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out build/signoff/ci_$$level > build/signoff/ci_$$level.log 2>&1 & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; \

@@ -1,0 +1,81 @@
+Verification
+============
+
+The unit is verified at its top ports by one self-checking testbench (``tb/longbill_btb_tb.sv``) against a reference model (``model/btb_model.sv``). The model was written from the interface specification before the RTL and apart from it. It is a behavioural, cycle-exact model of the whole unit, with its own copy of the 2,048 entries and the 64 checkpoints. The bench drives the design and the model with the same inputs and compares every output in every cycle once reset has acted, valid or not. On its own it also checks that ready outputs are low in reset and in the first cycle after, that data outputs are 0 whenever their valid is 0, that every lookup answers exactly five cycles after acceptance and every branch group seven cycles after, and that nothing crosses a reset.
+
+The partitions are tested where they stand, through this bench (``dut.u_bank0`` to ``dut.u_bank3`` and ``dut.u_hist``).
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Purpose
+   * - ``test=workload``
+     - Lookups every cycle to bank 2 while three taken allocations a cycle go to banks 0, 1 and 3, then 700 full groups of not-taken branches. Prints ``FIGURE lookups_per_kcycle``, ``allocs_per_kcycle`` and ``rebuilt_branches_per_kcycle``, and gives the activity for power
+   * - ``test=random`` (seeds 1, 2, 3)
+     - 25,000 cycles each of random traffic on every port, with withdrawn offers, configuration packets, both flushes and checkpoint writes. Seed 2 sends more packets, seed 3 saturates one bank more often
+   * - ``test=reset``
+     - One-cycle and five-cycle resets in mid-traffic, every port offered from the first cycle after reset, a checkpoint write in the first accepted cycle and a rebuild of its tag (DR-4, DR-6), a history buffer filled with ones before a reset, and a reset at every offset of a rebuild in flight
+   * - ``test=drain``
+     - Lookups to one bank every cycle while reports go to it (DR-1): ``dec_ready`` low for at most 11 cycles, every allocation written
+   * - ``test=chain``
+     - Groups of one block across idle and stalled cycles, reused tags, a checkpoint write and a group of one tag in one cycle, a back-end flush beside a group (DR-2), and appended bits at every pointer alignment
+   * - ``test=dup``
+     - The same branch reported at every offset around its first report's write (DR-3), duplicates in a group, and duplicates against every queue slot and every recent-write entry of every bank on every lane
+   * - ``test=config``
+     - Flush and key change with a full queue, two flushes back to back (DR-5, DR-10), packets with other lanes valid, disable and enable
+   * - ``test=replace``
+     - Fills from empty, a hit and a write to one set in one cycle, back-to-back allocations to one set, a lookup that hits both ways (DR-7), and a fill-and-evict of every set of every bank
+   * - ``test=latency``
+     - Back-to-back lookups to far and near banks (DR-8), a lookup and a write to one bank in one cycle, a lookup of a queued allocation, forced misses
+
+All eleven runs take about 3 s of simulation together.
+
+Results
+-------
+
+From ``make test-function`` and ``signoff run --only coverage`` at every level, at commit 0340ec4:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - ``longbill_btb``
+     - ``btb_bank``
+     - ``btb_hist``
+   * - Bench
+     - 11 of 11 runs pass
+     - 11 of 11
+     - 11 of 11
+   * - Mutants, all modules
+     - 30 of 30 caught
+     - 29 of 30
+     - 30 of 30
+   * - Mutants, control logic
+     - 20 of 20
+     - 20 of 20
+     - 19 of 20
+   * - Line and branch coverage
+     - 100%, 99.2%
+     - 100%, 97.5%
+     - 100%, 100%
+
+The branch that is never taken is the saturation of the write-wait counter in the port arbiter, which the forced write at the wait limit makes unreachable.
+
+Two mutants survive, and no observation at the top ports can reveal either:
+
+- ``btb_bank``: the reset value of the bank's response hysteresis register. It differs only in reset and in the first cycle after, when no response can be valid, and data outputs are 0 while their valid is 0.
+- ``btb_hist``: the reset of the history partition's output data registers. They load with every valid result, so they differ only while ``hist_valid`` is 0, when the top's data outputs are 0.
+
+Known weaknesses
+----------------
+
+- The fold arithmetic is checked only against the model. A misreading shared by the model and the RTL would pass, although the bench checks the pointer, path bits, inserted bits, count, tag and latency on its own.
+- The rule that a lookup compared in a flush's cycle misses is covered by the random runs only, not by a directed case.
+- The random runs contain no resets, and the bench never drives ``scan_en``. Scan is left to the scan shift simulation of the netlists, which does not exist yet.
+- Credits and queue occupancy are checked only through ``dec_ready`` and through whether allocations land.
+- The gate-level simulation, equivalence and four-state checks need netlists from the later stages and have not run.

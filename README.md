@@ -28,7 +28,7 @@ Figures come from the runs in [runs/index.rst](runs/index.rst), all at placement
 | Placed cells | about 112,000 | 103,925 (without 5,770 taps), `WQ_DEPTH` 24 | trial-2, depth-24 |
 | Sign-off A0 and B0 | SIGNOFF PASS at every level | not run: the flow ends at placement | |
 
-The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, the mutant bars are met at every level, and all three levels are placed on the designed floorplan at the real clock. Clock trees, scan stitching, hold repair, routing, GDS, sign-off and the B0 ECO are still open, and the open sign-off items stand in [signoff/pending](signoff/pending). The figures above come from commit bf13076 (flow) with the RTL of 5f69880.
+The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage, and the mutant draws are caught at every level except two mutants that no port can show ([doc/verification.rst](doc/verification.rst)). All three levels are placed on the designed floorplan at the real clock. Clock trees, scan stitching, hold repair, routing, GDS, sign-off and the B0 ECO are still open, and the open sign-off items stand in [signoff/pending](signoff/pending). The figures above come from commit bf13076 (flow) with the RTL of 5f69880.
 
 ## Using it
 
@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan checker against two bad inputs. It takes about 25 minutes on 15 cores.
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan checker against two bad inputs. It took 15 minutes on 15 cores from a clean checkout.
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
@@ -59,5 +59,5 @@ The flow, one Tcl script per stage with a database saved after each, is driven b
 | `flow/` | synthesis, floorplan, power grid, placement, timing, views and CI checks |
 | `scripts/` | the floorplan and scan target check |
 | `signoff/` | sign-off configuration of each level, the locked limits and the pending list |
-| `doc/` | the specification, the interface specification and the design review |
+| `doc/` | the specification, the interface specification, the design review, verification and integration notes |
 | `runs/` | the table of runs and a record of each run that decided something |
