@@ -11,7 +11,7 @@ YOSYS ?= yosys
 OPENROAD ?= openroad -no_splash -threads 4 -exit
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE synth floorplan pdn gplace place place-all abstract views ci-flow check-floorplan check-floorplan-demo clean-level
+.PHONY: FORCE synth floorplan pdn gplace place cts grt place-all abstract views ci-flow check-floorplan check-floorplan-demo clean-level
 
 # a stamp holds the hashes of a stage's inputs and is rewritten only when they change,
 # so a fresh checkout with its build folder restored reruns nothing
@@ -89,6 +89,32 @@ endef
 
 $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 
+# partitions only: the top's tree is balanced against theirs
+define tree_rules
+build/$(1)/stamps/cts: build/$(1)/4_place.odb $$(COMMON) flow/levels/$(1).tcl flow/clocked.tcl flow/cts.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/5_cts.odb: build/$(1)/stamps/cts
+	$$(call run,$(1),flow/cts.tcl,5_cts)
+
+build/$(1)/stamps/grt: build/$(1)/5_cts.odb $$(COMMON) flow/levels/$(1).tcl flow/clocked.tcl flow/global_route.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/6_1_grt.odb: build/$(1)/stamps/grt
+	$$(call run,$(1),flow/global_route.tcl,6_1_grt)
+
+build/$(1)/stamps/5_cts_timing build/$(1)/stamps/6_1_grt_timing: build/$(1)/stamps/%_timing: build/$(1)/%.odb $$(COMMON) flow/clocked.tcl flow/timing.tcl constraints/$(1).func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/reports/5_cts_%.summary.txt: build/$(1)/stamps/5_cts_timing
+	$$(call run,$(1),flow/timing.tcl,5_cts_timing_$$*,STAGE=5_cts CORNER=$$*)
+
+build/$(1)/reports/6_1_grt_%.summary.txt: build/$(1)/stamps/6_1_grt_timing
+	$$(call run,$(1),flow/timing.tcl,6_1_grt_timing_$$*,STAGE=6_1_grt CORNER=$$*)
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call tree_rules,$(partition))))
+
 # stage targets for LEVEL
 synth: build/$(LEVEL)/1_synth.v
 floorplan: build/$(LEVEL)/2_floorplan.odb
@@ -98,6 +124,10 @@ place: $(foreach corner,$(CORNERS),build/$(LEVEL)/reports/4_place_$(corner).summ
 	@cat $^
 abstract: $(filter build/$(LEVEL)/%,$(VIEWS))
 views: $(VIEWS)
+cts: $(foreach corner,$(CORNERS),build/$(LEVEL)/reports/5_cts_$(corner).summary.txt)
+	@cat $^
+grt: $(foreach corner,$(CORNERS),build/$(LEVEL)/reports/6_1_grt_$(corner).summary.txt)
+	@cat $^
 place-all: $(foreach level,$(LEVELS),$(foreach corner,$(CORNERS),build/$(level)/reports/4_place_$(corner).summary.txt)) $(VIEWS)
 
 clean-level:
@@ -131,9 +161,16 @@ ci-flow: build/btb_bank/4_1_gplace.odb
 	@LEVEL=btb_bank DB=build/btb_bank/4_1_gplace.odb $(OPENROAD) scripts/check_floorplan.tcl > build/btb_bank/logs/ci_floorplan.log 2>&1 || { grep -E "FAIL|Error" build/btb_bank/logs/ci_floorplan.log; exit 1; }
 	@tail -1 build/btb_bank/logs/ci_floorplan.log
 
-# the README's layout picture, rendered offscreen from a stage database
+# layout pictures, rendered offscreen from a stage database: the README's top and each partition for runs/
 PICTURE_STAGE ?= 4_place
-.PHONY: picture
+.PHONY: picture pictures
 picture: build/longbill_btb/$(PICTURE_STAGE).odb
 	QT_QPA_PLATFORM=offscreen LEVEL=longbill_btb STAGE=$(PICTURE_STAGE) PICTURE=build/longbill_btb/layout_full.png openroad -no_splash -exit flow/picture.tcl > build/longbill_btb/logs/picture.log 2>&1
 	convert build/longbill_btb/layout_full.png -resize 1400x -strip doc/layout.png
+
+pictures: picture $(foreach partition,$(PARTITIONS),build/$(partition)/$(PICTURE_STAGE).odb)
+	@mkdir -p runs/pictures
+	@for level in $(PARTITIONS); do \
+	  QT_QPA_PLATFORM=offscreen LEVEL=$$level STAGE=$(PICTURE_STAGE) PICTURE=build/$$level/layout_full.png openroad -no_splash -exit flow/picture.tcl > build/$$level/logs/picture.log 2>&1 || exit 1; \
+	  convert build/$$level/layout_full.png -resize 700x -strip runs/pictures/$${level}_$(PICTURE_STAGE).png; \
+	done

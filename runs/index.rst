@@ -62,6 +62,17 @@ Every run below used the project's own flow (``make place-all`` or one level of 
      - not run
      - 2,985
      - 19,714
+   * - trial-3
+     - 0340ec4
+     - ``btb_bank`` (``WQ_DEPTH`` 24)
+     - placement
+     - +117.5
+     - 0
+     - +11.7 / -0.2
+     - not run
+     - not run
+     - 2,973
+     - 19,655
    * - trial-2
      - bf13076
      - ``btb_hist``
@@ -85,9 +96,10 @@ Every run below used the project's own flow (``make place-all`` or one level of 
      - 1,955
      - 12,360
 
-Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
+Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
 Records:
 
 - `Trial placement and the write-queue depth <trial_placement.rst>`_
 - `Intake head cycle of the top <intake_head_cycle.rst>`_
+- `Worst paths at placement <worst_paths.rst>`_
