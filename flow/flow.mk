@@ -172,5 +172,5 @@ pictures: picture $(foreach partition,$(PARTITIONS),build/$(partition)/$(PICTURE
 	@mkdir -p runs/pictures
 	@for level in $(PARTITIONS); do \
 	  QT_QPA_PLATFORM=offscreen LEVEL=$$level STAGE=$(PICTURE_STAGE) PICTURE=build/$$level/layout_full.png openroad -no_splash -exit flow/picture.tcl > build/$$level/logs/picture.log 2>&1 || exit 1; \
-	  convert build/$$level/layout_full.png -resize 700x -strip runs/pictures/$${level}_$(PICTURE_STAGE).png; \
+	  convert build/$$level/layout_full.png -resize 600x -colors 64 -strip runs/pictures/$${level}_$(PICTURE_STAGE).png; \
 	done
