@@ -2,8 +2,18 @@ source flow/open.tcl
 set stage $::env(STAGE)
 set corner $::env(CORNER)
 open_stage $stage $corner
-read_constraints func
-estimate_parasitics -placement
+if {[string match 4_* $stage]} {
+  read_constraints func
+} else {
+  source flow/clocked.tcl
+  read_clocked_constraints func
+}
+if {[string match 6_* $stage]} {
+  set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+  estimate_parasitics -global_routing
+} else {
+  estimate_parasitics -placement
+}
 set prefix $out/reports/${stage}_$corner
 
 # slack
@@ -17,13 +27,54 @@ puts $summary "setup_tns_ps [format %.1f [total_negative_slack -max]]"
 puts $summary "hold_wns_ps [format %.1f [worst_slack -min]]"
 puts $summary "hold_tns_ps [format %.1f [total_negative_slack -min]]"
 
+# clock tree
+if {![string match 4_* $stage]} {
+  report_clock_skew -digits 1 > $prefix.clock.rpt
+  report_clock_latency -digits 1 >> $prefix.clock.rpt
+  lassign [::clock_arrival::measure core_clk] name latencies means
+  set mean [dict get $means $corner]
+
+  # registers that a data port reaches directly
+  set data_inputs {}
+  foreach port [all_inputs] {
+    if {[get_full_name $port] ni {clk rst_n scan_en}} {
+      lappend data_inputs $port
+    }
+  }
+  set port_registers {}
+  foreach pin [concat [get_fanout -from $data_inputs -endpoints_only -flat] [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+    set name [get_full_name $pin]
+    if {[string first / $name] >= 0} {
+      dict set port_registers [string range $name 0 [string last / $name]-1] 1
+    }
+  }
+
+  set earliest 1.0
+  set latest -1.0
+  set port_skew 0.0
+  dict for {pin times} $latencies {
+    set time [dict get $times $corner]
+    set earliest [expr {min($earliest, $time)}]
+    set latest [expr {max($latest, $time)}]
+    if {[dict exists $port_registers [get_full_name [$pin instance]]]} {
+      set port_skew [expr {max($port_skew, abs($time - $mean))}]
+    }
+  }
+  puts $summary "clock_mean_latency_ps [format %.1f [expr {$mean * 1e12}]]"
+  puts $summary "clock_latency_range_ps [format %.1f [expr {$earliest * 1e12}]] [format %.1f [expr {$latest * 1e12}]]"
+  puts $summary "clock_skew_ps [format %.1f [expr {($latest - $earliest) * 1e12}]]"
+  puts $summary "port_registers [dict size $port_registers]"
+  puts $summary "port_register_skew_ps [format %.1f [expr {$port_skew * 1e12}]]"
+}
+
 # electrical
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $prefix.electrical.rpt
 puts $summary "slew_violations [sta::max_slew_violation_count]"
 puts $summary "capacitance_violations [sta::max_capacitance_violation_count]"
 
 # cells
-set counts [dict create cells 0 taps 0 flops 0 scan_flops 0 slvt 0 buffers 0 macros 0]
+set counts [dict create cells 0 taps 0 flops 0 scan_flops 0 slvt 0 buffers 0 hold_buffers 0 macros 0]
+set hold_area 0.0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
@@ -40,6 +91,10 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[string match DFF* $name] || [string match SDF* $name]} { dict incr counts flops }
   if {[string match SDF* $name]} { dict incr counts scan_flops }
   if {[regexp {^(BUF|HB)} $name]} { dict incr counts buffers }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    dict incr counts hold_buffers
+    set hold_area [expr {$hold_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+  }
 }
 dict for {key value} $counts {
   puts $summary "$key $value"
@@ -48,6 +103,9 @@ set core [ord::get_db_core]
 set core_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
 set cell_area [standard_cell_area]
 puts $summary "cell_area_um2 [format %.1f $cell_area]"
+puts $summary "hold_buffer_area_um2 [format %.1f $hold_area]"
+puts $summary "hold_buffer_share [format %.4f [expr {$hold_area / $cell_area}]]"
+puts $summary "slvt_share [format %.4f [expr {double([dict get $counts slvt]) / [dict get $counts cells]}]]"
 puts $summary "utilization [format %.3f [expr {$cell_area / ($core_area - [macro_area])}]]"
 close $summary
 report_cell_usage -verbose -file $prefix.cells.rpt

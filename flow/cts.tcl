@@ -1,0 +1,91 @@
+source flow/open.tcl
+source flow/clocked.tcl
+open_stage 4_place
+read_constraints func
+set_wire_rc -clock -layer $clock_layer
+set_dont_use $place_dont_use
+set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+
+# The tree builder gives macros a tree of their own, which clocks the SRAMs well ahead of their registers. Their clock
+# pins are taken off the net for the build and put on the register tree after it.
+set sram_clocks {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    if {![sta::is_clock [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]]} continue
+    set registers {}
+    foreach sink [[$iterm getNet] getITerms] {
+      if {[regexp {^(DFF|SDF)} [[[$sink getInst] getMaster] getName]] && [[$sink getMTerm] getName] eq "CLK"} {
+        lappend registers $sink
+      }
+    }
+    dict lappend sram_clocks [$inst getName] [list $iterm $registers]
+    $iterm disconnect
+  }
+}
+
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable
+
+# An SRAM's clock pins add 25 fF each, which on a register leaf net slowed its registers by about 40 ps. Each SRAM gets
+# a buffer of its own instead, fed two levels above the leaf of its nearest register. Its write data comes from
+# registers behind clock gates, whose branches arrive about 35 ps before the free registers at the SRAM's leaf, and
+# the SRAM wants 50 ps of hold, so the earlier clock saves hold buffers at its inputs for setup that they have to spare.
+proc feeding_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  error "clock net [$net getName] has no driver"
+}
+
+dict for {name pins} $sram_clocks {
+  lassign [lindex $pins 0] iterm registers
+  lassign [$iterm getAvgXY] found x y
+  set best 1e18
+  foreach sink $registers {
+    lassign [$sink getAvgXY] found sink_x sink_y
+    set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $sink
+      set location [list [microns $sink_x] [microns $sink_y]]
+    }
+  }
+  set feed [feeding_net [feeding_net [$nearest getNet]]]
+  set names {}
+  foreach entry $pins {
+    set iterm [lindex $entry 0]
+    $iterm connect $feed
+    lappend names $name/[[$iterm getMTerm] getName]
+  }
+  insert_buffer -buffer_cell $clock_sram_buffer -load_pins $names -location $location -buffer_name clkbuf_sram_$name -net_name clknet_sram_$name
+  puts "$names on [$feed getName] by clkbuf_sram_$name, beside [[$nearest getInst] getName]"
+}
+
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+
+# timing against the built tree
+read_clocked_constraints func
+estimate_parasitics -placement
+report_clock_skew -digits 1
+report_clock_latency -digits 1
+repair_timing -setup
+
+# Hold is repaired with scan_en free, so that the shift paths into the scan inputs are covered as well. Its own
+# setup at the core clock is no path of either mode, since both hold it constant.
+unset_case_analysis [get_ports scan_en]
+# The kit's delay cells are barred with the other weak cells, but they buy the same hold for about half the area of a
+# BUFx2.
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage 5_cts
