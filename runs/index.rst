@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below used the project's own flow (``make place-all`` or one level of it) at 4 threads, at the SS corner with 5% on-chip variation, 33 ps setup uncertainty, ideal clocks, scan flops and clock gates in. No run has reached clock tree synthesis or routing yet, so overflow and DRC counts do not exist. The SRAMs have typical-only Liberty views derated by 10%, so every slack here is an estimate.
+Every run below used the project's own flow (``make place-all`` or one level of it) at 4 threads, at the SS corner with 5% on-chip variation, 33 ps setup uncertainty, ideal clocks, scan flops and clock gates in. The first table ends at placement with ideal clocks. The second follows the partitions through their clock trees and global routing; no run has reached detailed routing, so there are no DRC counts. The SRAMs have typical-only Liberty views derated by 10%, so every slack here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -96,6 +96,68 @@ Every run below used the project's own flow (``make place-all`` or one level of 
      - 1,955
      - 12,360
 
+Runs after placement, at commit 5ca4683 (SS setup, clocks propagated through the built tree):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 10 10 14 9 6 11 10
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS slow / fast (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - cts-1
+     - 5ca4683
+     - ``btb_bank``
+     - clock tree
+     - +60.2
+     - 0
+     - +26.1 / +8.7
+     - not run
+     - not run
+     - 3,127
+     - 20,761
+   * - grt-1
+     - 5ca4683
+     - ``btb_bank``
+     - global route
+     - +3.0
+     - 0
+     - +32.0 / +14.6
+     - 0
+     - not run
+     - 3,128
+     - 20,765
+   * - cts-1
+     - 5ca4683
+     - ``btb_hist``
+     - clock tree
+     - +192.5
+     - 0
+     - +24.2 / +9.4
+     - not run
+     - not run
+     - 1,831
+     - 13,504
+   * - grt-1
+     - 5ca4683
+     - ``btb_hist``
+     - global route, failed
+     -
+     -
+     -
+     - 153 gcells
+     - not run
+     -
+     -
+
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
 Records:
@@ -103,3 +165,4 @@ Records:
 - `Trial placement and the write-queue depth <trial_placement.rst>`_
 - `Intake head cycle of the top <intake_head_cycle.rst>`_
 - `Worst paths at placement <worst_paths.rst>`_
+- `Clock tree and global route of the partitions <clock_tree_and_global_route.rst>`_

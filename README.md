@@ -17,7 +17,7 @@ Figures come from the runs in [runs/index.rst](runs/index.rst), all at placement
 | Scan shift clock | 100 MHz | not timed yet | |
 | Max transition, data / clock | 150 ps / 90 ps | 0 data violations; no clock tree yet | trial-2 |
 | SLVT share of cells | at most 32% | 0% | trial-2 |
-| Hold buffers | under 8% of cell area | not run | |
+| Hold buffers | under 8% of cell area | bank 1.4%, history 2.6% (partitions after their clock trees) | cts-1, grt-1 |
 | Starting utilization | bank 52%, history 46% | 51.3%, 45.8% (outlines snapped to the row and strap grid) | trial-2 |
 | Channels between partitions | at most 12 um | 4.32 um | trial-2 |
 | Static IR drop | 2.5% per rail (0.7% partition, 1.8% top) | not run | |
@@ -28,7 +28,7 @@ Figures come from the runs in [runs/index.rst](runs/index.rst), all at placement
 | Placed cells | about 112,000 | 103,925 (without 5,770 taps), `WQ_DEPTH` 24 | trial-2, depth-24 |
 | Sign-off A0 and B0 | SIGNOFF PASS at every level | not run: the flow ends at placement | |
 
-The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage, and the mutant draws are caught at every level except two mutants that no port can show ([doc/verification.rst](doc/verification.rst)). All three levels are placed on the designed floorplan at the real clock. Clock trees, scan stitching, hold repair, routing, GDS, sign-off and the B0 ECO are still open, and the open sign-off items stand in [signoff/pending](signoff/pending). The figures above come from commit bf13076 (flow) with the RTL of 5f69880.
+The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage, and the mutant draws are caught at every level except two mutants that no port can show ([doc/verification.rst](doc/verification.rst)). All three levels are placed on the designed floorplan at the real clock. Both partitions have their own clock trees with hold repaired (1.4% and 2.6% of cell area in hold buffers), and the bank routes globally with no overflow and +3.0 ps of setup slack, while the history partition still overflows at global route ([runs/clock_tree_and_global_route.rst](runs/clock_tree_and_global_route.rst)). The top's clock tree, scan stitching, detailed routing, GDS, sign-off and the B0 ECO are still open, and the open sign-off items stand in [signoff/pending](signoff/pending). The figures above come from commit bf13076 (flow) with the RTL of 5f69880.
 
 ## Using it
 
