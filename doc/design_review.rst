@@ -66,24 +66,24 @@ The architecture was reviewed before design work by reviewers who had only the r
      - A branch Y is written under key 0. A key-write packet to K1 leaves the intake head in cycle 12, and a lookup accepted in cycle 12 for a PC that hashes under K1 to Y's set and tag compares in cycle 15, the cycle the flush reaches the bank, while Y's valid bit is still set. It returns Y's target from before the flush.
      - medium
      - A flush in a lookup's compare cycle wins over the hit, so the lookup misses and leaves the replacement bit alone.
-     - ``test=config``
+     - ``test=random`` (seeds 1 to 3, every cycle against the model); no directed case yet
    * - DR-12
      - Whether ``be_flush_valid`` clears the banks, empties the record of recent writes or cuts the intake compare was not stated, because "flush" named both kinds.
      - low
      - The interface names configuration flushes apart and states that the back-end flush only ends the history chain.
-     - ``test=chain``
+     - ``test=chain`` and ``test=random``
    * - DR-13
      - Read literally, the intake filter dropped a taken report of PC Y behind a group that held Y as a not-taken lane, which never went to a bank.
      - low
      - The rule compares only with the lanes that the two groups ahead sent on to their banks, with the enable bit in force in the head cycle.
-     - ``test=dup``
+     - ``test=random``
    * - DR-14
      - The cycle in which a lane dropped at the enqueue returns its credit was not stated, so ``dec_ready`` could not be checked cycle by cycle when credits run short.
      - low
      - Every returned credit, from a leaving entry or a dropped lane, is usable by a pop two cycles later, and a bank returns at most five in one cycle.
-     - ``test=drain``
+     - ``test=drain`` and ``test=random``
    * - DR-15
      - A flush that reaches a bank in a lookup's read cycle was cleared at the start of the compare cycle in the interface, but the pipeline table had the valid bits registered in the read cycle, which could keep them.
      - low
      - The valid bits registered in the read cycle include that cycle's flush clear, as the interface states.
-     - ``test=config``
+     - ``test=random``
