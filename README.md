@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan checker against two bad inputs. It took 15 minutes on 15 cores from a clean checkout.
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan checker against two bad inputs. It took 16 minutes on 15 cores from a clean checkout with an empty HOME.
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
