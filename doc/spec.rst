@@ -125,7 +125,7 @@ Allocation
      - broadcast register, south-spine wires to every bank with a lane mask each
    * - *H+3*
      - bank
-     - allocation input register, enqueue duplicate match, enqueue
+     - allocation input register, enqueue duplicate match, enqueue. The clock gates of the entries from the tail on open for every arriving lane, so an entry beyond the survivors takes an unused word and stays invalid. Credits are taken for each lane sent, so those entries are free
    * - *H+4* or later
      - bank
      - SRAM write when the port is free or the write is forced
@@ -287,7 +287,7 @@ The derived width is rounded up to the outline grid, which for the history parti
 RTL freeze
 ----------
 
-The RTL of every level is frozen at commit e3aa936, the last change being the fixes of Design review DR-16 to DR-20. The first full pass ran on it. A later RTL change needs a reason from a report, a review or a failing test. The runs record Detailed routing of the partitions gives one: the bank's write-queue clock-gate enables wait for the enqueue duplicate match, and could be taken from the arriving lanes instead, which the pass did not yet do. The outlines that the starting utilizations give at this RTL, to join the limits:
+The RTL of every level is frozen at commit e3aa936, the last change being the fixes of Design review DR-16 to DR-20. The first full pass ran on it. A later RTL change needs a reason from a report, a review or a failing test. One has been made since, for the reason that the runs records Detailed routing of the partitions and First full pass give: the bank's write-queue clock gates, clocked about 120 ps ahead of the registers that launch their enables, missed setup at global route by 49.3 ps because each enable waited for the enqueue duplicate match. Each entry's gate now opens for every arriving lane from the tail on, counted from the registered lane mask, while the valid and stale bits still follow the survivors (Allocation). The outlines that the starting utilizations give at this RTL, to join the limits:
 
 .. list-table::
    :header-rows: 1

@@ -5,6 +5,7 @@ module bank_write_queue #(
     input  wire                clk,
     input  wire                reset,
     input  wire                scan_en,
+    input  wire [3:0]          lane_mask,
     input  wire [3:0]          enqueue,
     input  wire [31:0]         lane_set,
     input  wire [47:0]         lane_tag,
@@ -82,6 +83,24 @@ wire [DEPTH-1:0] entry_write = (tail_q & {DEPTH{count_ge1}})
                              | (tail_plus2 & {DEPTH{count_ge3}})
                              | (tail_plus3 & {DEPTH{count_ge4}});
 
+// Each entry's clock gate opens for every arriving lane, whether the duplicate match keeps it or not, so the
+// gate's enable comes from the lane-mask register alone and not through the match against the queue. Credits are
+// taken per lane sent, so the entries the arriving lanes could fill, from the tail on, are all free: an entry that
+// the gate opens beyond the survivors takes an unused word and stays invalid.
+wire [3:0] arriving = lane_mask;
+wire       arrive_ge1 = |arriving;
+wire       arrive_ge2 = (arriving[0] & (arriving[1] | arriving[2] | arriving[3]))
+                      | (arriving[1] & (arriving[2] | arriving[3]))
+                      | (arriving[2] & arriving[3]);
+wire       arrive_ge3 = (arriving[0] & arriving[1] & (arriving[2] | arriving[3]))
+                      | (arriving[2] & arriving[3] & (arriving[0] | arriving[1]));
+wire       arrive_ge4 = &arriving;
+
+wire [DEPTH-1:0] entry_open = (tail_q & {DEPTH{arrive_ge1}})
+                            | (tail_plus1 & {DEPTH{arrive_ge2}})
+                            | (tail_plus2 & {DEPTH{arrive_ge3}})
+                            | (tail_plus3 & {DEPTH{arrive_ge4}});
+
 wire [DEPTH-1:0] tail_next = count_ge4 ? tail_plus4
                            : count_ge3 ? tail_plus3
                            : count_ge2 ? tail_plus2
@@ -125,7 +144,7 @@ generate
 
         clock_gate u_gate (
             .clk        (clk),
-            .enable     (entry_write[entry]),
+            .enable     (entry_open[entry]),
             .test_enable(scan_en),
             .gated_clk  (gated_clk)
         );

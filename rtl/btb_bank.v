@@ -148,6 +148,7 @@ bank_write_queue #(
     .clk         (clk),
     .reset       (reset),
     .scan_en     (scan_en),
+    .lane_mask   (alloc_mask_q),
     .enqueue     (lane_enqueue),
     .lane_set    (lane_set),
     .lane_tag    (lane_tag),
