@@ -21,7 +21,7 @@ Runs
    * - ``test=reset``
      - One-cycle and five-cycle resets in mid-traffic, every port offered from the first cycle after reset, a checkpoint write in the first accepted cycle and a rebuild of its tag (DR-4, DR-6), a history buffer filled with ones before a reset, a reset at every offset of a rebuild in flight, and a checkpoint write whose appended bits reach the buffer stage in a reset cycle
    * - ``test=drain``
-     - Lookups to one bank every cycle while reports go to it (DR-1): ``dec_ready`` low for at most 11 cycles, every allocation written
+     - Lookups to one bank every cycle while reports go to it (DR-1): ``dec_ready`` low for at most 11 cycles, every allocation written. Then bursts behind lookups fill each bank in turn to its credit limit, so that the last group's lanes on the bank find exactly as many free queue entries as there are lanes. Each of the 15 lane patterns is sent this way, and those of two or more lanes again with the highest lane repeating a queued branch. Every branch must then hit with its own target
    * - ``test=chain``
      - Groups of one block across idle and stalled cycles, reused tags, a checkpoint write and a group of one tag in one cycle, a back-end flush beside a group and beside a marked checkpoint write (DR-2), configuration flushes and key writes between groups of one block (DR-19), and appended bits at every pointer alignment
    * - ``test=rebuild``
@@ -68,7 +68,7 @@ From ``signoff run --only lock,design,bench,coverage,mutants`` at every level at
 
 The branch that is never taken is the saturation of the write-wait counter in the port arbiter, which the forced write at the wait limit makes unreachable.
 
-One mutant survives: the reset value of the bank's response hysteresis register (``btb_bank``). It differs only in reset and in the first cycle after, when no response can be valid, and data outputs are 0 while their valid is 0. The history partition's earlier survivor, its local reset held off at the global history buffer, is now caught by a case in ``test=reset`` in which a marked checkpoint write two cycles ahead of a one-cycle reset must leave no bits in the buffer.
+Two mutants survive in the bank. The first is the reset value of the response hysteresis register. It differs only in reset and in the first cycle after, when no response can be valid, and data outputs are 0 while their valid is 0. The second holds one lane of the write queue's three-lane gate count at 1 (``arrive_ge3``), so that one clock gate too many opens when exactly two sparse lanes arrive. Under the credit rule that gate opens a valid entry only when the queue holds ``WQ_DEPTH - 2`` entries, and that entry is then the head, which the port arbiter writes out in the same cycle because the queue is over its high-water mark. The overwritten word is never read. The directed case in ``test=drain`` reaches exactly that state for every lane pattern in all four banks, and catches a gate count that opens two entries too many or one too few. The mutation check runs the bank with unconstrained inputs, where the mutant would differ, so it can neither prove it equivalent nor set it aside. The history partition's earlier survivor, its local reset held off at the global history buffer, is now caught by a case in ``test=reset`` in which a marked checkpoint write two cycles ahead of a one-cycle reset must leave no bits in the buffer.
 
 The testbench does not compare ``scan_out``, which the RTL ties low and the stitched netlists drive from the chains. The whole sign-off run of the history partition passed its gate-level simulation of the synthesized and final netlists on all twelve runs (First full pass).
 

@@ -8,6 +8,7 @@ module longbill_btb_tb;
     localparam int HISTORY_LATENCY = 7;
     localparam int WAIT_LIMIT = 8;
     localparam int WQ_DEPTH = 24;
+    localparam int HIGH_WATER = WQ_DEPTH - 4;
 
     // longest dec_ready low stretch under lookups pinned to one bank. a blocked head holds at
     // most 3 credits against a need of at most 4, so once the lanes in the router stages and
@@ -1407,6 +1408,109 @@ module longbill_btb_tb;
                 tick();
             background_bank = -1;
             run(20);
+            fill_to_credit_limit();
+        endtask
+
+        // each burst ends with a group whose lanes on the bank find the queue holding WQ_DEPTH less
+        // those lanes, so they can fill exactly the free entries from the tail. lookups every cycle
+        // hold the port until it lands, while the groups ahead bring the queue to HIGH_WATER less
+        // those lanes and a four-lane group brings it to the credit limit
+        task automatic fill_to_credit_limit();
+            int burst;
+
+            run_until_idle(WQ_DEPTH + 10);
+            burst = 0;
+            for (int dropped = 0; dropped < 2; dropped++) begin
+                for (int mask = 1; mask < 16; mask++) begin
+                    if (dropped == 1 && $countones(mask) < 2)
+                        continue;
+                    credit_limit_burst(burst % 4, 4'(mask), dropped == 1, burst);
+                    burst++;
+                end
+            end
+        endtask
+
+        // with dropped set, the highest lane of the mask repeats a queued branch, which the bank
+        // drops and whose credit it returns
+        task automatic credit_limit_burst(int bank, logic [3:0] mask, bit dropped, int burst);
+            logic [46:0] expect_pc [$];
+            logic [46:0] expect_target [$];
+            logic [2:0]  expect_kind [$];
+            int          sizes [$];
+            int          ids [$];
+            int          ahead;
+            int          repeated_lane;
+            int          t;
+
+            ahead = HIGH_WATER - $countones(mask);
+            while (ahead > 0) begin
+                sizes.push_back(ahead < 4 ? ahead : 4);
+                ahead -= 4;
+            end
+            sizes.push_back(4);
+            repeated_lane = -1;
+            if (dropped)
+                for (int lane = 0; lane < 4; lane++)
+                    if (mask[lane])
+                        repeated_lane = lane;
+
+            // lookups to the bank every cycle until the last group has landed
+            t = cycle + 2;
+            for (int n = 0; n < sizes.size() + 10; n++)
+                void'(push_lookup(lookup_miss(pc_for(bench_key, bank, int'($urandom % 256), {4'hf, 8'($urandom)})), t + n));
+
+            // groups ahead, every lane to the bank
+            foreach (sizes[index]) begin
+                group_item_t group;
+                group = new_group(6'(burst));
+                for (int lane = 0; lane < sizes[index]; lane++) begin
+                    expect_pc.push_back(pc_for(bench_key, bank, (burst * 29 + expect_pc.size()) % 256, 12'h600 + 12'(burst)));
+                    expect_target.push_back(random47());
+                    expect_kind.push_back(3'($urandom % 7));
+                    group = with_lane(group, lane, expect_pc[$], expect_target[$], expect_kind[$], 1'b1);
+                end
+                ids.push_back(push_group(group, t + index));
+            end
+
+            // last group, with the lanes outside the mask on the other banks
+            begin
+                group_item_t group;
+                group = new_group(6'(burst));
+                for (int lane = 0; lane < 4; lane++) begin
+                    logic [46:0] pc;
+                    if (lane == repeated_lane)
+                        pc = expect_pc[burst % 8];
+                    else if (mask[lane])
+                        pc = pc_for(bench_key, bank, (burst * 29 + expect_pc.size()) % 256, 12'h600 + 12'(burst));
+                    else
+                        pc = pc_for(bench_key, (bank + 1 + lane % 3) % 4, 250 + lane, 12'h700 + 12'(burst));
+                    group = with_lane(group, lane, pc, random47(), 3'($urandom % 7), 1'b1);
+                    if (lane != repeated_lane) begin
+                        expect_pc.push_back(pc);
+                        expect_target.push_back(group.target[47*lane +: 47]);
+                        expect_kind.push_back(group.kind[3*lane +: 3]);
+                    end
+                end
+                ids.push_back(push_group(group, t + sizes.size()));
+            end
+            run_until_idle(WQ_DEPTH + 10);
+            foreach (ids[index])
+                expect_accept(group_cycle(ids[index]), t + index, $sformatf("bank %0d burst %0d group %0d", bank, burst, index));
+
+            // every branch answers with its own target
+            foreach (expect_pc[slot])
+                void'(push_lookup(lookup_hit(expect_pc[slot], expect_target[slot], expect_kind[slot]), 0));
+            run_until_idle(10);
+
+            // move the tail of the bank's ring for its next burst
+            if (burst % 5 > 0) begin
+                group_item_t group;
+                group = new_group(6'(burst));
+                for (int lane = 0; lane < burst % 5; lane++)
+                    group = with_lane(group, lane, pc_for(bench_key, bank, 200 + lane, 12'h680 + 12'(burst)), random47(), 3'd0, 1'b1);
+                void'(push_group(group, 0));
+                run_until_idle(12);
+            end
         endtask
 
         // DR-2: groups of one fetch block across gaps, reused tags, and the order of a group, a
