@@ -67,6 +67,37 @@ dict for {name pins} $sram_clocks {
 
 estimate_parasitics -placement
 repair_clock_nets
+
+# clock transition
+# The history partition's first tree left 95.6 ps at a leaf buffer's input once routed, against 90 ps, where the
+# placement estimate had read well under it. Each clock buffer that drives a pin slower than 70 ps here is sized up a
+# step, three rounds at most.
+set clock_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_slew_target 70
+for {set round 1} {$round <= 3} {incr round} {
+  set slow_drivers {}
+  foreach pin [get_pins -hierarchical *] {
+    if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} continue
+    if {[get_property $pin slew_max] <= $clock_slew_target} continue
+    foreach driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      dict set slow_drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $slow_drivers] {
+    set inst [[ord::get_db_block] findInst $name]
+    set step [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if {$step < 0 || $step == [llength $clock_sizes] - 1} {
+      puts "clock driver $name ([[$inst getMaster] getName]) is not sized"
+      continue
+    }
+    replace_cell $name [lindex $clock_sizes [expr {$step + 1}]]
+    incr resized
+  }
+  puts "clock transition round $round: [dict size $slow_drivers] drivers over $clock_slew_target ps, $resized sized up"
+  if {!$resized} break
+  estimate_parasitics -placement
+}
 detailed_placement
 
 # timing against the built tree
@@ -74,7 +105,10 @@ read_clocked_constraints func
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_clock_latency -digits 1
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
 repair_timing -setup
+set_dont_use $place_dont_use
 
 # Hold is repaired with scan_en free, so that the shift paths into the scan inputs are covered as well. Its own
 # setup at the core clock is no path of either mode, since both hold it constant.

@@ -124,7 +124,7 @@ build/$(1)/stamps/cts: build/$(1)/4_place.odb $$(COMMON) flow/levels/$(1).tcl fl
 build/$(1)/5_cts.odb: build/$(1)/stamps/cts
 	$$(call run,$(1),$$(call cts_script,$(1)),5_cts)
 
-build/$(1)/stamps/grt: build/$(1)/5_cts.odb $$(COMMON) flow/levels/$(1).tcl flow/clocked.tcl flow/global_route.tcl $$(call grt_inputs,$(1)) constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/grt: build/$(1)/5_cts.odb $$(COMMON) flow/levels/$(1).tcl flow/routing/$(1).tcl flow/clocked.tcl flow/global_route.tcl $$(call grt_inputs,$(1)) constraints/$(1).func.sdc FORCE
 	$$(stamp)
 
 build/$(1)/6_1_grt.odb: build/$(1)/stamps/grt

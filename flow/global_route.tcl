@@ -2,10 +2,10 @@ source flow/open.tcl
 source flow/clocked.tcl
 open_stage 5_cts
 read_clocked_constraints func
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
-# M5 and M6 carry no cell pins, so they keep more of their tracks than the lower layers
-set_global_routing_layer_adjustment $min_layer-M4 0.25
-set_global_routing_layer_adjustment M5-$max_layer 0.10
+source flow/routing/$level.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_global_routing_layer_adjustment $min_layer-M4 $lower_layer_adjustment
+set_global_routing_layer_adjustment M5-$max_layer $upper_layer_adjustment
 
 set congestion $out/reports/6_1_grt.congestion.rpt
 file delete -force $congestion
@@ -16,14 +16,28 @@ estimate_parasitics -global_routing
 set_dont_use $place_dont_use
 repair_design
 
-# The bank's write-queue clock gates are clocked about 120 ps ahead of the gated registers that launch their enables,
-# and global-route parasitics cost those paths another 60 ps. Setup is repaired to a margin, so that detailed routing
-# starts with room to spare.
-set setup_margin 50
+# Global-route parasitics cost the bank's enqueue paths about 80 ps over the placement estimate, where the duplicate
+# match feeds every write-queue word. Setup is repaired with SLVT cells allowed, to a margin, so that detailed routing
+# starts with room to spare. Hold and slew repair keep to LVT.
+set setup_margin 25
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin
+set_dont_use $place_dont_use
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $congestion
+
+# The hold buffers' nets have no wires until the reroute above, and the history partition's first sign-off found 104
+# pins over the 150 ps data transition on them. Slews are repaired once more against the rerouted wires.
+estimate_parasitics -global_routing
+set cells [llength [[ord::get_db_block] getInsts]]
+repair_design
+set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
+puts "second slew repair: $added cells added"
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $congestion

@@ -82,6 +82,58 @@ proc lateness {} {
   return $found
 }
 
+# Gated branches
+# The tree builder hangs each clock gate on a leaf and builds the gated registers' own tree below it, so they arrive
+# late, and in the first pass hold at FF missed by 47.8 ps on the intake's head registers behind their gate. Each gate
+# whose registers land more than 15 ps after the mean is moved a level up the tree, at most three levels.
+proc registers_below {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match clkdelay* [$inst getName]]} {
+      set found [concat $found [registers_below [[$inst findITerm Y] getNet]]]
+    } elseif {[regexp {^(DFF|SDF)} $master]} {
+      lappend found [$inst getName]/[[$iterm getMTerm] getName]
+    }
+  }
+  return $found
+}
+
+proc feeding_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        return {}
+      }
+      return [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+  return {}
+}
+
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set registers [registers_below [[$inst findITerm GCLK] getNet]]
+  if {![llength $registers]} continue
+  for {set steps 0} {$steps <= 3} {incr steps} {
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [arrival $pin]}]
+    }
+    set late [expr {$total / [llength $registers] - [top_mean]}]
+    if {$late <= 15 || $steps == 3} break
+    set clock_pin [$inst findITerm CLK]
+    set up [feeding_net [$clock_pin getNet]]
+    if {$up eq ""} break
+    $clock_pin disconnect
+    $clock_pin connect $up
+    estimate_parasitics -placement
+  }
+  puts "[$inst getName]: [llength $registers] registers [format %+.1f $late] ps from the top's mean, moved up $steps levels"
+}
+
 # The partitions' trees are deeper than the top's, so the top's registers are delayed at the root of their tree until
 # the latest partition lands on their mean.
 set clock_delay_buffer BUFx4_ASAP7_75t_L
