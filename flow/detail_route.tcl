@@ -2,7 +2,9 @@ source flow/open.tcl
 source flow/clocked.tcl
 open_stage 6_1_grt
 read_clocked_constraints func
-set_routing_layers -signal $min_layer-$max_layer -clock $min_layer-$max_layer
+source flow/routing/$level.tcl
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+set_thread_count $route_threads
 
 # filler and decap in every free site
 set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L

@@ -4,8 +4,9 @@ open_stage 5_cts
 read_clocked_constraints func
 source flow/routing/$level.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-set_global_routing_layer_adjustment $min_layer-M4 $lower_layer_adjustment
-set_global_routing_layer_adjustment M5-$max_layer $upper_layer_adjustment
+foreach {layer adjustment} $layer_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set congestion $out/reports/6_1_grt.congestion.rpt
 file delete -force $congestion

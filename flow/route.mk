@@ -2,7 +2,7 @@
 .PHONY: route final gds-partitions
 
 define route_rules
-build/$(1)/stamps/route: build/$(1)/6_1_grt.odb $$(COMMON) flow/levels/$(1).tcl flow/clocked.tcl flow/detail_route.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/route: build/$(1)/6_1_grt.odb $$(COMMON) flow/levels/$(1).tcl flow/routing/$(1).tcl flow/clocked.tcl flow/detail_route.tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 
 build/$(1)/6_route.odb: build/$(1)/stamps/route

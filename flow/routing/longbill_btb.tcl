@@ -1,9 +1,10 @@
 # The top's spines hold few cells, so its layers keep more of their tracks than a partition's. With the partitions'
 # adjustments of 0.25 and 0.10, the nets between the spines found no room beside the history partition and 5,702
 # gcells overflowed; with these, 73 did after ten iterations.
-set lower_layer_adjustment 0.10
-set upper_layer_adjustment 0.05
+set layer_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
 
 # The tree was built for wires on M5. Routed on M2 and M3 (46 and 36 ohm/um against M5's 19), its branches along the
 # strip took up to 380 ps more, and hold at FF missed by 796 ps.
 set clock_min_layer M5
+
+set route_threads 4
