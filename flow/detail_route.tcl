@@ -6,9 +6,12 @@ source flow/routing/$level.tcl
 set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
 set_thread_count $route_threads
 
-# filler and decap in every free site
-set filler_cells {DECAPx10_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx1_ASAP7_75t_L
-  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# filler and decap in every free site, of each threshold voltage that setup repair has placed
+set filler_cells {}
+foreach vt {L SL} {
+  lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
 filler_placement $filler_cells
 global_connect
 check_placement -verbose

@@ -85,11 +85,15 @@ proc lateness {} {
 # Gated branches
 # The tree builder hangs each clock gate on a leaf and builds the gated registers' own tree below it, so they arrive
 # late, and in the first pass hold at FF missed by 47.8 ps on the intake's head registers behind their gate. Each gate
-# whose registers land more than 15 ps after the mean is moved a level up the tree, at most three levels.
+# whose registers land more than 15 ps after the mean is moved a level up the tree, at most three levels, and never
+# onto the port's own net, ahead of the delay stages below.
 proc registers_below {net} {
   set found {}
+  if {$net eq "NULL"} {
+    return $found
+  }
   foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
+    if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
     if {[string match BUF* $master] || [string match clkdelay* [$inst getName]]} {
@@ -102,6 +106,9 @@ proc registers_below {net} {
 }
 
 proc feeding_net {net} {
+  if {$net eq "NULL"} {
+    return {}
+  }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -118,20 +125,28 @@ foreach inst [$block getInsts] {
   set registers [registers_below [[$inst findITerm GCLK] getNet]]
   if {![llength $registers]} continue
   for {set steps 0} {$steps <= 3} {incr steps} {
+    set mean [top_mean]
     set total 0.0
+    set timed 0
     foreach pin $registers {
-      set total [expr {$total + [arrival $pin]}]
+      if {[catch {arrival $pin} time]} continue
+      set total [expr {$total + $time}]
+      incr timed
     }
-    set late [expr {$total / [llength $registers] - [top_mean]}]
+    if {!$timed} {
+      set late 0.0
+      break
+    }
+    set late [expr {$total / $timed - $mean}]
     if {$late <= 15 || $steps == 3} break
     set clock_pin [$inst findITerm CLK]
     set up [feeding_net [$clock_pin getNet]]
-    if {$up eq ""} break
+    if {$up eq "" || $up eq $clock_net} break
     $clock_pin disconnect
     $clock_pin connect $up
     estimate_parasitics -placement
   }
-  puts "[$inst getName]: [llength $registers] registers [format %+.1f $late] ps from the top's mean, moved up $steps levels"
+  puts "[$inst getName]: $timed of [llength $registers] registers timed, [format %+.1f $late] ps from the top's mean, moved up $steps levels"
 }
 
 # The partitions' trees are deeper than the top's, so the top's registers are delayed at the root of their tree until
