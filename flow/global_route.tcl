@@ -13,9 +13,12 @@ file delete -force $congestion
 global_route -allow_congestion -congestion_report_file $congestion -verbose
 
 # repair against the routed wires
+# Detailed routing moves wires off their global routes, and the history partition's second sign-off found 47 pins up
+# to 179 ps where global route had left none over 150 ps. Slews are repaired to 20% below the limit.
 estimate_parasitics -global_routing
 set_dont_use $place_dont_use
-repair_design
+set slew_margin 20
+repair_design -slew_margin $slew_margin
 
 # Global-route parasitics cost the bank's enqueue paths about 80 ps over the placement estimate, where the duplicate
 # match feeds every write-queue word. Setup is repaired with SLVT cells allowed, to a margin, so that detailed routing
@@ -36,7 +39,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $congest
 # pins over the 150 ps data transition on them. Slews are repaired once more against the rerouted wires.
 estimate_parasitics -global_routing
 set cells [llength [[ord::get_db_block] getInsts]]
-repair_design
+repair_design -slew_margin $slew_margin
 set added [expr {[llength [[ord::get_db_block] getInsts]] - $cells}]
 puts "second slew repair: $added cells added"
 global_route -start_incremental

@@ -85,8 +85,7 @@ proc lateness {} {
 # Gated branches
 # The tree builder hangs each clock gate on a leaf and builds the gated registers' own tree below it, so they arrive
 # late, and in the first pass hold at FF missed by 47.8 ps on the intake's head registers behind their gate. Each gate
-# whose registers land more than 15 ps after the mean is moved a level up the tree, at most three levels, and never
-# onto the port's own net, ahead of the delay stages below.
+# whose registers land more than 15 ps after the mean is moved a level up the tree, at most three levels.
 proc registers_below {net} {
   set found {}
   if {$net eq "NULL"} {
@@ -105,16 +104,19 @@ proc registers_below {net} {
   return $found
 }
 
+# the net above a clock buffer of the tree, but never above the tree's roots, which take the delay stages below
 proc feeding_net {net} {
+  global tree_roots
   if {$net eq "NULL"} {
     return {}
   }
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set driver [$iterm getInst]
+      if {![string match BUF* [[$driver getMaster] getName]] || [$driver getName] in [lmap root $tree_roots { $root getName }]} {
         return {}
       }
-      return [[[$iterm getInst] findITerm A] getNet]
+      return [[$driver findITerm A] getNet]
     }
   }
   return {}
@@ -141,7 +143,7 @@ foreach inst [$block getInsts] {
     if {$late <= 15 || $steps == 3} break
     set clock_pin [$inst findITerm CLK]
     set up [feeding_net [$clock_pin getNet]]
-    if {$up eq "" || $up eq $clock_net} break
+    if {$up eq ""} break
     $clock_pin disconnect
     $clock_pin connect $up
     estimate_parasitics -placement
