@@ -23,3 +23,29 @@ proc repair_timing {args} {
   }
   repair_timing_all {*}$args
 }
+
+# The second slew repair adds about as many buffers here as the first (1,570 on 596 detoured nets), and its detailed
+# placement moved cells up to 57 um along the spines. The incremental reroute that follows was still in its congestion
+# iterations after 40 minutes, so the top has one slew repair and one reroute.
+rename repair_design repair_design_every
+set ::slew_repairs 0
+proc repair_design {args} {
+  if {[incr ::slew_repairs] > 1} {
+    puts "second slew repair skipped at this level"
+    return
+  }
+  repair_design_every {*}$args
+}
+
+rename global_route global_route_every
+set ::reroutes 0
+proc global_route {args} {
+  if {"-start_incremental" in $args && [incr ::reroutes] > 1} {
+    set ::reroute_skipped 1
+    return
+  }
+  if {"-end_incremental" in $args && [info exists ::reroute_skipped]} {
+    return
+  }
+  global_route_every {*}$args
+}
