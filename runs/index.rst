@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run below used the project's own flow (``make place-all`` or one level of it) at 4 threads, at the SS corner with 5% on-chip variation, 33 ps setup uncertainty, ideal clocks, scan flops and clock gates in. The first table ends at placement with ideal clocks. The second follows the partitions through their clock trees and global routing; the third follows the first full pass. The SRAMs have typical-only Liberty views derated by 10%, so every slack here is an estimate.
+Every run below used the project's own flow (``make place-all`` or one level of it) at 4 threads (detailed routing in the second pass at 5 and 6), at the SS corner with 5% on-chip variation, 33 ps setup uncertainty, ideal clocks, scan flops and clock gates in. The first table ends at placement with ideal clocks. The second follows the partitions through their clock trees and global routing; the third follows the first full pass, and the fourth the second. The SRAMs have typical-only Liberty views derated by 10%, so every slack here is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -242,6 +242,57 @@ First full pass, on the frozen RTL of e3aa936 (flow of commits 28b97fd to dd719e
      -
      - 16,915
 
+Second full pass, from an empty build folder on the RTL of 391637a (flow of the commits named; the history partition's figures come from sign-off, the others from ``flow/timing.tcl`` on placement or global-route estimates):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 10 10 14 9 6 11 10
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS slow / fast (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - pass-2
+     - 348cc00
+     - ``btb_hist``
+     - final, sign-off PASS
+     - +174.2
+     - 0
+     - +24.5 / +5.9
+     - 0
+     - 0
+     - 1,997.0
+     - 14,957
+   * - pass-2
+     - 9fffaad
+     - ``btb_bank``
+     - global route
+     - -19.1
+     - -29.1
+     - +2.7 / -6.7
+     - 0
+     - 4,130 after 6 router passes
+     - 3,406.5
+     - 23,269
+   * - pass-2
+     - c3932d2
+     - ``longbill_btb``
+     - clock tree
+     - +68.5
+     - 0
+     - +12.5 / +5.3
+     - not run
+     - not reached
+     - 2,444.3
+     - 15,984
+
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
 Records:
@@ -254,3 +305,4 @@ Records:
 - `Top-level clock tree <top_clock_tree.rst>`_
 - `Top-level global route <top_global_route.rst>`_
 - `First full pass <first_pass.rst>`_
+- `Second full pass <second_pass.rst>`_

@@ -33,3 +33,84 @@ Runs that failed
 - The bank's first detailed route stopped at once with ``DPL-0050`` (no filler for the SLVT implant) after setup repair had placed 76 SLVT cells. ``flow/detail_route.tcl`` now places LVT and SLVT filler.
 - The top's first gate balancing moved the route gate onto the buffers that clock-net repair puts on the port's net, above the root's delay stages, so that its 296 registers were clocked about 65 ps early. Hold at the tree started at -178 ps and took 3,204 buffers. With the moves stopped at the root, it started at -100 ps and took 298.
 - A post-route ECO stage (extraction, slew, setup and hold repair on the extracted wires, placement of the new cells in freed filler sites, incremental global route of their nets and detailed route) was tried on the history partition's routed database. The repair matched sign-off's slack exactly (+172.8 ps setup, +8.5 ps hold) and added 43 cells for 32 slew and 6 hold misses, but the incremental global route, started on a database that held no global routes, gave guides that left pins of about 600 nets unvisited, and detailed routing started at 755,082 violations. The stage was dropped, and the slews are repaired with a margin at global route instead.
+
+History partition
+-----------------
+
+The history partition reached a whole sign-off run that passed: ``SIGNOFF PASS btb_hist: 27 passed``, with ``frozen``, ``antenna``, ``rebuilt``, ``levels``, ``goals`` and ``faults`` not applicable. The run was made with ``--record`` (commit 348cc00), and its figures replace the first pass's in ``runs/signoff.csv``. An earlier whole run on the same flow without the slew margin at global route had found 47 data pins over 150 ps (worst 178.9 ps) and passed everything else.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First pass
+     - Second pass
+   * - Setup slack at SS, FF (func)
+     - +67.0 ps, +250.3 ps
+     - +174.2 ps, +303.5 ps
+   * - Hold slack at SS, FF
+     - +24.4 ps, +5.3 ps
+     - +24.5 ps, +5.9 ps
+   * - Clock latency, skew, port skew (SS)
+     - 188.9 ps, 42.0 ps, 23.5 ps
+     - 187.7 ps, 32.2 ps, 15.7 ps
+   * - Data pins over 150 ps at SS
+     - 104 (worst 220.8 ps)
+     - 0
+   * - Clock-net transition at SS (``make clock-transition-btb_hist``)
+     - 95.6 ps
+     - 84.2 ps
+   * - Static IR drop
+     - 0.750%
+     - 0.550%
+   * - Placed cells, cell area
+     - 15,149, 2,012.7 um2
+     - 14,957, 1,997.0 um2
+   * - Wire length, vias
+     - 135,980 um, 209,496
+     - 129,565 um, 202,981
+   * - Power on the workload
+     - 28.1 mW
+     - 28.1 mW
+   * - Detailed routing at 5 threads (4 in the first pass)
+     - 86 minutes, 9 passes
+     - about 40 minutes, 7 passes (10,064 violations after the first)
+
+.. image:: pictures/btb_hist_6_final.png
+
+Bank
+----
+
+The bank, on the new RTL, reached global route with setup at -19.1 ps (TNS -29.1 ps) and hold at +2.7 ps (SS) and -6.7 ps (FF), 11 slew violations, 23,269 cells at 65.8% utilization and 64 SLVT cells. The enqueue paths that the first pass repaired with a 50 ps setup margin and LVT cells now start at -100.7 ps after the global route and reach +26.0 ps after SLVT repair (81 of its 100 resized cells change only their threshold voltage). The incremental reroutes after hold and slew repair took the rest.
+
+.. code-block:: none
+
+   Iter | Removed Buffers | Resized Gates | Inserted Buffers | Area  |   WNS    | Viol Endpts | Worst
+      0 |               0 |             0 |                0 | +0.0% | -100.682 |        1658 | u_write_queue.entry_word[1079]/D
+  final |               0 |           100 |               25 | +0.1% |   26.012 |           0 | queue_tag[183]/D
+
+Its detailed routing at 6 threads converges far more slowly than the history partition's: 27,605 violations after the first pass, then 15,500, 15,187, 6,357, 4,754 and 4,130, about 30 minutes a pass. After the second pass, the violations lay on every layer from M2 to M6, most of them end-of-line keep-outs on M2 and M4 (3,471 and 2,098) and shorts on M2 to M4:
+
+.. code-block:: none
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl        0      0      0      0    443      0    391      0     82      0
+   EOL              0    839      0    375      0    396      0    124      0     23
+   Metal Spacing  163    340      0    834      0    404      0    147      0     30
+   Short            0   1175     66    797     19    766     25    226     18     55
+   eolKeepOut       0   3471      0   1205      0   2098      0    625      0    123
+
+The bank's cells fill 65.8% of its core after global route, against the history partition's 55.7%, and global route already uses 69.8% of M2's capacity (57.8% in the history partition). Raising the M2 to M4 adjustments, the usual cure, overflowed (Runs that failed). The bank's outline is frozen, so what is left is fewer cells: its 1,462 hold buffers (4.4% of cell area) and the repair buffers of global route.
+
+Top level
+---------
+
+The gate balancing brought every gated branch of the top within 29 ps of its registers' mean (the intake's head gate, limited by the root, +28.8 ps), and the tree's hold repair needed 298 buffers where it had needed 3,204. After the tree the top reads +68.5 ps of setup and +12.5 and +5.3 ps of hold at SS and FF, clock skew 129.0 ps at SS, with the five partitions' port registers within 9.3 ps of the top's mean and hold buffers at 7.3% of cell area.
+
+Its global route has no overflow after 16 extra iterations but detours some clock branches and long nets through the congested spines. On the routed wires, a level-1 net of the intake's head gate, whose pins lie between x = 91 and 244 um in the south spine, was routed up to the north spine and back (guides from y = 0.6 to 83.2 um), 82.5 fF of wire, and reached its leaf buffer 286 ps late at FF. Hold at FF then started at -244 ps with clock nets on M5 to M7, and at -465 ps on 1,242 endpoints with M4 added. The first slew repair added 1,570 buffers on 596 nets, and setup repair stopped at -144.9 ps on two scan outputs. The incremental reroute after that repair was still in its congestion iterations after 40 minutes, as in the first pass, and a full global route in its place was still running when this record was written.
+
+Not done
+--------
+
+- The bank's detailed routing had not converged, so neither the bank nor the top has a GDS or a sign-off run from this pass, and flat timing, the IR shares and the scan shift simulation on final netlists were not run.
+- The top's hold is not repaired at global route, and its clock branches detour in the spines. The top needs either more horizontal room in its spines or clock nets routed ahead of the signal nets.

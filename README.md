@@ -8,29 +8,29 @@ The picture is the top after its clock tree in the first full pass (run top-cts-
 
 ## Targets and results
 
-The RTL is frozen at commit e3aa936 (specification, RTL freeze). Figures come from the runs in [runs/index.rst](runs/index.rst) and from the bench run named. The first full pass ([runs/first_pass.rst](runs/first_pass.rst)) took every level through global routing and the history partition through GDS and a whole sign-off run. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+The RTL was frozen at commit e3aa936 and changed once since, for a reason that the first pass's reports gave (specification, RTL freeze). Figures come from the runs in [runs/index.rst](runs/index.rst) and from the bench run named. The second full pass ([runs/second_pass.rst](runs/second_pass.rst)) rebuilt every level with `make` from an empty build folder: the history partition went to GDS and passed a whole sign-off run, the bank was still in detailed routing and the top after its global route when the figures below were taken. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0 | history +67.0 ps (sign-off); bank -49.3 ps (TNS -492.5 ps), top +50.5 ps (global route) | first pass |
-| Hold at SS and FF | WNS >= 0 | history +24.4 / +5.3 ps (sign-off); bank +19.3 / +3.1 ps, top FF -47.8 ps (global route) | first pass |
-| Scan shift clock | 100 MHz | history +6.6 ns setup in `shift` (sign-off) | first pass |
-| Max transition, data / clock | 150 ps / 90 ps | history: 104 data pins over 150 ps (worst 220.8 ps); clock nets 95.6 ps at a leaf buffer input (own script), 23.4 ps at the registers | first pass |
-| SLVT share of cells | at most 32% | 0% at every level | first pass |
-| Hold buffers | under 8% of cell area | bank 5.1%, history 3.3%, top 8.5% (after its tree) | first pass |
-| Starting utilization | bank 52%, history 46% | 52.0%, 45.5% | first pass |
+| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0 | history +174.2 ps (sign-off); bank -19.1 ps (TNS -29.1 ps), top -144.9 ps on two scan outputs (global route) | second pass |
+| Hold at SS and FF | WNS >= 0 | history +24.5 / +5.9 ps (sign-off); bank +2.7 / -6.7 ps (global route); top +12.5 / +5.3 ps after its tree, not repaired at global route | second pass |
+| Scan shift clock | 100 MHz | history +6.7 ns setup in `shift` (sign-off) | second pass |
+| Max transition, data / clock | 150 ps / 90 ps | history: no data pin over 150 ps (sign-off), 84.2 ps on clock nets (own script) | second pass |
+| SLVT share of cells | at most 32% | history 0%; bank 64 SLVT cells of 23,269 at global route | second pass |
+| Hold buffers | under 8% of cell area | history 2.3% (own script, final); top 7.3% after its tree | second pass |
+| Starting utilization | bank 52%, history 46% | 52.0%, 45.5% | second pass |
 | Channels between partitions | at most 12 um | 4.32 um | first pass |
-| Static IR drop | 2.5% per rail (0.7% partition, 1.8% top) | history 0.750% (VDD), over its 0.7% | first pass |
+| Static IR drop | 2.5% per rail (0.7% partition, 1.8% top) | history 0.550% (sign-off) | second pass |
 | Lookup latency | at most 6 cycles | exactly 5 | bench `test=latency` |
 | Lookups per kcycle | 1,000 | 1,000 | bench `test=workload` |
 | Allocations per kcycle, sustained | 3,000 | 3,000 | bench `test=workload` |
 | Rebuilt branches per kcycle | 4,000 | 4,000 | bench `test=workload` |
-| Placed cells | about 112,000 | about 124,400 at global route (4 x 23,094 bank, 15,149 history, about 16,900 top counted by the detailed placer) | first pass |
-| Sign-off A0 and B0 | SIGNOFF PASS at every level | history: SIGNOFF OPEN, 26 checks passed, `electrical` and `ir` pending with their figures; bank and top: no run yet | first pass |
+| Placed cells | about 112,000 | about 124,000 at global route (4 x 23,269 bank, 14,957 history, about 16,000 top after its tree) | second pass |
+| Sign-off A0 and B0 | SIGNOFF PASS at every level | history: SIGNOFF PASS (27 checks); bank and top: no run yet | second pass |
 
-The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage, and the mutant draws are caught at every level except the mutants that no port can show ([doc/verification.rst](doc/verification.rst)). A second review of the plan found six cases; four were fixed in the RTL (restart ordering, predicted branches in the rebuild, the back end's history correction, the configuration flush and the history chain), one in the bank (a branch held in both ways), and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains (so far on the placed netlists).
+The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains (so far on the placed netlists).
 
-The history partition passed every check of a whole sign-off run except the data-net transition and its IR share, which stand in [signoff/pending](signoff/pending) with their figures. The bank was still in detailed routing and the top after global routing when this pass was recorded, so neither has a GDS or a sign-off run yet, and the project's own scripts that read every level's sign-off run (flat timing, IR shares) have not run. The clock-net transition script ran on the history partition alone. `make signoff` has not yet completed from a clean checkout.
+The history partition is signed off at A0's targets. The bank's detailed routing converges slowly at 65.8% utilization (27,605 violations after its first pass, 4,130 after its sixth), and the top's global route detours some clock branches and long nets through its congested spines, so neither has a GDS or a sign-off run yet, and the project's scripts that read every level's sign-off run (flat timing, IR shares, scan shift on final netlists) have not run. `make signoff` has not completed for every level.
 
 ## Using it
 
@@ -40,7 +40,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 17 minutes from a clean checkout of commit 39cd602 with an empty HOME, on a machine shared with layout runs.
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 18 minutes from a clean checkout of commit c3932d2 with an empty HOME, on a machine shared with layout runs.
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
@@ -51,7 +51,7 @@ The flow, one Tcl script per stage with a database saved after each, is driven b
     make own-checks                  # flat timing, four-state simulation, shares, clock transition, IR shares
     make scan-shift                  # the gate-level scan shift simulation of the final netlists
 
-`make signoff` takes hours and runs outside CI; each partition's detailed routing took 1.5 hours or more at 4 threads in the first pass. Each own script has a `-demo` target that feeds it a bad input ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)). `build/` holds every result and is never committed.
+`make signoff` takes hours and runs outside CI. In the second pass the history partition's detailed routing took about 40 minutes at 5 threads and the bank's more than 2.5 hours at 6. Each own script has a `-demo` target that feeds it a bad input ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)). `build/` holds every result and is never committed.
 
 ## Contents
 
