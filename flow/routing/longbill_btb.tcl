@@ -1,7 +1,8 @@
-# The top's spines hold few cells, so its layers keep more of their tracks than a partition's. With the partitions'
-# adjustments of 0.25 and 0.10, the nets between the spines found no room beside the history partition and 5,702
-# gcells overflowed; with these, 73 did after ten iterations.
-set layer_adjustments {M2 0.10 M3 0.10 M4 0.10 M5 0.05 M6 0.05 M7 0.05}
+# The top's spines hold few cells, so its layers keep all of their tracks. With the partitions' adjustments of 0.25
+# and 0.10, the nets between the spines found no room beside the history partition and 5,702 gcells overflowed. With
+# 0.10 and 0.05, global route needed 16 extra iterations and routed a level-1 net of the intake's head gate through the
+# north spine (82.5 fF); with none, it needed 7, used 9% less wire, and that net took 41.5 fF.
+set layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 
 # The tree was built for wires on M5. Routed on M2 and M3 (46 and 36 ohm/um against M5's 19), its branches along the
 # strip took up to 380 ps more, and hold at FF missed by 796 ps. On M5 to M7 alone, a branch's horizontal wires had
@@ -24,9 +25,10 @@ proc repair_timing {args} {
   repair_timing_all {*}$args
 }
 
-# The second slew repair adds about as many buffers here as the first (1,570 on 596 detoured nets), and its detailed
-# placement moved cells up to 57 um along the spines. The incremental reroute that follows was still in its congestion
-# iterations after 40 minutes, so the top has one slew repair and one reroute.
+# The slew repair adds 1,570 buffers on 596 detoured nets, and the detailed placement after it moves cells up to 57 um
+# along the spines. The incremental reroute of the nets that this touches was still in its congestion iterations after
+# 40 minutes, in this pass and in the first, where a full global route takes about ten. The top is therefore routed
+# again in full after its repair, and given one slew repair.
 rename repair_design repair_design_every
 set ::slew_repairs 0
 proc repair_design {args} {
@@ -40,11 +42,15 @@ proc repair_design {args} {
 rename global_route global_route_every
 set ::reroutes 0
 proc global_route {args} {
-  if {"-start_incremental" in $args && [incr ::reroutes] > 1} {
-    set ::reroute_skipped 1
+  if {"-start_incremental" in $args} {
+    incr ::reroutes
     return
   }
-  if {"-end_incremental" in $args && [info exists ::reroute_skipped]} {
+  if {"-end_incremental" in $args} {
+    if {$::reroutes > 1} {
+      return
+    }
+    global_route_every {*}[lsearch -all -inline -not -exact $args -end_incremental]
     return
   }
   global_route_every {*}$args
