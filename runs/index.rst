@@ -278,7 +278,7 @@ Second full pass, from an empty build folder on the RTL of 391637a (flow of the 
      - -29.1
      - +2.7 / -6.7
      - 0
-     - 4,130 after 6 router passes
+     - 3,564 after 8 router passes
      - 3,406.5
      - 23,269
    * - pass-2

@@ -89,7 +89,7 @@ The bank, on the new RTL, reached global route with setup at -19.1 ps (TNS -29.1
       0 |               0 |             0 |                0 | +0.0% | -100.682 |        1658 | u_write_queue.entry_word[1079]/D
   final |               0 |           100 |               25 | +0.1% |   26.012 |           0 | queue_tag[183]/D
 
-Its detailed routing at 6 threads converges far more slowly than the history partition's: 27,605 violations after the first pass, then 15,500, 15,187, 6,357, 4,754 and 4,130, about 30 minutes a pass. After the second pass, the violations lay on every layer from M2 to M6, most of them end-of-line keep-outs on M2 and M4 (3,471 and 2,098) and shorts on M2 to M4:
+Its detailed routing at 6 threads converges far more slowly than the history partition's: 27,605 violations after the first pass, then 15,500, 15,187, 6,357, 4,754, 4,130, 3,772 and 3,564, about 30 minutes a pass. After the second pass, the violations lay on every layer from M2 to M6, most of them end-of-line keep-outs on M2 and M4 (3,471 and 2,098) and shorts on M2 to M4:
 
 .. code-block:: none
 
@@ -107,10 +107,12 @@ Top level
 
 The gate balancing brought every gated branch of the top within 29 ps of its registers' mean (the intake's head gate, limited by the root, +28.8 ps), and the tree's hold repair needed 298 buffers where it had needed 3,204. After the tree the top reads +68.5 ps of setup and +12.5 and +5.3 ps of hold at SS and FF, clock skew 129.0 ps at SS, with the five partitions' port registers within 9.3 ps of the top's mean and hold buffers at 7.3% of cell area.
 
-Its global route has no overflow after 16 extra iterations but detours some clock branches and long nets through the congested spines. On the routed wires, a level-1 net of the intake's head gate, whose pins lie between x = 91 and 244 um in the south spine, was routed up to the north spine and back (guides from y = 0.6 to 83.2 um), 82.5 fF of wire, and reached its leaf buffer 286 ps late at FF. Hold at FF then started at -244 ps with clock nets on M5 to M7, and at -465 ps on 1,242 endpoints with M4 added. The first slew repair added 1,570 buffers on 596 nets, and setup repair stopped at -144.9 ps on two scan outputs. The incremental reroute after that repair was still in its congestion iterations after 40 minutes, as in the first pass, and a full global route in its place was still running when this record was written.
+Its global route has no overflow after 16 extra iterations but detours some clock branches and long nets through the congested spines. On the routed wires, a level-1 net of the intake's head gate, whose pins lie between x = 91 and 244 um in the south spine, was routed up to the north spine and back (guides from y = 0.6 to 83.2 um), 82.5 fF of wire, and reached its leaf buffer 286 ps late at FF. Hold at FF then started at -244 ps with clock nets on M5 to M7, and at -465 ps on 1,242 endpoints with M4 added. The first slew repair added 1,570 buffers on 596 nets, and setup repair stopped at -144.9 ps on two scan outputs. The incremental reroute after that repair was still in its congestion iterations after 40 minutes, as in the first pass, and so was a full global route in its place, after 45 minutes.
+
+Global route without layer adjustments (0.10 and 0.05 before) was then tried on the same tree database. It needed 7 extra iterations instead of 16 and 9% less wire (681,910 against 751,103 gcell tracks), and the head gate's net took 41.5 fF instead of 82.5. In the stage run with it (commit 628e97d), slew repair added 924 buffers on 470 nets and setup repair reached +26.1 ps. The full global route after the repair then left 44 gcells overflowing by 695 tracks (at most 53 in one), all in one column of the south spine between x = 155.6 and 157.9 um, from y = 0 to 18.8 um, where each gcell row carried 30 to 79 horizontal wires against a capacity of 19 to 34. The stage stops on overflow, so the top has no global-route database from this pass. The nets in that column are the allocation broadcast, the router's and the intake's target registers, scan inputs and outputs, and repair buffers' nets, which suggests that the repair buffers of the long broadcast nets, legalized out of the partitions into the spine, pile up there. That was not checked.
 
 Not done
 --------
 
 - The bank's detailed routing had not converged, so neither the bank nor the top has a GDS or a sign-off run from this pass, and flat timing, the IR shares and the scan shift simulation on final netlists were not run.
-- The top's hold is not repaired at global route, and its clock branches detour in the spines. The top needs either more horizontal room in its spines or clock nets routed ahead of the signal nets.
+- The top's hold is not repaired at global route, its clock branches detour in the spines, and its global route after repair overflows in one column of the south spine. The top needs more horizontal room in its spines, repair buffers kept from piling up where they leave a partition, or clock nets routed ahead of the signal nets.

@@ -12,7 +12,7 @@ The RTL was frozen at commit e3aa936 and changed once since, for a reason that t
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0 | history +174.2 ps (sign-off); bank -19.1 ps (TNS -29.1 ps), top -144.9 ps on two scan outputs (global route) | second pass |
+| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0 | history +174.2 ps (sign-off); bank -19.1 ps (TNS -29.1 ps) at global route; top +68.5 ps after its tree | second pass |
 | Hold at SS and FF | WNS >= 0 | history +24.5 / +5.9 ps (sign-off); bank +2.7 / -6.7 ps (global route); top +12.5 / +5.3 ps after its tree, not repaired at global route | second pass |
 | Scan shift clock | 100 MHz | history +6.7 ns setup in `shift` (sign-off) | second pass |
 | Max transition, data / clock | 150 ps / 90 ps | history: no data pin over 150 ps (sign-off), 84.2 ps on clock nets (own script) | second pass |
@@ -30,7 +30,7 @@ The RTL was frozen at commit e3aa936 and changed once since, for a reason that t
 
 The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains (so far on the placed netlists).
 
-The history partition is signed off at A0's targets. The bank's detailed routing converges slowly at 65.8% utilization (27,605 violations after its first pass, 4,130 after its sixth), and the top's global route detours some clock branches and long nets through its congested spines, so neither has a GDS or a sign-off run yet, and the project's scripts that read every level's sign-off run (flat timing, IR shares, scan shift on final netlists) have not run. `make signoff` has not completed for every level.
+The history partition is signed off at A0's targets. The bank's detailed routing converges slowly at 65.8% utilization (27,605 violations after its first pass, 3,564 after its eighth), and the top's global route detours some clock branches and long nets through its congested spines and, after repair, overflows in one column of the south spine, so neither has a GDS or a sign-off run yet, and the project's scripts that read every level's sign-off run (flat timing, IR shares, scan shift on final netlists) have not run. `make signoff` has not completed for every level.
 
 ## Using it
 
