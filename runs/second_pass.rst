@@ -109,10 +109,10 @@ The gate balancing brought every gated branch of the top within 29 ps of its reg
 
 Its global route has no overflow after 16 extra iterations but detours some clock branches and long nets through the congested spines. On the routed wires, a level-1 net of the intake's head gate, whose pins lie between x = 91 and 244 um in the south spine, was routed up to the north spine and back (guides from y = 0.6 to 83.2 um), 82.5 fF of wire, and reached its leaf buffer 286 ps late at FF. Hold at FF then started at -244 ps with clock nets on M5 to M7, and at -465 ps on 1,242 endpoints with M4 added. The first slew repair added 1,570 buffers on 596 nets, and setup repair stopped at -144.9 ps on two scan outputs. The incremental reroute after that repair was still in its congestion iterations after 40 minutes, as in the first pass, and so was a full global route in its place, after 45 minutes.
 
-Global route without layer adjustments (0.10 and 0.05 before) was then tried on the same tree database. It needed 7 extra iterations instead of 16 and 9% less wire (681,910 against 751,103 gcell tracks), and the head gate's net took 41.5 fF instead of 82.5. In the stage run with it (commit 628e97d), slew repair added 924 buffers on 470 nets and setup repair reached +26.1 ps. The full global route after the repair then left 44 gcells overflowing by 695 tracks (at most 53 in one), all in one column of the south spine between x = 155.6 and 157.9 um, from y = 0 to 18.8 um, where each gcell row carried 30 to 79 horizontal wires against a capacity of 19 to 34. The stage stops on overflow, so the top has no global-route database from this pass. The nets in that column are the allocation broadcast, the router's and the intake's target registers, scan inputs and outputs, and repair buffers' nets, which suggests that the repair buffers of the long broadcast nets, legalized out of the partitions into the spine, pile up there. That was not checked.
+Global route without layer adjustments (0.10 and 0.05 before) was then tried on the same tree database. It needed 7 extra iterations instead of 16 and 9% less wire (681,910 against 751,103 gcell tracks), and the head gate's net took 41.5 fF instead of 82.5. In the stage run with it (commit 628e97d), slew repair added 924 buffers on 470 nets and setup repair reached +26.1 ps. The full global route after the repair then left 44 gcells overflowing by 695 tracks (at most 53 in one), all in one column of the south spine between x = 155.6 and 157.9 um, from y = 0 to 18.8 um, where each gcell row carried 30 to 79 horizontal wires against a capacity of 19 to 34. The stage stops on overflow, so the top has no global-route database from this pass. The column is the west edge of the fence that holds the intake and router logic (region ``south_logic``, x = 155.52 to 425.52 um, y = 2.43 to 18.36 um). Every net from the fenced logic to banks 0 and 1 crosses it, among them the allocation broadcast, the router's and intake's target registers and the scan ports, and after the tree 539 cells stand within x = 150 to 163 um of the south spine, where the fenced cells that pull west are held against the edge. The slew repair's buffers on those nets add the last wires. The fence's reach, its shape or a smaller slew margin at the top are the next choices. None was tried.
 
 Not done
 --------
 
 - The bank's detailed routing had not converged, so neither the bank nor the top has a GDS or a sign-off run from this pass, and flat timing, the IR shares and the scan shift simulation on final netlists were not run.
-- The top's hold is not repaired at global route, its clock branches detour in the spines, and its global route after repair overflows in one column of the south spine. The top needs more horizontal room in its spines, repair buffers kept from piling up where they leave a partition, or clock nets routed ahead of the signal nets.
+- The top's hold is not repaired at global route, its clock branches detour in the spines, and its global route after repair overflows in one column of the south spine. The top needs more horizontal room at the west edge of its fence, where its fenced logic meets the nets to banks 0 and 1, and clock branches that route without detours.
