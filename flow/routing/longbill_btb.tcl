@@ -29,12 +29,18 @@ proc repair_timing {args} {
 # along the spines. The incremental reroute of the nets that this touches was still in its congestion iterations after
 # 40 minutes, in this pass and in the first, where a full global route takes about ten. The top is therefore routed
 # again in full after its repair, and given one slew repair.
+# With the partitions' 20% slew margin, that repair's buffers also overflowed the west edge of the south fence by 695
+# tracks in the reroute, so the top repairs slews to the limit itself.
 rename repair_design repair_design_every
 set ::slew_repairs 0
 proc repair_design {args} {
   if {[incr ::slew_repairs] > 1} {
     puts "second slew repair skipped at this level"
     return
+  }
+  set margin [lsearch -exact $args -slew_margin]
+  if {$margin >= 0} {
+    set args [lreplace $args $margin [expr {$margin + 1}]]
   }
   repair_design_every {*}$args
 }
