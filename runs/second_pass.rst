@@ -100,6 +100,17 @@ Its detailed routing at 6 threads converges far more slowly than the history par
    Short            0   1175     66    797     19    766     25    226     18     55
    eolKeepOut       0   3471      0   1205      0   2098      0    625      0    123
 
+After the eighth pass the 3,564 that remain are of the same kinds, fewer by a factor of four to seven on each layer:
+
+.. code-block:: none
+
+   Viol/Layer      M1     M2     V2     M3     V3     M4     V4     M5     V5     M6
+   CutSpcTbl        0      0      0      0    159      0     88      0     11      0
+   EOL              0    115      0    113      0    100      0     34      0      2
+   Metal Spacing    7    102      0    174      0     65      0     35      0      2
+   Short            0    428     30    296      4    165      5     44      0      6
+   eolKeepOut       0    498      0    377      0    523      0    162      0      6
+
 The bank's cells fill 65.8% of its core after global route, against the history partition's 55.7%, and global route already uses 69.8% of M2's capacity (57.8% in the history partition). Raising the M2 to M4 adjustments, the usual cure, overflowed (Runs that failed). The bank's outline is frozen, so what is left is fewer cells: its 1,462 hold buffers (4.4% of cell area) and the repair buffers of global route.
 
 Top level
