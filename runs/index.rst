@@ -292,6 +292,17 @@ Second full pass, from an empty build folder on the RTL of 391637a (flow of the 
      - not reached
      - 2,444.3
      - 15,984
+   * - pass-2
+     - 5a8ca7e
+     - ``longbill_btb``
+     - global route
+     - +31.9
+     - 0
+     - -21.4 / -47.8
+     - 0
+     - not reached
+     - 2,494.2
+     - 16,335
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 

@@ -120,7 +120,31 @@ The gate balancing brought every gated branch of the top within 29 ps of its reg
 
 Its global route has no overflow after 16 extra iterations but detours some clock branches and long nets through the congested spines. On the routed wires, a level-1 net of the intake's head gate, whose pins lie between x = 91 and 244 um in the south spine, was routed up to the north spine and back (guides from y = 0.6 to 83.2 um), 82.5 fF of wire, and reached its leaf buffer 286 ps late at FF. Hold at FF then started at -244 ps with clock nets on M5 to M7, and at -465 ps on 1,242 endpoints with M4 added. The first slew repair added 1,570 buffers on 596 nets, and setup repair stopped at -144.9 ps on two scan outputs. The incremental reroute after that repair was still in its congestion iterations after 40 minutes, as in the first pass, and so was a full global route in its place, after 45 minutes.
 
-Global route without layer adjustments (0.10 and 0.05 before) was then tried on the same tree database. It needed 7 extra iterations instead of 16 and 9% less wire (681,910 against 751,103 gcell tracks), and the head gate's net took 41.5 fF instead of 82.5. In the stage run with it (commit 628e97d), slew repair added 924 buffers on 470 nets and setup repair reached +26.1 ps. The full global route after the repair then left 44 gcells overflowing by 695 tracks (at most 53 in one), all in one column of the south spine between x = 155.6 and 157.9 um, from y = 0 to 18.8 um, where each gcell row carried 30 to 79 horizontal wires against a capacity of 19 to 34. The stage stops on overflow, so the top has no global-route database from this pass. The column is the west edge of the fence that holds the intake and router logic (region ``south_logic``, x = 155.52 to 425.52 um, y = 2.43 to 18.36 um). Every net from the fenced logic to banks 0 and 1 crosses it, among them the allocation broadcast, the router's and intake's target registers and the scan ports, and after the tree 539 cells stand within x = 150 to 163 um of the south spine, where the fenced cells that pull west are held against the edge. The slew repair's buffers on those nets add the last wires. The fence's reach, its shape or a smaller slew margin at the top are the next choices. None was tried.
+Global route without layer adjustments (0.10 and 0.05 before) was then tried on the same tree database. It needed 7 extra iterations instead of 16 and 9% less wire (681,910 against 751,103 gcell tracks), and the head gate's net took 41.5 fF instead of 82.5. In the stage run with it (commit 628e97d), slew repair added 924 buffers on 470 nets and setup repair reached +26.1 ps. The full global route after the repair then left 44 gcells overflowing by 695 tracks (at most 53 in one), all in one column of the south spine between x = 155.6 and 157.9 um, from y = 0 to 18.8 um, where each gcell row carried 30 to 79 horizontal wires against a capacity of 19 to 34. The stage stops on overflow, so the top has no global-route database from this pass. The column is the west edge of the fence that holds the intake and router logic (region ``south_logic``, x = 155.52 to 425.52 um, y = 2.43 to 18.36 um). Every net from the fenced logic to banks 0 and 1 crosses it, among them the allocation broadcast, the router's and intake's target registers and the scan ports, and after the tree 539 cells stand within x = 150 to 163 um of the south spine, where the fenced cells that pull west are held against the edge. The slew repair's buffers on those nets add the last wires. The fence's reach, its shape or a smaller slew margin at the top were the choices, and the last was taken (commit 5a8ca7e): repaired to the limit itself, slews took 349 buffers on 195 nets, setup repair reached +32.1 ps, and the full reroute after it ended with no overflow. The top then reads, on global-route estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - FF
+   * - Setup WNS
+     - +31.9 ps
+     - +306.4 ps
+   * - Hold WNS (TNS), not repaired at global route
+     - -21.4 ps (-1.14 ns)
+     - -47.8 ps (-21.56 ns)
+   * - Clock skew, port-register skew
+     - 118.1 ps, 60.6 ps
+     - 94.5 ps, 35.4 ps
+   * - Pins over the transition limit
+     - 418
+     - 62
+   * - Cells, cell area, hold-buffer share
+     - 16,335, 2,494.2 um2, 7.18%
+     -
+
+The slews come from the reroute after repair and from repairing to the limit without a margin.
 
 Not done
 --------
