@@ -8,16 +8,16 @@ The picture is the top after its clock tree in the first full pass (run top-cts-
 
 ## Targets and results
 
-The RTL was frozen at commit e3aa936 and changed once since, for a reason that the first pass's reports gave (specification, RTL freeze). Figures come from the runs in [runs/index.rst](runs/index.rst) and from the bench run named. The second full pass ([runs/second_pass.rst](runs/second_pass.rst)) rebuilt every level with `make` from an empty build folder: the history partition went to GDS and passed a whole sign-off run, the bank was still in detailed routing and the top after its global route when the figures below were taken. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+The RTL was frozen at commit e3aa936 and changed once since, for a reason that the first pass's reports gave (specification, RTL freeze). Figures come from the runs in [runs/index.rst](runs/index.rst) and from the bench run named. The second full pass ([runs/second_pass.rst](runs/second_pass.rst)) rebuilt every level with `make` from an empty build folder: the history partition went to GDS and passed a whole sign-off run, the bank was still in detailed routing and the top in its own when the figures below were taken. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0 | history +174.2 ps (sign-off); bank -19.1 ps (TNS -29.1 ps) at global route; top +68.5 ps after its tree | second pass |
-| Hold at SS and FF | WNS >= 0 | history +24.5 / +5.9 ps (sign-off); bank +2.7 / -6.7 ps (global route); top +12.5 / +5.3 ps after its tree, not repaired at global route | second pass |
+| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0 | history +174.2 ps (sign-off); bank -19.1 ps (TNS -29.1 ps), top +31.9 ps (global route) | second pass |
+| Hold at SS and FF | WNS >= 0 | history +24.5 / +5.9 ps (sign-off); bank +2.7 / -6.7 ps, top -21.4 / -47.8 ps, not repaired there (global route) | second pass |
 | Scan shift clock | 100 MHz | history +6.7 ns setup in `shift` (sign-off) | second pass |
 | Max transition, data / clock | 150 ps / 90 ps | history: no data pin over 150 ps (sign-off), 84.2 ps on clock nets (own script) | second pass |
 | SLVT share of cells | at most 32% | history 0%; bank 64 SLVT cells of 23,269 at global route | second pass |
-| Hold buffers | under 8% of cell area | history 2.3% (own script, final); top 7.3% after its tree | second pass |
+| Hold buffers | under 8% of cell area | history 2.3% (own script, final); top 7.2% at global route | second pass |
 | Starting utilization | bank 52%, history 46% | 52.0%, 45.5% | second pass |
 | Channels between partitions | at most 12 um | 4.32 um | first pass |
 | Static IR drop | 2.5% per rail (0.7% partition, 1.8% top) | history 0.550% (sign-off) | second pass |
@@ -25,12 +25,12 @@ The RTL was frozen at commit e3aa936 and changed once since, for a reason that t
 | Lookups per kcycle | 1,000 | 1,000 | bench `test=workload` |
 | Allocations per kcycle, sustained | 3,000 | 3,000 | bench `test=workload` |
 | Rebuilt branches per kcycle | 4,000 | 4,000 | bench `test=workload` |
-| Placed cells | about 112,000 | about 124,000 at global route (4 x 23,269 bank, 14,957 history, about 16,000 top after its tree) | second pass |
+| Placed cells | about 112,000 | about 124,000 at global route (4 x 23,269 bank, 14,957 history, 16,335 top) | second pass |
 | Sign-off A0 and B0 | SIGNOFF PASS at every level | history: SIGNOFF PASS (27 checks); bank and top: no run yet | second pass |
 
 The design is not signed off. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains (so far on the placed netlists).
 
-The history partition is signed off at A0's targets. The bank's detailed routing converges slowly at 65.8% utilization (27,605 violations after its first pass, 3,564 after its eighth), and the top's global route detours some clock branches and long nets through its congested spines and, after repair, overflows in one column of the south spine, so neither has a GDS or a sign-off run yet, and the project's scripts that read every level's sign-off run (flat timing, IR shares, scan shift on final netlists) have not run. `make signoff` has not completed for every level.
+The history partition is signed off at A0's targets. The bank's detailed routing converges slowly at 65.8% utilization (27,605 violations after its first pass, 3,564 after its eighth), and the top's global route detours some clock branches and long nets through its congested spines, so that its hold is not repaired there, and its detailed routing had only started, so neither has a GDS or a sign-off run yet, and the project's scripts that read every level's sign-off run (flat timing, IR shares, scan shift on final netlists) have not run. `make signoff` has not completed for every level.
 
 ## Using it
 
