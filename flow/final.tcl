@@ -1,5 +1,5 @@
 source flow/open.tcl
-open_stage 6_route
+open_stage 6_3_eco
 
 # netlist without the physical-only cells, and the def
 write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $out/6_final.v

@@ -114,8 +114,8 @@ $(foreach partition,$(PARTITIONS),$(eval $(call view_rules,$(partition))))
 # registers' latency, which the partition's slow view records
 cts_script = $(if $(filter $(1),$(PARTITIONS)),flow/cts.tcl,flow/top_cts.tcl)
 grt_script = $(if $(filter $(1),$(PARTITIONS)),flow/global_route.tcl,flow/top_global_route.tcl)
-grt_inputs = $(if $(filter $(1),$(PARTITIONS)),,flow/partition_escape.tcl flow/top_global_route.tcl)
-cts_inputs = $(if $(filter $(1),$(PARTITIONS)),,flow/partition_escape.tcl $(TOP_VIEWS) $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_clock_slow.txt))
+grt_inputs = $(if $(filter $(1),$(PARTITIONS)),,flow/partition_escape.tcl flow/top_clock.tcl flow/top_global_route.tcl)
+cts_inputs = $(if $(filter $(1),$(PARTITIONS)),,flow/partition_escape.tcl flow/top_clock.tcl $(TOP_VIEWS) $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition)_clock_slow.txt))
 
 define tree_rules
 build/$(1)/stamps/cts: build/$(1)/4_place.odb $$(COMMON) flow/levels/$(1).tcl flow/clocked.tcl $$(call cts_script,$(1)) $$(call cts_inputs,$(1)) constraints/$(1).func.sdc FORCE

@@ -23,7 +23,9 @@ repair_design -slew_margin $slew_margin
 # Global-route parasitics cost the bank's enqueue paths about 80 ps over the placement estimate, where the duplicate
 # match feeds every write-queue word. Setup is repaired with SLVT cells allowed, to a margin, so that detailed routing
 # starts with room to spare. Hold and slew repair keep to LVT.
-set setup_margin 25
+if {![info exists setup_margin]} {
+  set setup_margin 25
+}
 unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
 set_dont_use $dont_use
 repair_timing -setup -setup_margin $setup_margin

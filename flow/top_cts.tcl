@@ -1,6 +1,7 @@
 source flow/open.tcl
 source flow/clocked.tcl
 source flow/partition_escape.tcl
+source flow/top_clock.tcl
 open_stage 4_place
 read_constraints func
 set_wire_rc -clock -layer $clock_layer
@@ -21,8 +22,41 @@ foreach inst [$block getInsts] {
   dict set partition_pins [$inst getName] $iterm
 }
 
-# the registers lie in two spines along a 500 um strip, and without buffers along the way the long branches reached
-# 200 ps of transition at the leaf buffers
+# one tree for each spine
+# Built as one tree over both spines, the tree's last levels split the strip into regions as deep as the die, and a
+# leaf net of the fourth pass's layout reached 58 fF and 296 ps of transition at FF between the spines. Each spine's
+# registers and clock gates now hang from a buffer of their own in that spine, and the builder gives each a tree.
+set die_middle [expr {[[$block getDieArea] yMax] / 2}]
+set spine_sinks {north {} south {}}
+foreach iterm [$clock_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lassign [$iterm getAvgXY] found x y
+  dict lappend spine_sinks [expr {$y > $die_middle ? "north" : "south"}] $iterm
+}
+set clock_port [lindex [$clock_net getBTerms] 0]
+lassign [$clock_port getFirstPinLocation] found port_x port_y
+dict for {spine sinks} $spine_sinks {
+  if {![llength $sinks]} continue
+  set xs [lmap iterm $sinks { lindex [$iterm getAvgXY] 1 }]
+  set ys [lmap iterm $sinks { lindex [$iterm getAvgXY] 2 }]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_spine_$spine]
+  set net [odb::dbNet_create $block clknet_spine_$spine]
+  $net setSigType CLOCK
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  [$buffer findITerm A] connect $clock_net
+  [$buffer findITerm Y] connect $net
+  set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+  $buffer setLocation $port_x $y
+  $buffer setPlacementStatus PLACED
+  puts "spine $spine: [llength $sinks] clock sinks under clkbuf_spine_$spine"
+}
+detailed_placement
+estimate_parasitics -placement
+
+# without buffers along the way the long branches reached 200 ps of transition at the leaf buffers
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_enable -distance_between_buffers 50
 set tree_roots {}
 foreach iterm [$clock_net getITerms] {
@@ -47,40 +81,6 @@ detailed_placement
 
 read_clocked_constraints func
 estimate_parasitics -placement
-
-# arrival midway between early and late at the slow corner, in ps, as the port budgets count it
-proc arrival {pin} {
-  set times [::clock_arrival::at_vertex [lindex [[sta::find_pin $pin] vertices] 0] rise]
-  return [expr {[dict get $times core_clk slow] * 1e12}]
-}
-
-proc top_mean {} {
-  lassign [::clock_arrival::measure core_clk] name latencies means
-  return [expr {[dict get $means slow] * 1e12}]
-}
-
-proc partition_latency {name} {
-  set master [[[ord::get_db_block] findInst $name] getMaster]
-  set file build/[$master getName]/[$master getName]_clock_slow.txt
-  set handle [open $file]
-  set text [read $handle]
-  close $handle
-  if {![regexp {port_register_latency_ps (\S+)} $text -> latency]} {
-    error "$file gives no port register latency"
-  }
-  return $latency
-}
-
-# lateness of each partition's port registers against the top's registers
-proc lateness {} {
-  global partition_pins
-  set mean [top_mean]
-  set found {}
-  dict for {name iterm} $partition_pins {
-    dict set found $name [expr {[arrival $name/clk] + [partition_latency $name] - $mean}]
-  }
-  return $found
-}
 
 # Gated branches
 # The tree builder hangs each clock gate on a leaf and builds the gated registers' own tree below it, so they arrive
@@ -153,7 +153,6 @@ foreach inst [$block getInsts] {
 
 # The partitions' trees are deeper than the top's, so the top's registers are delayed at the root of their tree until
 # the latest partition lands on their mean.
-set clock_delay_buffer BUFx4_ASAP7_75t_L
 set delay_stages 0
 while {1} {
   set late [tcl::mathfunc::max {*}[dict values [lateness]]]
@@ -167,18 +166,8 @@ while {1} {
   estimate_parasitics -placement
 }
 
-# earlier partitions get delay at their own pin, a stage at a time while it brings them nearer (a stage is about 24 ps)
-dict for {name late} [lateness] {
-  set stages 0
-  while {$late < -12 && $stages < 16} {
-    incr stages
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/clk] \
-      -buffer_name clkdelay_${name}_$stages -net_name clknet_delay_${name}_$stages
-    estimate_parasitics -placement
-    set late [dict get [lateness] $name]
-  }
-  puts "$name port registers [format %+.1f $late] ps from the top's mean after $stages delay stages"
-}
+# earlier partitions get delay at their own pin
+balance_partition_pins -placement
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 1

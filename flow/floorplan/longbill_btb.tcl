@@ -29,27 +29,12 @@ foreach inst $row {
   set x [expr {$x + [microns [$master getWidth]] + $channel}]
 }
 
-# south spine registers fenced around the history partition, so that the filter and the credit check stay short
-# the placer takes a region's bounding box, so the fence is one rectangle below the banks
+# No fence holds the south spine's logic. The placer keeps every cell outside a group out of its fence, and synthesis
+# names only the registers, so in the fourth pass the 1,955 fenced registers filled 17% of their fence while the
+# gates between them were packed to 95% into the rows below it and beside the history partition, where 7,232 of the
+# top's 12,199 routing violations stood.
 set block [ord::get_db_block]
 set hist [[$block findInst u_hist] getBBox]
-set region [odb::dbRegion_create $block south_logic]
-$region setRegionType INCLUSIVE
-odb::dbBox_create $region [expr {[$hist xMin] - [dbu $south_logic_reach]}] [dbu [expr {$core_margin + $port_band}]] \
-  [expr {[$hist xMax] + [dbu $south_logic_reach]}] [dbu [expr {$south_spine - [lindex $macro_halo 1]}]]
-set group [odb::dbGroup_create $region south_logic]
-set fenced 0
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  foreach pattern $south_logic {
-    if {[string match $pattern $name]} {
-      $group addInst $inst
-      incr fenced
-      break
-    }
-  }
-}
-puts "south spine region: $fenced instances"
 
 # pins over the middle of both long edges, checkpoint writes and history right above the history partition
 set middle [expr {$width / 2}]

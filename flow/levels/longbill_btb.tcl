@@ -15,13 +15,6 @@ set macros {
   u_bank3 {master btb_bank orient R0}
 }
 
-# intake, filter, configuration decoder and router in the south spine, within a bank's width of the
-# history partition and above a band of rows kept for the port buffers
-# the key and broadcast registers take the names of the top-level nets that they drive
-set south_logic {u_intake.* u_router.* u_config.* key\[* alloc_*}
-set south_logic_reach 86.4
-set port_band 2.16
-
 # pins
 # Placed two tracks apart, the 494 south pins took 40 um of their 200 um and the checkpoint and history pins 51 um of
 # their 95, and the third pass's routing violations gathered in the spines under them. They are spread over their spans.
@@ -32,6 +25,12 @@ set pin_faces {
   north {clk lkp_* ckpt_wr_* hist_*}
   south {dec_* be_flush_* rst_n scan_*}
 }
+
+# hold
+# The default margin covers hold inside a partition, which flat timing reads a few ps worse than the partition alone.
+# The top's own scan paths run from one flop's output straight to the next one's scan input, and with 10 ps the
+# clock tree stage gave 729 of its 2,625 hold buffers to the scan inputs of the intake's ring alone.
+set hold_margin 4
 
 # power grid
 set pdn_style top

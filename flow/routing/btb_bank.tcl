@@ -9,4 +9,8 @@ set layer_adjustments {M2 0.25 M3 0.20 M4 0.25 M5 0.10 M6 0.10}
 # reached 95.6 ps of transition at a leaf buffer where the estimate read under 70.
 set clock_min_layer M4
 
+# The fourth pass reached +24.9 ps at global route with a 25 ps margin and -9.5 ps after detailed routing, on the
+# enqueue paths into the write queue, so the bank's margin covers the 34 ps that the routed wires took.
+set setup_margin 50
+
 set route_threads 6

@@ -10,17 +10,18 @@ set layer_adjustments {M2 0.0 M3 0.0 M4 0.0 M5 0.0 M6 0.0 M7 0.0}
 # M4, whose resistance is M5's, carries clock nets too.
 set clock_min_layer M4
 
-set route_threads 4
+set route_threads 8
 
-# Global route still detours some of the top's clock branches through the congested spines (a net of the intake's
-# head gate runs up to the north spine and back, 97 fF where its pins span 155 um), and hold at FF then starts at
-# -465 ps on 1,242 endpoints, more than hold buffers can mend within the 8% share. Hold stays as the tree's repair left
-# it until those branches route straight.
+# The partition pins' delay stages are set at the clock tree stage on placement estimates. In the fifth pass's
+# layout, the routed net from the clock port to the root of the top's tree took a detour through the channel beside
+# the history partition, its registers arrived about 70 ps later at FF than the estimate, and hold from the history
+# partition's outputs into the north spine missed by 90.7 ps. The pins are balanced again on the routed wires before
+# hold is repaired.
+source flow/top_clock.tcl
 rename repair_timing repair_timing_all
 proc repair_timing {args} {
   if {"-hold" in $args} {
-    puts "hold repair left to the clock-tree stage at this level"
-    return
+    balance_partition_pins -global_routing
   }
   repair_timing_all {*}$args
 }
