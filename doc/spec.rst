@@ -198,7 +198,7 @@ Clocks and modes
 
 There is one clock port, ``clk``. In mode ``func`` the constraints name it ``core_clk`` at 1,111 ps with ``scan_en`` held at 0. In mode ``shift`` it is ``scan_clk`` at 10 ns with ``scan_en`` held at 1. Setup uncertainty is 33 ps and hold uncertainty 5 ps in both modes. Timing is checked at SS (0.63 V, 100 C) with 5% on-chip variation on cells and nets, early and late, and hold also at FF. The maximum transition is 150 ps on data nets and 90 ps on clock nets.
 
-``clk`` enters at the middle of the north edge. The top's tree runs along the north spine to each partition's clock pin and to both spines' registers. Each partition builds its own tree from its pin, and the top balances each partition pin so that the partition's insertion delay lands its port registers on the top's mean arrival. SRAM clock pins hang on the register tree, not on a separate macro tree.
+``clk`` enters at the middle of the north edge. Each spine's registers and clock gates hang from a buffer of their own in that spine, and each spine has its own tree below it. Each partition builds its own tree from its pin, and the top drives each partition pin from a buffer beside it, with delay stages that land the partition's port registers on the top's mean arrival. The stages are set at the clock tree stage on placement estimates and set again on global-route wires before hold is repaired. SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -246,7 +246,7 @@ Partitions have M1 and M2 rails and M5 and M6 straps, with supply pins on M6. Th
 Floorplan
 ---------
 
-The die is a strip 511.92 um long and 90.72 um deep (5.6 to 1), held between the fetch unit to the north and decode to the south, which fix its depth. From north to south it holds a north spine of 12.96 um, a row of partitions 58.32 um deep and a south spine of 19.44 um. West to east the row is ``u_bank0``, ``u_bank1``, ``u_hist``, ``u_bank2``, ``u_bank3``, with plain channels of 4.32 um between them (placement-blocked, power only, within the 12 um allowed) and 4.32 um at each end. The history partition is 10.80 um shorter than the banks, and the south spine is deeper under it, where the intake, filter, configuration decoder and router sit in one fenced rectangle that reaches 86.4 um past each side of the history partition. All sizes are multiples of the 2.16 um outline grid, which the 0.27 um rows and the 0.054 um sites divide.
+The die is a strip 511.92 um long and 90.72 um deep (5.6 to 1), held between the fetch unit to the north and decode to the south, which fix its depth. From north to south it holds a north spine of 12.96 um, a row of partitions 58.32 um deep and a south spine of 19.44 um. West to east the row is ``u_bank0``, ``u_bank1``, ``u_hist``, ``u_bank2``, ``u_bank3``, with plain channels of 4.32 um between them (placement-blocked, power only, within the 12 um allowed) and 4.32 um at each end. The history partition is 10.80 um shorter than the banks, and the south spine is deeper under it, where the intake, filter, configuration decoder and router are placed. They are not fenced, because a fence keeps every cell outside its group out, and synthesis names only the registers, so a fence around them would push the gates between them into the rows around it (runs record Fifth pass). All sizes are multiples of the 2.16 um outline grid, which the 0.27 um rows and the 0.054 um sites divide.
 
 The first layout had 66.96 um partitions between spines of 10.80 and 12.96 um on a 498.96 um strip. Its global route overflowed in both spines beside the history partition, where every bus along the strip meets the checkpoint and history buses and the decode pins (runs record Top-level global route). The partitions were made shallower and wider at the same utilization, which gives the spines half as much room again at the same depth and brings the strip nearer the six to one of the requirements.
 

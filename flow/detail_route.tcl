@@ -17,10 +17,12 @@ global_connect
 check_placement -verbose
 
 # detailed routing
-# The top had not converged after ten passes of about 45 minutes, and is written out after a fixed number of passes
-# with the violations left, which the drc check of sign-off then counts. The bank's last passes in the fourth pass
-# took about five minutes each and left 80 and then 18 violations.
-set route_passes [dict get {btb_bank 24 btb_hist 64 longbill_btb 2} $level]
+# The top sets its own number of passes, after which it is written out with the violations left, which the drc
+# check of sign-off then counts. The bank's last passes in the fourth pass took about five minutes each and left 80
+# and then 18 violations.
+if {![info exists route_passes]} {
+  set route_passes [dict get {btb_bank 24 btb_hist 64} $level]
+}
 detailed_route -output_drc $out/reports/6_route.drc.rpt -drc_report_iter_step 10 -droute_end_iter $route_passes -verbose 1
 set drc_count [detailed_route_num_drvs]
 puts "drc_violations $drc_count"

@@ -93,3 +93,43 @@ proc balance_partition_pins {parasitics} {
     puts "$name port registers [format %+.1f $late] ps from the top's mean, $added delay stages added, $removed removed"
   }
 }
+
+# mean arrival of the top's registers in each spine, in ps, at the slow corner
+proc spine_means {} {
+  set middle [expr {[[[ord::get_db_block] getDieArea] yMax] / 2}]
+  lassign [::clock_arrival::measure core_clk] name latencies means
+  set total {north 0.0 south 0.0}
+  set count {north 0 south 0}
+  dict for {pin times} $latencies {
+    set inst [[ord::get_db_block] findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    lassign [$inst getLocation] x y
+    set spine [expr {$y > $middle ? "north" : "south"}]
+    dict set total $spine [expr {[dict get $total $spine] + [dict get $times slow] * 1e12}]
+    dict incr count $spine
+  }
+  return [list [expr {[dict get $total north] / max(1, [dict get $count north])}] \
+    [expr {[dict get $total south] / max(1, [dict get $count south])}]]
+}
+
+# The earlier spine takes delay stages in front of its buffer until the two spines' means lie within 12 ps.
+proc balance_spines {parasitics} {
+  global clock_delay_buffer
+  set block [ord::get_db_block]
+  set added 0
+  while {$added < 16} {
+    lassign [spine_means] north south
+    set early [expr {$north < $south ? "north" : "south"}]
+    if {abs($north - $south) <= 12} break
+    set index 1
+    while {[$block findInst clkdelay_spine_${early}_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list clkbuf_spine_$early/A] \
+      -buffer_name clkdelay_spine_${early}_$index -net_name clknet_delay_spine_${early}_$index
+    estimate_parasitics $parasitics
+    incr added
+  }
+  lassign [spine_means] north south
+  puts "spines: north [format %.1f $north] ps, south [format %.1f $south] ps, $added delay stages added"
+}

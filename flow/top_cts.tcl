@@ -151,6 +151,8 @@ foreach inst [$block getInsts] {
   puts "[$inst getName]: $timed of [llength $registers] registers timed, [format %+.1f $late] ps from the top's mean, moved up $steps levels"
 }
 
+balance_spines -placement
+
 # The partitions' trees are deeper than the top's, so the top's registers are delayed at the root of their tree until
 # the latest partition lands on their mean.
 set delay_stages 0

@@ -12,15 +12,21 @@ set clock_min_layer M4
 
 set route_threads 8
 
+# The first detailed-routing pass took 18 minutes at 5 threads and left 10,341 violations once the south spine's
+# logic was no longer fenced, against 24,568 in the fourth pass.
+set route_passes 7
+
 # The partition pins' delay stages are set at the clock tree stage on placement estimates. In the fifth pass's
 # layout, the routed net from the clock port to the root of the top's tree took a detour through the channel beside
 # the history partition, its registers arrived about 70 ps later at FF than the estimate, and hold from the history
-# partition's outputs into the north spine missed by 90.7 ps. The pins are balanced again on the routed wires before
-# hold is repaired.
+# partition's outputs into the north spine missed by 90.7 ps. With the partition pins balanced again, the north
+# spine's registers still arrived 50 ps after the south spine's. The spines, and then the partition pins, are balanced
+# again on the routed wires before hold is repaired.
 source flow/top_clock.tcl
 rename repair_timing repair_timing_all
 proc repair_timing {args} {
   if {"-hold" in $args} {
+    balance_spines -global_routing
     balance_partition_pins -global_routing
   }
   repair_timing_all {*}$args
