@@ -53,6 +53,68 @@ dict for {spine sinks} $spine_sinks {
   $buffer setPlacementStatus PLACED
   puts "spine $spine: [llength $sinks] clock sinks under clkbuf_spine_$spine"
 }
+
+# scan order by clock net
+# Placement interleaves the flops of the intake's three ring slots, whose gated branches land up to 12 ps apart, so
+# the chains stitched by placement often crossed from one branch to another, and the tree stage gave 416 hold buffers
+# to the ring's scan inputs. Within each run of flops linked output to scan input, the flops are taken branch by
+# branch, each branch in its placement order. The run keeps its input net and its last flop, and every flop keeps its
+# output net, which the functional logic reads too.
+proc flop_clock_net {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# the flop whose scan input hangs on this flop's output, which the functional logic may read as well
+proc scan_successor {inst} {
+  set net [[$inst findITerm QN] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set reordered 0
+set visited {}
+foreach inst [$block getInsts] {
+  set scan_input [$inst findITerm SI]
+  if {$scan_input eq "NULL" || [dict exists $visited [$inst getName]]} continue
+  set input_net [$scan_input getNet]
+  set driver [$input_net getFirstOutput]
+  if {$driver ne "NULL" && [[$driver getMTerm] getName] eq "QN" && [scan_successor [$driver getInst]] eq $inst} continue
+
+  # a run starts at a flop whose scan input no flop drives, and its last flop, whose output feeds the rest of the
+  # chain, stays last
+  set run [list $inst]
+  while {[set next [scan_successor [lindex $run end]]] ne "" && ![dict exists $visited [$next getName]]} {
+    lappend run $next
+    dict set visited [$next getName] 1
+  }
+  dict set visited [$inst getName] 1
+  set groups {}
+  foreach flop [lrange $run 0 end-1] {
+    dict lappend groups [flop_clock_net $flop] $flop
+  }
+  if {[dict size $groups] < 2} continue
+  set order [concat {*}[dict values $groups] [list [lindex $run end]]]
+
+  # each flop's scan input moves to the output of the flop before it in the new order
+  foreach flop $run {
+    [$flop findITerm SI] disconnect
+  }
+  [[lindex $order 0] findITerm SI] connect $input_net
+  foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+    [$next findITerm SI] connect [[$previous findITerm QN] getNet]
+  }
+  incr reordered
+}
+puts "scan runs reordered by clock net: $reordered"
+
 detailed_placement
 estimate_parasitics -placement
 
