@@ -5,15 +5,12 @@ read_clocked_constraints func
 source flow/routing/$level.tcl
 source $platform/setRC.tcl
 
-# extracted wires at every corner
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $out/6_3_eco.spef
-write_spef $spef
+# The extractor rewrites the routed wires as it orders them, and a database written after it lost the router's
+# patches (7,149 minimum-area and 2,983 corner-spacing violations in the history partition), so the wires are
+# extracted in a session of their own and read here.
 foreach corner {slow fast} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $out/6_route.spef
 }
-file delete $spef
 
 # the library's time unit is the picosecond
 proc report_slack {when} {

@@ -15,10 +15,11 @@ build/$(1)/reports/6_route_%.summary.txt: build/$(1)/stamps/6_route_timing
 	$$(call run,$(1),flow/timing.tcl,6_route_timing_$$*,STAGE=6_route CORNER=$$*)
 
 # timing fixes on the routed database that leave its wires in place
-build/$(1)/stamps/eco: build/$(1)/6_route.odb $$(COMMON) flow/routing/$(1).tcl flow/clocked.tcl flow/eco.tcl constraints/$(1).func.sdc FORCE
+build/$(1)/stamps/eco: build/$(1)/6_route.odb $$(COMMON) flow/routing/$(1).tcl flow/clocked.tcl flow/extract.tcl flow/eco.tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
 
 build/$(1)/6_3_eco.odb: build/$(1)/stamps/eco
+	$$(call run,$(1),flow/extract.tcl,6_3_extract)
 	$$(call run,$(1),flow/eco.tcl,6_3_eco)
 
 build/$(1)/stamps/final: build/$(1)/6_3_eco.odb $$(COMMON) flow/final.tcl $$(if $$(filter $(1),$$(PARTITIONS)),,$$(foreach partition,$$(PARTITIONS),build/$$(partition)/6_final.gds)) FORCE
