@@ -439,6 +439,90 @@ Fourth full pass, on the RTL of e553e9c, run as ``make signoff`` (every level fr
      - 2,712.4
      - 18,383
 
+Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the commits named and signed off with ``make signoff`` (every level from sign-off, detailed-routing violations from the router's last pass, cells at global route without taps):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 14 12 10 10 14 9 6 11 10
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold WNS slow / fast (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+   * - pass-5
+     - 910df4d
+     - ``btb_hist``
+     - final, sign-off PASS
+     - +174.2
+     - 0
+     - +24.5 / +5.9
+     - 0
+     - 0
+     - 1,997.0
+     - 14,957
+   * - pass-5
+     - 910df4d
+     - ``btb_bank``
+     - final, sign-off PASS
+     - +11.0
+     - 0
+     - +16.8 / +2.1
+     - 0
+     - 0
+     - 2,752.7
+     - 18,487
+   * - pass-5
+     - 910df4d
+     - ``longbill_btb``
+     - final, sign-off open on slews
+     - +93.4
+     - 0
+     - +16.6 / +0.8
+     - 0
+     - 0
+     - 2,363.1
+     - 15,550
+   * - pass-5-a
+     - 83c8033 without the fence
+     - ``longbill_btb``
+     - global route
+     - +99.7
+     - 0
+     - -31.9 / -72.6
+     - 0
+     - 10,341 after 1 router pass
+     - 2,424.9
+     - 16,140
+   * - pass-5-b
+     - 83c8033 with the cone fence
+     - ``longbill_btb``
+     - global route
+     - +15.8
+     - 0
+     - -77.8 / -109.7
+     - 0
+     - not reached
+     - 2,493.1
+     - 16,659
+   * - pass-5-f
+     - e16b370 and the 20% slew margin
+     - ``longbill_btb``
+     - eco stage
+     - +78.4
+     - 0
+     - -0.7 at worst
+     - 0
+     - 15 after 8 router passes
+     - not read
+     - not read
+
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
 Records:
@@ -454,3 +538,4 @@ Records:
 - `Second full pass <second_pass.rst>`_
 - `Third full pass <third_pass.rst>`_
 - `Fourth full pass <fourth_pass.rst>`_
+- `Fifth full pass <fifth_pass.rst>`_

@@ -2,18 +2,18 @@ name,figure,value
 btb_bank,bench_allocs_per_kcycle,3000
 btb_bank,bench_lookups_per_kcycle,1000
 btb_bank,bench_rebuilt_branches_per_kcycle,4000
-btb_bank,cell_area_um2,2752.27
+btb_bank,cell_area_um2,2752.7
 btb_bank,core_area_um2,5585.01
 btb_bank,die_area_um2,5668.7
 btb_bank,excepted_endpoints,0
 btb_bank,exceptions,2
-btb_bank,hold_slack_ns,0.00302
+btb_bank,hold_slack_ns,0.002079
 btb_bank,period_ns,1.111
-btb_bank,power_mw,13.4601
-btb_bank,setup_slack_ns,-0.009525
+btb_bank,power_mw,13.4603
+btb_bank,setup_slack_ns,0.010976
 btb_bank,synth_cells,15707
 btb_bank,timed_endpoints,12622
-btb_bank,wire_length_um,147271
+btb_bank,wire_length_um,147280
 btb_hist,bench_allocs_per_kcycle,3000
 btb_hist,bench_lookups_per_kcycle,1000
 btb_hist,bench_rebuilt_branches_per_kcycle,4000
@@ -32,15 +32,15 @@ btb_hist,wire_length_um,129565
 longbill_btb,bench_allocs_per_kcycle,3000
 longbill_btb,bench_lookups_per_kcycle,1000
 longbill_btb,bench_rebuilt_branches_per_kcycle,4000
-longbill_btb,cell_area_um2,2628.35
+longbill_btb,cell_area_um2,2363.13
 longbill_btb,core_area_um2,46116.2
 longbill_btb,die_area_um2,46441.4
 longbill_btb,excepted_endpoints,0
 longbill_btb,exceptions,2
-longbill_btb,hold_slack_ns,-0.014113
+longbill_btb,hold_slack_ns,0.000828
 longbill_btb,period_ns,1.111
-longbill_btb,power_mw,95.2299
-longbill_btb,setup_slack_ns,-0.141839
+longbill_btb,power_mw,92.7214
+longbill_btb,setup_slack_ns,0.09337
 longbill_btb,synth_cells,8392
 longbill_btb,timed_endpoints,15630
-longbill_btb,wire_length_um,409292
+longbill_btb,wire_length_um,294182
