@@ -211,7 +211,7 @@ The project's scripts:
    * - ``flat-timing``
      - FAIL: in ``func`` at SS setup +11.0 ps and hold +16.6 ps, but the history partition's port registers land 44.1 ps from the top's mean against 30 ps; in ``func`` at FF hold -1.9 ps from the history partition into ``u_history.out_data[201]``; in ``shift`` the port registers land up to 31.7 ps (SS, history partition) and 30.3 ps (FF, ``u_bank3``) from the mean
    * - ``scan-shift``
-     - see below
+     - PASS: 36 chains of 367 to 506 flops through the final netlists of all three levels, 19,852 bits checked in 1,020 cycles, no mismatch
 
 The top balances each partition pin against the port-register latency that the partition's globally routed view records. The history partition's port registers arrive later in its final layout than that view says, which the top cannot see, and flat timing finds them 44.1 ps late at SS.
 
