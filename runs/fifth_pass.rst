@@ -27,7 +27,7 @@ In the fourth pass the intake, router and configuration registers stood in one f
      - 4,444
      - 515 um2
 
-Of the top's 12,199 routing violations in that pass, 7,232 lay in the bottom 2.5 um of the die and most of the rest beside the history partition above the fence. Two ways out were probed to global route on this pass's RTL and flow:
+Of the top's 12,199 routing violations in that pass, 6,092 lay in the bottom 2.5 um of the die and 3,219 between y = 15 and 22.5 um, around the top edge of the fence. Two ways out were probed to global route on this pass's RTL and flow:
 
 .. list-table::
    :header-rows: 1

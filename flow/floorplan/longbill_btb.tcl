@@ -31,8 +31,8 @@ foreach inst $row {
 
 # No fence holds the south spine's logic. The placer keeps every cell outside a group out of its fence, and synthesis
 # names only the registers, so in the fourth pass the 1,955 fenced registers filled 17% of their fence while the
-# gates between them were packed to 95% into the rows below it and beside the history partition, where 7,232 of the
-# top's 12,199 routing violations stood.
+# gates between them were pushed into the rows below it, which they filled to 95%, and around its top edge. 9,311 of
+# the top's 12,199 routing violations stood there.
 set block [ord::get_db_block]
 set hist [[$block findInst u_hist] getBBox]
 
