@@ -225,4 +225,5 @@ Not run or not finished
 
 - The pass was not run as one ``make signoff`` from an empty build folder. Each level's stages ran with ``make`` in clones at the commits named, and their build folders were brought together; a stage whose inputs matched was not rerun.
 - The partitions' sign-off runs were repeated once after the pending list changed, with the same results.
+- A later commit (b879b15) corrected a comment in the top's floorplan script, so ``make`` on that commit rebuilds the top from its floorplan; the figures above come from the build before it.
 - No repair of slews or hold runs after detailed routing. The eco stage swaps threshold voltages for setup only and found nothing to swap in this pass.
