@@ -218,7 +218,7 @@ The top balances each partition pin against the port-register latency that the p
 Probe not kept
 --------------
 
-A probe of the top that kept the partitions' 20% slew margin in its slew repair at global route (pass-5-f, on the placement above) added 1,041 buffers on 556 nets instead of 527 on 272, and left 120 pins over 150 ps at SS by the project's own count on the eco stage's extraction, but still 257 ps on the scan-enable branch, whose route did not change. Its router left 15 violations after the same eight passes and its hold at FF read -0.7 ps, so it was not kept. A second probe (pass-5-g) reran the top's global route on this pass's tree with the four channels' M2 to M6 capacity cut by 95%. The clock port's net then went on M6 and M7 through the channel west of the history partition (x = 205 um) instead of on M4 and M5 through the channel east of it, still not straight over the partition, and global route read 93 pins over 150 ps at SS against 79, setup +84.7 ps against +106.4 ps and hold -14.2 ps at FF, so it was not kept either. The history partition's LEF blocks M1 to M6 only, so M7 is open over it apart from the top's supply straps, yet the pass's own global route used 216 of M7's 350,020 gcell tracks (0.06%), and no M7 guide of any net spans y = 40 to 70 um over a partition. Every net between the spines therefore runs through a channel. Those nets need a route over the partitions on M7, or a repeater on each side, before the slews can close, and why global route leaves M7 unused there is the next thing to find.
+A probe of the top that kept the partitions' 20% slew margin in its slew repair at global route (pass-5-f, on the placement above) added 1,041 buffers on 556 nets instead of 527 on 272, and left 120 pins over 150 ps at SS by the project's own count on the eco stage's extraction, but still 257 ps on the scan-enable branch, whose route did not change. Its router left 15 violations after the same eight passes and its hold at FF read -0.7 ps, so it was not kept. A second probe (pass-5-g) reran the top's global route on this pass's tree with the four channels' M2 to M6 capacity cut by 95%. The clock port's net then went on M6 and M7 through the channel west of the history partition (x = 205 um) instead of on M4 and M5 through the channel east of it, still not straight over the partition, and global route read 93 pins over 150 ps at SS against 79, setup +84.7 ps against +106.4 ps and hold -14.2 ps at FF, so it was not kept either. The history partition's LEF blocks M1 to M6 only, so M7 is open over it apart from the top's supply straps, yet the pass's own global route used 216 of M7's 350,020 gcell tracks (0.06%), and no M7 guide of any net spans y = 40 to 70 um over a partition. Every net between the spines therefore runs through a channel. A third probe (pass-5-h, global route alone on the same tree) closed the four channels on every layer, M7 included. Global route still ended with no overflow, used 938 of M7's 336,036 remaining tracks, and took seven nets across the partitions on M7, so M7 over the partitions has room and global route only prefers the channels while they are open. The specification keeps the channels for power, so closing them to signals, with a repeater for each net between the spines on each side of the partition it crosses, is the next step for the top's slews and its clock port's net. It was not run through detailed routing or timing in this pass.
 
 Not run or not finished
 -----------------------
