@@ -522,6 +522,28 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 15 after 8 router passes
      - not read
      - not read
+   * - pass-5-g
+     - e16b370 with the channels' M2 to M6 cut by 95%
+     - ``longbill_btb``
+     - global route
+     - +84.7
+     - 0
+     - +6.6 / -14.2
+     - 0
+     - not reached
+     - not read
+     - not read
+   * - pass-5-h
+     - e16b370 with the channels closed on every layer
+     - ``longbill_btb``
+     - global route, no repair
+     - not read
+     - not read
+     - not read
+     - 0
+     - not reached
+     - not read
+     - not read
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
