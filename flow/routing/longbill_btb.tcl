@@ -36,8 +36,12 @@ proc repair_timing {args} {
 # along the spines. The incremental reroute of the nets that this touches was still in its congestion iterations after
 # 40 minutes, in this pass and in the first, where a full global route takes about ten. The top is therefore routed
 # again in full after its repair, and given one slew repair.
-# With the partitions' 20% slew margin, that repair's buffers also overflowed the west edge of the south fence by 695
-# tracks in the reroute, so the top repairs slews to the limit itself.
+# Repaired to the limit in the fifth pass, 541 pins were over 150 ps at SS after detailed routing (worst 254.2 ps),
+# and with the partitions' 20% margin (probe pass-5-f) 120 pins on 77 nets were still up to 194 ps. Those are long
+# nets on M6 and M4 along the spines from small buffers. On the fifth pass's routed top, extraction gives nets that run
+# mostly on M6 29% more capacitance and 18% more resistance than the platform's layer values, with which global route
+# estimates them, and nets mostly on M4 13% and 21% more. The top repairs slews to 30% below the limit.
+set top_slew_margin 30
 rename repair_design repair_design_every
 set ::slew_repairs 0
 proc repair_design {args} {
@@ -47,7 +51,7 @@ proc repair_design {args} {
   }
   set margin [lsearch -exact $args -slew_margin]
   if {$margin >= 0} {
-    set args [lreplace $args $margin [expr {$margin + 1}]]
+    set args [lreplace $args $margin [expr {$margin + 1}] $::top_slew_margin]
   }
   repair_design_every {*}$args
 }
@@ -66,5 +70,54 @@ proc global_route {args} {
     global_route_every {*}[lsearch -all -inline -not -exact $args -end_incremental]
     return
   }
+  close_channels
   global_route_every {*}$args
+}
+
+# The channels between the partitions and beside the end partitions carry power only. While they were open to
+# signals, global route took every net between the spines through them and left M7 over the partitions unused: the
+# fifth pass's clock port net ran 194 um through the channel beside the history partition to reach the south spine
+# (148.6 ps of transition at its end), and a branch of the scan enable 254 ps. Routing obstructions on the signal
+# layers close them, so such nets cross the partitions on M7, whose LEF views block M1 to M6 only. The obstructions
+# are made once, at the first global route, and stay in the database for detailed routing.
+proc close_channels {} {
+  global min_layer max_layer
+  set block [ord::get_db_block]
+  if {[llength [$block getObstructions]]} {
+    return
+  }
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $boxes]
+  set die [$block getDieArea]
+  set gaps {}
+  set west [$die xMin]
+  set previous ""
+  foreach box [concat $boxes [list ""]] {
+    set east [expr {$box eq "" ? [$die xMax] : [$box xMin]}]
+    set low [tcl::mathfunc::max {*}[lmap b [list $previous $box] { expr {$b eq "" ? 0 : [$b yMin]} }]]
+    set high [tcl::mathfunc::min {*}[lmap b [list $previous $box] { expr {$b eq "" ? 1 << 40 : [$b yMax]} }]]
+    if {$east > $west} {
+      lappend gaps [list $west $low $east $high]
+    }
+    if {$box ne ""} {
+      set west [$box xMax]
+      set previous $box
+    }
+  }
+  set tech [ord::get_db_tech]
+  set first [[$tech findLayer $min_layer] getRoutingLevel]
+  set last [[$tech findLayer $max_layer] getRoutingLevel]
+  foreach gap $gaps {
+    foreach layer [$tech getLayers] {
+      set level [$layer getRoutingLevel]
+      if {$level < $first || $level > $last} continue
+      odb::dbObstruction_create $block $layer {*}$gap
+    }
+    puts "channel closed to signals: [lmap v $gap { expr {$v / 1000.0} }] um"
+  }
 }
