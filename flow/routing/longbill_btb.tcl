@@ -51,7 +51,7 @@ proc repair_design {args} {
   }
   set margin [lsearch -exact $args -slew_margin]
   if {$margin >= 0} {
-    set args [lreplace $args $margin [expr {$margin + 1}] $::top_slew_margin]
+    set args [lreplace $args $margin+1 $margin+1 $::top_slew_margin]
   }
   repair_design_every {*}$args
 }
