@@ -56,6 +56,20 @@ proc repair_design {args} {
   repair_design_every {*}$args
 }
 
+# The global router blocks the last routing layer over a macro whose obstructions reach the layer below it, as it
+# takes that layer to be out of reach there. With M7 last and the partitions' views blocking M1 to M6, M7 over the
+# partitions had no capacity, and with the channels closed 8,863 gcell tracks overflowed on M3 and M5 over the
+# partitions. Global route therefore runs with M8 in its range at no capacity, so that M7 keeps its tracks over the
+# partitions and no guide reaches M8, and detailed routing keeps to M7.
+proc route_top_globally {args} {
+  global min_layer max_layer clock_min_layer
+  close_channels
+  set_routing_layers -signal $min_layer-M8 -clock $clock_min_layer-M8
+  set_global_routing_layer_adjustment M8 1.0
+  global_route_every {*}$args
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+}
+
 rename global_route global_route_every
 set ::reroutes 0
 proc global_route {args} {
@@ -67,11 +81,10 @@ proc global_route {args} {
     if {$::reroutes > 1} {
       return
     }
-    global_route_every {*}[lsearch -all -inline -not -exact $args -end_incremental]
+    route_top_globally {*}[lsearch -all -inline -not -exact $args -end_incremental]
     return
   }
-  close_channels
-  global_route_every {*}$args
+  route_top_globally {*}$args
 }
 
 # The channels between the partitions and beside the end partitions carry power only. While they were open to
