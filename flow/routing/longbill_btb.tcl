@@ -68,6 +68,23 @@ proc route_top_globally {args} {
   set_global_routing_layer_adjustment M8 1.0
   global_route_every {*}$args
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  # The ports on M7 get a guide on M8 for access from above, which the detailed router refuses beyond its range
+  # (DRT-0155). No guide runs along M8, so these go.
+  set last [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+  set removed 0
+  foreach net [[ord::get_db_block] getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getRoutingLevel] > $last} {
+        set box [$guide getBox]
+        if {[$box dx] > 2 * [$box dy] || [$box dy] > 2 * [$box dx]} {
+          error "global route ran [$net getName] along [[$guide getLayer] getName]"
+        }
+        odb::dbGuide_destroy $guide
+        incr removed
+      }
+    }
+  }
+  puts "guides above $max_layer removed: $removed"
 }
 
 rename global_route global_route_every
