@@ -13,8 +13,12 @@ set clock_min_layer M4
 set route_threads 8
 
 # The first detailed-routing pass took 18 minutes at 5 threads and left 10,341 violations once the south spine's
-# logic was no longer fenced, against 24,568 in the fourth pass.
-set route_passes 7
+# logic was no longer fenced, against 24,568 in the fourth pass, and eight passes left none.
+# The top's routed ECO (flow/top_eco.tcl) balances the partition pins on extracted wires and routes the whole top
+# again, since the detailed router does not keep the wires of a routed database. The first detailed route therefore
+# runs one pass, for extraction, and the ECO's route runs to the end.
+set route_passes 1
+set eco_route_passes 8
 
 # The partition pins' delay stages are set at the clock tree stage on placement estimates. In the fifth pass's
 # layout, the routed net from the clock port to the root of the top's tree took a detour through the channel beside
