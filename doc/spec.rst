@@ -198,7 +198,7 @@ Clocks and modes
 
 There is one clock port, ``clk``. In mode ``func`` the constraints name it ``core_clk`` at 1,111 ps with ``scan_en`` held at 0. In mode ``shift`` it is ``scan_clk`` at 10 ns with ``scan_en`` held at 1. Setup uncertainty is 33 ps and hold uncertainty 5 ps in both modes. Timing is checked at SS (0.63 V, 100 C) with 5% on-chip variation on cells and nets, early and late, and hold also at FF. The maximum transition is 150 ps on data nets and 90 ps on clock nets.
 
-``clk`` enters at the middle of the north edge. Each spine's registers and clock gates hang from a buffer of their own in that spine, and each spine has its own tree below it. Each partition builds its own tree from its pin, and the top drives each partition pin from a buffer beside it, with delay stages that land the partition's port registers on the top's mean arrival. The stages are set at the clock tree stage on placement estimates and set again on global-route wires before hold is repaired. SRAM clock pins hang on the register tree, not on a separate macro tree.
+``clk`` enters at the middle of the north edge. Each spine's registers and clock gates hang from a buffer of their own in that spine, and each spine has its own tree below it. Each partition builds its own tree from its pin, and the top drives each partition pin from a buffer beside it, with delay stages that land the partition's port registers on the top's mean arrival. The stages are set at the clock tree stage on placement estimates, set again on global-route wires before hold is repaired, and set a last time by the top's ECO on the routed and extracted wires, where the flat timing of every level's netlist and wires places each partition's earliest and latest port registers as near the top's mean as a whole number of stages allows. Global route reads the top's clock nets slower than extraction does, by 58 ps at the top's registers in the fifth full pass, so stages set there leave the partitions late. SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 Timing budgets
 ~~~~~~~~~~~~~~
@@ -250,7 +250,7 @@ The die is a strip 511.92 um long and 90.72 um deep (5.6 to 1), held between the
 
 The first layout had 66.96 um partitions between spines of 10.80 and 12.96 um on a 498.96 um strip. Its global route overflowed in both spines beside the history partition, where every bus along the strip meets the checkpoint and history buses and the decode pins (runs record Top-level global route). The partitions were made shallower and wider at the same utilization, which gives the spines half as much room again at the same depth and brings the strip nearer the six to one of the requirements.
 
-Partitions route on M1 to M6, and M7 runs vertically, so no top-level wire can run along the strip over a partition. Every horizontal top-level bus runs in a spine. The north spine carries the lookup broadcast and the four responses and holds the lookup, checkpoint and history port registers above the history partition. The south spine carries the allocation broadcast (285 bits shared by the four banks, each with its own lane mask) and the credit returns. Top pins sit on M5 and M7 over the middle 200 um of each long edge. The checkpoint and history pins sit right above the history partition, so that their 540 bits run straight down to its north face and never along the north spine.
+Partitions route on M1 to M6, and M7 runs vertically, so no top-level wire can run along the strip over a partition. Routing obstructions on M2 to M7 close the channels and both ends to signals, so a net between the spines crosses a partition on M7. The global router takes the last layer of its range to be out of reach over a macro that obstructs the layer below, so the top's global route runs with M8 in its range at no capacity, and detailed routing keeps to M7. Every horizontal top-level bus runs in a spine. The north spine carries the lookup broadcast and the four responses and holds the lookup, checkpoint and history port registers above the history partition. The south spine carries the allocation broadcast (285 bits shared by the four banks, each with its own lane mask) and the credit returns. Top pins sit on M5 and M7 over the middle 200 um of each long edge. The checkpoint and history pins sit right above the history partition, so that their 540 bits run straight down to its north face and never along the north spine.
 
 Each bank takes its lookup ports and clock on its north face and its allocation and credit ports on its south face. Its two SRAMs stand at its west and east edges with their pins facing inward (way 0 mirrored), so both ways' read data meet at the compare in the middle. The history partition takes checkpoint writes and sends history from its north face, and takes the decode group on its south face. Its four checkpoint SRAMs stand in mirrored pairs across its north half.
 

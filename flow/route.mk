@@ -1,6 +1,21 @@
 # detailed routing and the final views of every level that has a global route
 .PHONY: route final gds-partitions
 
+# The top's routed ECO: its netlist is laid out with the partitions' final netlists and every level's extracted wires,
+# the flat-timing check measures the port registers' clock arrivals on them at SS, and the ECO balances the partition
+# pins and repairs slews and hold. The check fails here while the arrivals are off, and the ECO reads its figures.
+TOP_ECO_INPUTS := flow/top_eco.tcl flow/top_clock.tcl flow/partition_escape.tcl scripts/flat_timing.tcl scripts/annotation.tcl \
+	constraints/longbill_btb.func.sdc $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.v build/$(partition)/6_route.spef \
+	$(foreach corner,$(CORNERS),build/$(partition)/signoff/$(partition)_$(corner).lib))
+
+define top_eco
+	$(call run,$(1),flow/top_eco.tcl,6_3_eco_netlist,PHASE=netlist)
+	@echo "$(1): 6_3_eco_flat_timing"
+	@SIGNOFF_OUT=build/$(1)/eco_flat MODE=func CORNER=slow $(CHECK_STA) scripts/flat_timing.tcl > build/$(1)/eco_flat/flat_timing.log 2>&1; \
+	  grep -E "^(top_mean|port_registers|flat_timing)" build/$(1)/eco_flat/flat_timing.log || true
+	$(call run,$(1),flow/top_eco.tcl,6_3_eco_apply,PHASE=apply)
+endef
+
 define route_rules
 build/$(1)/stamps/route: build/$(1)/6_1_grt.odb $$(COMMON) flow/levels/$(1).tcl flow/routing/$(1).tcl flow/clocked.tcl flow/detail_route.tcl constraints/$(1).func.sdc FORCE
 	$$(stamp)
@@ -14,13 +29,14 @@ build/$(1)/stamps/6_route_timing: build/$(1)/6_route.odb $$(COMMON) flow/clocked
 build/$(1)/reports/6_route_%.summary.txt: build/$(1)/stamps/6_route_timing
 	$$(call run,$(1),flow/timing.tcl,6_route_timing_$$*,STAGE=6_route CORNER=$$*)
 
-# timing fixes on the routed database that leave its wires in place
-build/$(1)/stamps/eco: build/$(1)/6_route.odb $$(COMMON) flow/routing/$(1).tcl flow/clocked.tcl flow/extract.tcl flow/eco.tcl constraints/$(1).func.sdc FORCE
+# timing fixes on the routed database that leave its wires in place, and at the top the routed ECO
+build/$(1)/stamps/eco: build/$(1)/6_route.odb $$(COMMON) flow/routing/$(1).tcl flow/clocked.tcl flow/extract.tcl flow/eco.tcl constraints/$(1).func.sdc $$(if $$(filter $(1),$$(PARTITIONS)),,$$(TOP_ECO_INPUTS)) FORCE
 	$$(stamp)
 
 build/$(1)/6_3_eco.odb: build/$(1)/stamps/eco
 	$$(call run,$(1),flow/extract.tcl,6_3_extract)
 	$$(call run,$(1),flow/eco.tcl,6_3_eco)
+	$$(if $$(filter $(1),$$(PARTITIONS)),,$$(call top_eco,$(1)))
 
 build/$(1)/stamps/final: build/$(1)/6_3_eco.odb $$(COMMON) flow/final.tcl $$(if $$(filter $(1),$$(PARTITIONS)),,$$(foreach partition,$$(PARTITIONS),build/$$(partition)/6_final.gds)) FORCE
 	$$(stamp)

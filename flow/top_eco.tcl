@@ -1,0 +1,310 @@
+# The top's ECO on its routed database, after the threshold swaps of the eco stage.
+#
+# PHASE=netlist writes the routed top's netlist, and lays it out with the partitions' final netlists and every
+# level's extracted wires as the flat-timing check reads a sign-off run, so that the check measures the clock
+# arrivals that this ECO corrects.
+# PHASE=apply reads the check's figures and then, on the routed wires:
+# - moves each partition's port registers onto the top's mean by delay stages at its clock pin. The top balances
+#   them at global route, whose estimate of the top's clock nets is slower than extraction: in the fifth pass the
+#   top's registers arrived 58 ps earlier on the routed wires than at global route, the partitions' pins 14 to 25 ps
+#   earlier, and the history partition's port registers landed up to 44.1 ps from the top's mean against 30.
+# - repairs hold and slews against the extracted wires,
+# - legalizes the new cells with every other cell locked, and routes the touched nets again.
+source flow/open.tcl
+source flow/clocked.tcl
+source flow/top_clock.tcl
+source flow/partition_escape.tcl
+set phase $::env(PHASE)
+set flat $out/eco_flat
+
+if {$phase eq "netlist"} {
+  read_libraries slow
+  read_db $out/6_3_eco.odb
+  file delete -force $flat
+  file mkdir $flat/$level/layout $flat/$level/parasitics
+  write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $flat/$level/layout/final.v
+  file link -symbolic $flat/$level/parasitics/SS.spef [file normalize $out/6_route.spef]
+  foreach partition $partitions {
+    file mkdir $flat/$partition/layout $flat/$partition/parasitics
+    file link -symbolic $flat/$partition/layout/final.v [file normalize build/$partition/6_final.v]
+    file link -symbolic $flat/$partition/parasitics/SS.spef [file normalize build/$partition/6_route.spef]
+  }
+  exit
+}
+
+# the flat check's figures: the top's mean and each partition's lowest and highest port register, at SS
+set handle [open $flat/flat_timing.log]
+set text [read $handle]
+close $handle
+if {![regexp -line {^top_mean_latency_ps (\S+)$} $text -> top_mean]} {
+  error "$flat/flat_timing.log gives no mean latency of the top's registers"
+}
+set spans {}
+foreach {line name low mean high} [regexp -all -inline -line {^port_registers (\S+) \d+ latency_ps (\S+) (\S+) (\S+) } $text] {
+  dict set spans $name [list $low $mean $high]
+}
+
+# the partitions' final views, each corner written in a session of its own
+set ::partition_views signoff/
+open_stage 6_3_eco
+read_clocked_constraints func
+source flow/routing/$level.tcl
+# the routing file's wrappers of the repairs serve the global-route stage; here the commands act as they are
+foreach {command original} {repair_timing repair_timing_all repair_design repair_design_every} {
+  rename $command {}
+  rename $original $command
+}
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/6_route.spef
+}
+set block [ord::get_db_block]
+foreach name [partition_names] {
+  if {![dict exists $spans $name]} {
+    error "the flat check gives no port registers of $name"
+  }
+}
+
+proc report_slack {when} {
+  puts "$when: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+}
+report_slack "routed"
+
+# the connections of every net before the ECO, to find the nets whose wires must be routed again
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+set before {}
+foreach net [$block getNets] {
+  dict set before [$net getName] [net_pins $net]
+}
+set masters {}
+set locations {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set locations [$inst getName] [$inst getLocation]
+}
+
+remove_fillers
+
+# cells that are new, resized or moved since the routed database was read
+proc changed_cells {} {
+  global masters locations
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+      [dict get $locations $name] ne [$inst getLocation]} {
+      dict set changed $name 1
+    }
+  }
+  return [dict keys $changed]
+}
+
+# the wires of every net whose pins changed, or one of whose cells is new, resized or moved, are removed so that
+# the net is routed again; the count of such nets is returned
+proc open_changed_nets {} {
+  global before
+  set changed {}
+  foreach name [changed_cells] {
+    dict set changed $name 1
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set dirty [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]}]
+    if {!$dirty} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+          set dirty 1
+          break
+        }
+      }
+    }
+    if {!$dirty} continue
+    incr count
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $count
+}
+
+
+# Clock: a stage of $clock_delay_buffer takes about 26 ps at SS. Each partition's port registers are centred on the
+# top's mean, the nearest whole number of stages away, so that the earliest and the latest lie as near it as they can.
+top_mean
+set delays {}
+foreach inst [$block getInsts] {
+  if {[string match clkdelay_u* [$inst getName]] && [[$inst getMaster] getName] eq $clock_delay_buffer} {
+    lappend delays [expr {[arrival [$inst getName]/Y] - [arrival [$inst getName]/A]}]
+  }
+}
+if {![llength $delays]} {
+  error "no delay stage of $clock_delay_buffer at a partition pin to measure"
+}
+set stage_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
+puts "delay stage: [format %.1f $stage_delay] ps at SS, the mean of [llength $delays]"
+foreach name [partition_names] {
+  lassign [dict get $spans $name] low mean high
+  set shift [expr {$top_mean - ($low + $high) / 2.0}]
+  set stages [expr {round($shift / $stage_delay)}]
+  set added 0
+  set removed 0
+  for {} {$added < $stages} {incr added} {
+    set index 1
+    while {[$block findInst clkdelay_${name}_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/clk] \
+      -buffer_name clkdelay_${name}_$index -net_name clknet_delay_${name}_$index
+  }
+  for {} {$removed < -$stages} {incr removed} {
+    set stage [pin_delay_stage $name]
+    if {$stage eq ""} {
+      error "$name needs [expr {-$stages}] delay stages removed and has only $removed"
+    }
+    set input [[$stage findITerm A] getNet]
+    set output [[$stage findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+      if {[$iterm getInst] ne $stage} {
+        $iterm disconnect
+        $iterm connect $input
+      }
+    }
+    odb::dbInst_destroy $stage
+    odb::dbNet_destroy $output
+  }
+  set residual [expr {$shift - $stages * $stage_delay}]
+  puts [format "%s port registers %.1f to %.1f ps against the top's mean %.1f: %+.1f ps, %d delay stages added, %d\
+    removed, %+.1f ps left" $name $low $high $top_mean $shift $added $removed $residual]
+}
+
+
+# Slews, on the extracted wires. A buffer or inverter that drives a pin over 90% of the limit takes the next drive
+# strength of its kind, round by round; any other driver, a partition's output among them, gets a buffer beside it
+# that drives the net. The resizer's own slew repair stops on this database: it builds each routed net's tree from
+# global routes, which no longer reach the pins of the detailed-routed nets (RSZ-0074).
+set slew_limit 150.0
+set slew_target [expr {0.9 * $slew_limit}]
+set slew_buffer BUFx6f_ASAP7_75t_L
+set strengths {
+  BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
+  INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+proc slow_pins {target} {
+  set found {}
+  foreach pin [get_pins -hierarchical *] {
+    if {[get_property $pin direction] ne "input"} continue
+    set slew [get_property $pin slew_max]
+    if {$slew ne "" && $slew > $target} {
+      lappend found $pin
+    }
+  }
+  return $found
+}
+set skipped {}
+set buffered 0
+set upsized 0
+for {set round 1} {$round <= 4} {incr round} {
+  set drivers {}
+  foreach pin [slow_pins $slew_target] {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      dict set skipped [get_full_name $net] "a port drives it"
+    } elseif {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+      dict set skipped [get_full_name $net] "a clock net"
+    } else {
+      dict set drivers [get_full_name $driver] $driver
+    }
+  }
+  set changes 0
+  dict for {name driver} $drivers {
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {[regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_\w+)$} $master -> kind size suffix]} {
+      set sizes [dict get $strengths $kind]
+      set index [lsearch -exact $sizes $kind$size]
+      if {$index >= 0 && $index < [llength $sizes] - 1} {
+        replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $index+1]_$suffix] 0]
+        incr upsized
+        incr changes
+        continue
+      }
+    }
+    if {[string match eco_slew_* [get_full_name $cell]]} {
+      dict set skipped $name "the ECO's buffer drives it"
+      continue
+    }
+    set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
+    set loads [lmap iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }]
+    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+    incr buffered
+    insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+    incr changes
+  }
+  puts "slew round $round: [llength [slow_pins $slew_limit]] pins over $slew_limit ps, $changes drivers changed"
+  if {!$changes} break
+}
+set over [slow_pins $slew_limit]
+puts "eco slew: $upsized drivers upsized, $buffered buffers added, [llength $over] pins over $slew_limit ps left"
+foreach pin [lrange $over 0 19] {
+  puts "  [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
+}
+dict for {name reason} $skipped {
+  puts "  not repaired: $name, $reason"
+}
+
+# hold last, with scan_en free so that the shift paths count too
+set_dont_use $place_dont_use
+unset_case_analysis [get_ports scan_en]
+unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
+repair_timing -hold -hold_margin $hold_margin
+report_slack "repaired"
+
+# new and resized cells are legalized, every other cell stays where it is
+set locked {}
+foreach inst [$block getInsts] {
+  if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} continue
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  $inst setPlacementStatus LOCKED
+  lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set rerouted [open_changed_nets]
+puts "eco cells: [llength [changed_cells]] new, resized or moved"
+puts "eco nets to route: $rerouted"
+
+# Global route runs in full, for the open nets' guides, in about half a minute at this level, with the routing
+# file's layer range. Its incremental mode needs a global route of the session. The detailed router keeps every wire
+# in place and routes the open nets.
+route_top_globally -allow_congestion
+
+# filler again, then detailed routing of the open nets
+set filler_cells {}
+foreach vt {L SL} {
+  lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+set_thread_count $route_threads
+detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 -droute_end_iter $eco_route_passes \
+  -verbose 1
+set drc_count [detailed_route_num_drvs]
+puts "eco drc_violations $drc_count"
+if {![design_is_routed]} {
+  error "the ECO's detailed route left nets unrouted"
+}
+write_stage 6_3_eco
