@@ -40,7 +40,8 @@ if {![regexp -line {^top_mean_latency_ps (\S+)$} $text -> top_mean]} {
   error "$flat/flat_timing.log gives no mean latency of the top's registers"
 }
 set spans {}
-foreach {line name low mean high} [regexp -all -inline -line {^port_registers (\S+) \d+ latency_ps (\S+) (\S+) (\S+) } $text] {
+set pattern {^port_registers (\S+) \d+ latency_ps (\S+) (\S+) (\S+) }
+foreach {line name low mean high} [regexp -all -inline -line $pattern $text] {
   dict set spans $name [list $low $mean $high]
 }
 
@@ -182,11 +183,13 @@ foreach name [partition_names] {
     removed, %+.1f ps left" $name $low $high $top_mean $shift $added $removed $residual]
 }
 
-
 # Slews, on the extracted wires. A buffer or inverter that drives a pin over 90% of the limit takes the next drive
-# strength of its kind, round by round; any other driver, a partition's output among them, gets a buffer beside it
-# that drives the net. The resizer's own slew repair stops on this database: it builds each routed net's tree from
-# global routes, which no longer reach the pins of the detailed-routed nets (RSZ-0074).
+# strength of its kind, round by round for at most ten rounds, which leaves every net's wires as they are. Any other
+# driver then left, a partition's output among them, gets a buffer beside it that drives the whole net, and where the
+# largest buffer already drives it, the wire itself is too long and a buffer halfway to the slow pins takes them over.
+# Nets with a buffer added keep extracted wires that no longer match their pins, so they are not measured again. The
+# resizer's own slew repair stops on this database: it builds each routed net's tree from global routes, which no
+# longer reach the pins of the detailed-routed nets (RSZ-0074).
 set slew_limit 150.0
 set slew_target [expr {0.9 * $slew_limit}]
 set slew_buffer BUFx6f_ASAP7_75t_L
@@ -194,23 +197,25 @@ set strengths {
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
 }
+set stale {}
 proc slow_pins {target} {
+  global stale
   set found {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $target} {
+    if {$slew ne "" && $slew > $target && ![dict exists $stale [get_full_name [get_nets -of_objects $pin]]]} {
       lappend found $pin
     }
   }
   return $found
 }
-set skipped {}
-set buffered 0
-set upsized 0
-for {set round 1} {$round <= 4} {incr round} {
+
+# the drivers of slow pins, each with its slow pins; ports and clock nets are listed as skipped
+proc slow_drivers {target} {
+  global skipped
   set drivers {}
-  foreach pin [slow_pins $slew_target] {
+  foreach pin [slow_pins $target] {
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq ""} {
@@ -218,61 +223,82 @@ for {set round 1} {$round <= 4} {incr round} {
     } elseif {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
       dict set skipped [get_full_name $net] "a clock net"
     } else {
-      dict set drivers [get_full_name $driver] $driver
+      dict lappend drivers [get_full_name $driver] $pin
     }
   }
+  return $drivers
+}
+
+set skipped {}
+set upsized 0
+for {set round 1} {$round <= 10} {incr round} {
   set changes 0
-  dict for {name driver} $drivers {
-    set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {[regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_\w+)$} $master -> kind size suffix]} {
-      set sizes [dict get $strengths $kind]
-      set index [lsearch -exact $sizes $kind$size]
-      if {$index >= 0 && $index < [llength $sizes] - 1} {
-        replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $index+1]_$suffix] 0]
-        incr upsized
-        incr changes
-        continue
-      }
-    }
-    if {[string match eco_slew_* [get_full_name $cell]]} {
-      dict set skipped $name "the ECO's buffer drives it"
-      continue
-    }
-    set net [sta::sta_to_db_net [get_nets -of_objects $driver]]
-    set loads [lmap iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} continue
-      string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }]
-    lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-    incr buffered
-    insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-      -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+  dict for {name pins} [slow_drivers $slew_target] {
+    set cell [get_cells -of_objects [get_pins $name]]
+    if {![regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> kind size suffix]} continue
+    set sizes [dict get $strengths $kind]
+    set index [lsearch -exact $sizes $kind$size]
+    if {$index < 0 || $index == [llength $sizes] - 1} continue
+    replace_cell $cell [lindex [get_lib_cells */[lindex $sizes $index+1]_$suffix] 0]
+    incr upsized
     incr changes
   }
-  puts "slew round $round: [llength [slow_pins $slew_limit]] pins over $slew_limit ps, $changes drivers changed"
+  puts "slew round $round: $changes drivers upsized, [llength [slow_pins $slew_limit]] pins over $slew_limit ps"
   if {!$changes} break
 }
+
+set buffered 0
+dict for {name pins} [slow_drivers $slew_target] {
+  set driver [get_pins $name]
+  set net [get_nets -of_objects $driver]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+    set loads $pins
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set x [expr {($x + $sum_x / [llength $pins]) / 2}]
+    set y [expr {($y + $sum_y / [llength $pins]) / 2}]
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+  }
+  dict set stale [get_full_name $net] 1
+  incr buffered
+  insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+  dict set stale [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
+}
 set over [slow_pins $slew_limit]
-puts "eco slew: $upsized drivers upsized, $buffered buffers added, [llength $over] pins over $slew_limit ps left"
+puts "eco slew: $upsized drivers upsized, $buffered buffers added, [llength $over] pins over $slew_limit ps left\
+  outside the [dict size $stale] nets of the added buffers"
 foreach pin [lrange $over 0 19] {
   puts "  [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
 }
 dict for {name reason} $skipped {
   puts "  not repaired: $name, $reason"
 }
+report_slack "slews repaired"
 
 # hold last, with scan_en free so that the shift paths count too
 set_dont_use $place_dont_use
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-repair_timing -hold -hold_margin $hold_margin
-report_slack "repaired"
+# The whole top is routed again after this, which moves hold by a few ps either way, so the margin is 4 ps over the
+# level's own.
+repair_timing -hold -hold_margin [expr {$hold_margin + 4}]
+# scan_en is held again for the report: free, it starts paths that neither mode has
+set_case_analysis 0 [get_ports scan_en]
+report_slack "hold repaired"
 
 # new and resized cells are legalized, every other cell stays where it is
 set locked {}
 foreach inst [$block getInsts] {
-  if {![dict exists $masters [$inst getName]] || [dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} continue
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
