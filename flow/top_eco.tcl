@@ -183,45 +183,55 @@ foreach name [partition_names] {
     removed, %+.1f ps left" $name $low $high $top_mean $shift $added $removed $residual]
 }
 
-# Slews, on the extracted wires. A buffer or inverter that drives a pin over 90% of the limit takes the next drive
-# strength of its kind, round by round for at most ten rounds, which leaves every net's wires as they are. Any other
-# driver then left, a partition's output among them, gets a buffer beside it that drives the whole net, and where the
-# largest buffer already drives it, the wire itself is too long and a buffer halfway to the slow pins takes them over.
-# Nets with a buffer added keep extracted wires that no longer match their pins, so they are not measured again. The
-# resizer's own slew repair stops on this database: it builds each routed net's tree from global routes, which no
-# longer reach the pins of the detailed-routed nets (RSZ-0074).
+# Slews, on the extracted wires. A buffer, inverter or clock gate that drives a pin over 80% of its net's limit takes
+# the next drive strength of its kind, round by round for at most ten rounds, which leaves every net's wires as they
+# are. Any other data driver then left, a partition's output among them, gets a buffer beside it that drives the whole
+# net, and where the largest buffer already drives it, the wire itself is too long and a buffer halfway to the slow
+# pins takes them over. Nets with a buffer added keep extracted wires that no longer match their pins, so they are not
+# measured again. The tree's own buffers are left alone, since they set the clock's arrival. The resizer's own slew
+# repair stops on this database: it builds each routed net's tree from global routes, which no longer reach the pins
+# of the detailed-routed nets (RSZ-0074).
+# At 90% of the limit on the first route's wires, the ECO's own route left four data pins up to 165.5 ps at SS, on
+# allocation nets from inverters along the south spine, and a clock gate's branch at 100.1 ps (pass-6).
+set slew_share 0.8
 set slew_limit 150.0
-set slew_target [expr {0.9 * $slew_limit}]
+set clock_slew_limit 90.0
 set slew_buffer BUFx6f_ASAP7_75t_L
 set strengths {
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  ICG {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5}
 }
 set stale {}
-proc slow_pins {target} {
-  global stale
+# input pins over the given share of their net's limit, data or clock
+proc slow_pins {share} {
+  global stale slew_limit clock_slew_limit
   set found {}
   foreach pin [get_pins -hierarchical *] {
     if {[get_property $pin direction] ne "input"} continue
     set slew [get_property $pin slew_max]
-    if {$slew ne "" && $slew > $target && ![dict exists $stale [get_full_name [get_nets -of_objects $pin]]]} {
+    if {$slew eq ""} continue
+    set net [get_nets -of_objects $pin]
+    set limit [expr {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" ? $clock_slew_limit : $slew_limit}]
+    if {$slew > $share * $limit && ![dict exists $stale [get_full_name $net]]} {
       lappend found $pin
     }
   }
   return $found
 }
 
-# the drivers of slow pins, each with its slow pins; ports and clock nets are listed as skipped
-proc slow_drivers {target} {
+# the drivers of slow pins, each with its slow pins; ports, and clock nets that no clock gate drives, are skipped
+proc slow_drivers {share} {
   global skipped
   set drivers {}
-  foreach pin [slow_pins $target] {
+  foreach pin [slow_pins $share] {
     set net [get_nets -of_objects $pin]
     set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
     if {$driver eq ""} {
       dict set skipped [get_full_name $net] "a port drives it"
-    } elseif {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
-      dict set skipped [get_full_name $net] "a clock net"
+    } elseif {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK" &&
+      ![string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      dict set skipped [get_full_name $net] "a clock net from a tree buffer"
     } else {
       dict lappend drivers [get_full_name $driver] $pin
     }
@@ -233,9 +243,10 @@ set skipped {}
 set upsized 0
 for {set round 1} {$round <= 10} {incr round} {
   set changes 0
-  dict for {name pins} [slow_drivers $slew_target] {
+  dict for {name pins} [slow_drivers $slew_share] {
     set cell [get_cells -of_objects [get_pins $name]]
-    if {![regexp {^(BUF|INV)(x[0-9a-z]+)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> kind size suffix]} continue
+    set master [get_property $cell ref_name]
+    if {![regexp {^(BUF|INV|ICG)(x[0-9a-z]+)_(ASAP7_75t_\w+)$} $master -> kind size suffix]} continue
     set sizes [dict get $strengths $kind]
     set index [lsearch -exact $sizes $kind$size]
     if {$index < 0 || $index == [llength $sizes] - 1} continue
@@ -243,13 +254,17 @@ for {set round 1} {$round <= 10} {incr round} {
     incr upsized
     incr changes
   }
-  puts "slew round $round: $changes drivers upsized, [llength [slow_pins $slew_limit]] pins over $slew_limit ps"
+  puts "slew round $round: $changes drivers upsized, [llength [slow_pins 1.0]] pins over the limit"
   if {!$changes} break
 }
 
 set buffered 0
-dict for {name pins} [slow_drivers $slew_target] {
+dict for {name pins} [slow_drivers $slew_share] {
   set driver [get_pins $name]
+  if {[string match ICG* [get_property [get_cells -of_objects $driver] ref_name]]} {
+    dict set skipped [get_full_name [get_nets -of_objects $driver]] "the largest clock gate drives it"
+    continue
+  }
   set net [get_nets -of_objects $driver]
   lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
   if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
@@ -272,8 +287,8 @@ dict for {name pins} [slow_drivers $slew_target] {
     -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
   dict set stale [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
 }
-set over [slow_pins $slew_limit]
-puts "eco slew: $upsized drivers upsized, $buffered buffers added, [llength $over] pins over $slew_limit ps left\
+set over [slow_pins 1.0]
+puts "eco slew: $upsized drivers upsized, $buffered buffers added, [llength $over] pins over the limit left\
   outside the [dict size $stale] nets of the added buffers"
 foreach pin [lrange $over 0 19] {
   puts "  [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
