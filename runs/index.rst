@@ -544,6 +544,50 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - not reached
      - not read
      - not read
+   * - pass-6-a
+     - 6833c32
+     - ``longbill_btb``
+     - routed ECO and final, not signed off
+     - +135.5 (own extraction)
+     - 0
+     - +19.9 / not read
+     - 0
+     - 0
+     - not read
+     - not read
+   * - pass-6
+     - 910df4d (fifth pass's build)
+     - ``btb_hist``
+     - final, sign-off PASS
+     - +174.2
+     - 0
+     - +24.5 / +5.9
+     - 0
+     - 0
+     - 1,997.0
+     - 14,957
+   * - pass-6
+     - 910df4d (fifth pass's build)
+     - ``btb_bank``
+     - final, sign-off PASS
+     - +11.0
+     - 0
+     - +16.8 / +2.1
+     - 0
+     - 0
+     - 2,752.7
+     - 18,487
+   * - pass-6
+     - ca0ea51
+     - ``longbill_btb``
+     - final after the routed ECO, sign-off open on slews
+     - +150.7
+     - 0
+     - +21.1 / +7.6
+     - 0
+     - 0
+     - 2,461.7
+     - 16,250
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -561,3 +605,4 @@ Records:
 - `Third full pass <third_pass.rst>`_
 - `Fourth full pass <fourth_pass.rst>`_
 - `Fifth full pass <fifth_pass.rst>`_
+- `Sixth full pass <sixth_pass.rst>`_
