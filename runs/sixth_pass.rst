@@ -97,7 +97,7 @@ The project's scripts on the same runs:
    * - flat timing, ``shift`` FF
      - PASS
 
-The hold misses are paths from the history partition's output registers, behind its output clock gate, into the top's ``u_history`` registers at the end of the north spine's tree (419.5 ps at SS against the top's mean of 361.9 ps). The top's own sign-off times the partition by its Liberty views and reads +21.1 and +7.6 ps there. At FF the partition's fast view gives ``clk`` to ``hist_data[90]`` about 178 ps; flat timing gives 150 ps (pin at 94.5 ps, output at 244.7 ps). The ECO took one delay stage out of the history partition's pin, which moved its launch about 14 ps earlier at FF, and repaired hold against the views, so the view's extra 28 ps hid the miss. In the fifth pass a path of the same kind read -1.9 ps flat at FF. The ECO balances the partition pins in ``func``; in ``shift`` the banks' port registers lie up to 45.0 ps from the top's mean, which was not traced.
+The hold misses are paths from the history partition's output registers, behind its output clock gate, into the top's ``u_history`` registers at the end of the north spine's tree (419.5 ps at SS against the top's mean of 361.9 ps). The top's own sign-off times the partition by its Liberty views and reads +21.1 and +7.6 ps there. At FF the partition's fast view gives ``clk`` to ``hist_data[90]`` about 177 ps, and flat timing 150 ps on the early path (pin at 94.5 ps, output at 244.7 ps) and 172 ps on the late one (106.7 and 278.8 ps). The view has one table per arc, which carries the late, derated delay, and the top times hold with it as well. The ECO took one delay stage out of the history partition's pin, which moved its launch about 14 ps earlier at FF, and repaired hold against the views, so the view's extra 27 ps hid the miss. In the fifth pass a path of the same kind read -1.9 ps flat at FF. The ECO balances the partition pins in ``func``; in ``shift`` the banks' port registers lie up to 45.0 ps from the top's mean, which was not traced.
 
 Not run or not finished
 -----------------------
@@ -105,5 +105,5 @@ Not run or not finished
 - ``make signoff`` was not run from an empty build folder. The partitions are the fifth pass's builds; the top was rebuilt on the same folder from its global route on.
 - The first run of the routed ECO (pass-6-a, commit 6833c32) was not signed off; its figures above are the project's own extraction and timing of its final wires.
 - The top's global-route log of this pass was overwritten in part by an earlier run of the stage that had been stopped while its process went on; its figures above (overflow, spine and partition-pin balance) were read from the stage's output while it ran.
-- Neither the ECO's hold repair nor the top's views see the history partition's 28 ps of view pessimism in clock-to-output; why the fast view is longer than flat timing was not traced.
+- Neither the ECO's hold repair nor the top's sign-off sees that the partitions' views give hold the late clock-to-output; early views, or hold repaired on flat timing, are the next step.
 - The partition pins are balanced in whole stages of 27.7 ps, so the banks' port registers were left 12 to 13 ps off centre in ``func``.

@@ -32,7 +32,7 @@ The RTL was frozen at commit e3aa936 and changed twice since, each time for a re
 
 The design is not signed off: the history partition and the bank are, and the top is open on one check. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels.
 
-The top's global route had left M7 over the partitions unused, because the global router blocks the last layer of its range over a macro that obstructs the layer below; every net between the spines ran through a channel, the clock port's net among them. With the channels closed to signals and M8 in the global router's range at no capacity, those nets cross the partitions on M7, and the clock port's net runs straight over the history partition (70.2 ps of transition at worst on the top's clock nets, against 148.6 ps). Slews repaired at global route to 30% below the limit and then on extracted wires by the ECO leave 5 pins over 150 ps at SS (worst 155.9 ps, against 541 pins and 254.2 ps in the fifth pass), all on buffered allocation nets in the south spine. The ECO's flat timing placed every partition's port registers within 23.7 ps of the top's mean in `func`. Flat timing still fails on hold from the history partition's output registers into the top's `u_history` registers (-1.7 ps at SS, -19.0 ps at FF), which the top's own sign-off reads as met because the partition's fast view gives about 28 ps more clock-to-output than flat timing, and on the banks' port registers in `shift` (45.0 ps at SS). [signoff/pending](signoff/pending) lists every open item with its figure.
+The top's global route had left M7 over the partitions unused, because the global router blocks the last layer of its range over a macro that obstructs the layer below; every net between the spines ran through a channel, the clock port's net among them. With the channels closed to signals and M8 in the global router's range at no capacity, those nets cross the partitions on M7, and the clock port's net runs straight over the history partition (70.2 ps of transition at worst on the top's clock nets, against 148.6 ps). Slews repaired at global route to 30% below the limit and then on extracted wires by the ECO leave 5 pins over 150 ps at SS (worst 155.9 ps, against 541 pins and 254.2 ps in the fifth pass), all on buffered allocation nets in the south spine. The ECO's flat timing placed every partition's port registers within 23.7 ps of the top's mean in `func`. Flat timing still fails on hold from the history partition's output registers into the top's `u_history` registers (-1.7 ps at SS, -19.0 ps at FF), which the top's own sign-off reads as met because the partition's views give hold the late clock-to-output (about 177 ps at FF, 150 ps early in flat timing), and on the banks' port registers in `shift` (45.0 ps at SS). [signoff/pending](signoff/pending) lists every open item with its figure.
 
 ## Using it
 
