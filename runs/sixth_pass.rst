@@ -61,7 +61,7 @@ The top was built with ``make`` from its global route on (commits e66aa00 and ca
 Sign-off
 --------
 
-``make -j3 signoff SIGNOFF_FLAGS=--record`` at commit ca0ea51 ran the top's eco and final stages and every level's sign-off; the partitions' runs were repeated because the pending list changed, with the fifth pass's figures.
+``make -j3 signoff SIGNOFF_FLAGS=--record`` at commit ca0ea51 ran the top's eco and final stages, every level's sign-off and the project's scripts in 1 hour 55 minutes, and ended with a non-zero status on the top's open check and flat timing. The partitions' runs were repeated because the pending list changed, with the fifth pass's figures.
 
 .. code-block:: text
 
@@ -96,6 +96,8 @@ The project's scripts on the same runs:
      - FAIL: the banks' port registers 45.0, 33.1, 33.3 and 44.7 ps from the top's mean
    * - flat timing, ``shift`` FF
      - PASS
+   * - scan shift
+     - PASS: 36 chains, 19,852 bits, no mismatch
 
 The hold misses are paths from the history partition's output registers, behind its output clock gate, into the top's ``u_history`` registers at the end of the north spine's tree (419.5 ps at SS against the top's mean of 361.9 ps). The top's own sign-off times the partition by its Liberty views and reads +21.1 and +7.6 ps there. At FF the partition's fast view gives ``clk`` to ``hist_data[90]`` about 177 ps, and flat timing 150 ps on the early path (pin at 94.5 ps, output at 244.7 ps) and 172 ps on the late one (106.7 and 278.8 ps). The view has one table per arc, which carries the late, derated delay, and the top times hold with it as well. The ECO took one delay stage out of the history partition's pin, which moved its launch about 14 ps earlier at FF, and repaired hold against the views, so the view's extra 27 ps hid the miss. In the fifth pass a path of the same kind read -1.9 ps flat at FF. The ECO balances the partition pins in ``func``; in ``shift`` the banks' port registers lie up to 45.0 ps from the top's mean, which was not traced.
 
