@@ -47,6 +47,10 @@ build/$(1)/6_final.odb: build/$(1)/stamps/final
 
 build/$(1)/6_final.v build/$(1)/6_final.def build/$(1)/6_final.gds: build/$(1)/6_final.odb
 	@test -f $$@
+
+# the routed wires' extraction, which the eco stage writes first
+build/$(1)/6_route.spef: build/$(1)/6_3_eco.odb
+	@test -f $$@
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call route_rules,$(level))))
