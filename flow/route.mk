@@ -4,15 +4,23 @@
 # The top's routed ECO: its netlist is laid out with the partitions' final netlists and every level's extracted wires,
 # the flat-timing check measures the port registers' clock arrivals on them at SS, and the ECO balances the partition
 # pins and repairs slews and hold. The check fails here while the arrivals are off, and the ECO reads its figures.
-TOP_ECO_INPUTS := flow/top_eco.tcl flow/top_clock.tcl flow/partition_escape.tcl scripts/flat_timing.tcl scripts/annotation.tcl \
+TOP_ECO_INPUTS := flow/route.mk flow/top_eco.tcl flow/top_clock.tcl flow/partition_escape.tcl scripts/flat_timing.tcl scripts/annotation.tcl \
 	constraints/longbill_btb.func.sdc $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.v build/$(partition)/6_route.spef \
 	$(foreach corner,$(CORNERS),build/$(partition)/signoff/$(partition)_$(corner).lib))
+
+# The flat check lists the top's endpoints with less hold than this at SS and FF, and the ECO corrects the views'
+# hold at each of them by the difference.
+ECO_HOLD_LIST_PS := 30
 
 define top_eco
 	$(call run,$(1),flow/top_eco.tcl,6_3_eco_netlist,PHASE=netlist)
 	@echo "$(1): 6_3_eco_flat_timing"
-	@SIGNOFF_OUT=build/$(1)/eco_flat MODE=func CORNER=slow $(CHECK_STA) scripts/flat_timing.tcl > build/$(1)/eco_flat/flat_timing.log 2>&1; \
-	  grep -E "^(top_mean|port_registers|flat_timing)" build/$(1)/eco_flat/flat_timing.log || true
+	@SIGNOFF_OUT=build/$(1)/eco_flat MODE=func CORNER=slow HOLD_LIST_PS=$(ECO_HOLD_LIST_PS) $(CHECK_STA) scripts/flat_timing.tcl \
+	  > build/$(1)/eco_flat/flat_timing.log 2>&1; \
+	  grep -E "^(hold_wns|hold_endpoints|top_mean|port_registers|flat_timing)" build/$(1)/eco_flat/flat_timing.log || true
+	@SIGNOFF_OUT=build/$(1)/eco_flat MODE=func CORNER=fast HOLD_LIST_PS=$(ECO_HOLD_LIST_PS) $(CHECK_STA) scripts/flat_timing.tcl \
+	  > build/$(1)/eco_flat/flat_timing_fast.log 2>&1; \
+	  grep -E "^(hold_wns|hold_endpoints|flat_timing)" build/$(1)/eco_flat/flat_timing_fast.log || true
 	$(call run,$(1),flow/top_eco.tcl,6_3_eco_apply,PHASE=apply)
 endef
 

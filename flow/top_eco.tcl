@@ -23,11 +23,16 @@ if {$phase eq "netlist"} {
   file delete -force $flat
   file mkdir $flat/$level/layout $flat/$level/parasitics
   write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $flat/$level/layout/final.v
-  file link -symbolic $flat/$level/parasitics/SS.spef [file normalize $out/6_route.spef]
+  # one extraction serves every corner, as in sign-off
+  foreach spef_corner {SS FF} {
+    file link -symbolic $flat/$level/parasitics/$spef_corner.spef [file normalize $out/6_route.spef]
+  }
   foreach partition $partitions {
     file mkdir $flat/$partition/layout $flat/$partition/parasitics
     file link -symbolic $flat/$partition/layout/final.v [file normalize build/$partition/6_final.v]
-    file link -symbolic $flat/$partition/parasitics/SS.spef [file normalize build/$partition/6_route.spef]
+    foreach spef_corner {SS FF} {
+      file link -symbolic $flat/$partition/parasitics/$spef_corner.spef [file normalize build/$partition/6_route.spef]
+    }
   }
   exit
 }
@@ -70,6 +75,65 @@ proc report_slack {when} {
   puts "$when: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
 }
 report_slack "routed"
+
+# Hold as the views give it against flat timing
+# A partition's view has one table per arc, the clock to output of the late path, and the top derates it early by 5%
+# only: in the sixth pass the history partition's fast view gave clk to hist_data[90] 177 ps, flat timing 150 ps on the
+# early path, and the top's hold into u_history read +7.6 ps on the views and -19.0 ps flat at FF. write_timing_model
+# takes no derate (views written with and without them were equal to the byte). The flat check lists the top's
+# endpoints with little hold at SS and FF; here each gets the difference between the views' slack and the flat one,
+# before any change, and hold repair on the views is followed by delay cells at those endpoints until the views'
+# slack, less that difference, meets the margin.
+proc view_hold_slack {pin corner} {
+  set paths [find_timing_paths -to $pin -path_delay min -corner $corner]
+  if {![llength $paths]} {
+    return ""
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set flat_hold_logs [dict create slow $flat/flat_timing.log fast $flat/flat_timing_fast.log]
+set view_offsets {}
+set flat_slacks {}
+set outside 0
+dict for {corner file} $flat_hold_logs {
+  set handle [open $file]
+  set flat_text [read $handle]
+  close $handle
+  if {![regexp -line {^hold_endpoints_listed (\d+) } $flat_text -> listed]} {
+    error "$file lists no hold endpoints"
+  }
+  set found [regexp -all -inline -line {^hold_endpoint (\S+) (\S+)$} $flat_text]
+  if {[llength $found] != 2 * $listed} {
+    error "$file lists $listed hold endpoints and gives [expr {[llength $found] / 2}]"
+  }
+  foreach {line name flat_slack} $found {
+    # ports and endpoints inside a partition (which its own level times) are left to the views
+    if {[llength [split $name /]] != 2} {
+      incr outside
+      continue
+    }
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "the flat check's endpoint $name is not in the top's netlist"
+    }
+    if {![dict exists $flat_slacks $name] || $flat_slack < [dict get $flat_slacks $name]} {
+      dict set flat_slacks $name $flat_slack
+    }
+    set slack [view_hold_slack $pin $corner]
+    if {$slack eq ""} {
+      error "the views give no hold path to $name at $corner"
+    }
+    set offset [expr {$slack - $flat_slack}]
+    if {![dict exists $view_offsets $name] || $offset > [dict get $view_offsets $name]} {
+      dict set view_offsets $name $offset
+    }
+  }
+}
+# differences of a few ps are the split wires' annotation, not the views
+set optimistic [dict filter $view_offsets script {name offset} { expr {$offset > 2} }]
+set worst_offset [expr {[dict size $optimistic] ? [tcl::mathfunc::max {*}[dict values $optimistic]] : 0.0}]
+puts "views against flat timing: [dict size $view_offsets] top endpoints, [dict size $optimistic] optimistic on the\
+  views, by up to [format %.1f $worst_offset] ps; $outside ports or endpoints inside partitions"
 
 # the connections of every net before the ECO, to find the nets whose wires must be routed again
 proc net_pins {net} {
@@ -183,7 +247,7 @@ foreach name [partition_names] {
     removed, %+.1f ps left" $name $low $high $top_mean $shift $added $removed $residual]
 }
 
-# Slews, on the extracted wires. A buffer, inverter or clock gate that drives a pin over 80% of its net's limit takes
+# Slews, on the extracted wires. A buffer, inverter or clock gate that drives a pin over 70% of its net's limit takes
 # the next drive strength of its kind, round by round for at most ten rounds, which leaves every net's wires as they
 # are. Any other data driver then left, a partition's output among them, gets a buffer beside it that drives the whole
 # net, and where the largest buffer already drives it, the wire itself is too long and a buffer halfway to the slow
@@ -192,8 +256,10 @@ foreach name [partition_names] {
 # repair stops on this database: it builds each routed net's tree from global routes, which no longer reach the pins
 # of the detailed-routed nets (RSZ-0074).
 # At 90% of the limit on the first route's wires, the ECO's own route left four data pins up to 165.5 ps at SS, on
-# allocation nets from inverters along the south spine, and a clock gate's branch at 100.1 ps (pass-6).
-set slew_share 0.8
+# allocation nets from inverters along the south spine, and a clock gate's branch at 100.1 ps (pass-6); at 80%, five
+# data pins up to 155.9 ps on 100 um nets along the same spine, which the ECO had left under 120 ps on the first
+# route's wires (sixth pass).
+set slew_share 0.7
 set slew_limit 150.0
 set clock_slew_limit 90.0
 set slew_buffer BUFx6f_ASAP7_75t_L
@@ -298,6 +364,85 @@ dict for {name reason} $skipped {
 }
 report_slack "slews repaired"
 
+# Late leaves
+# In the sixth pass the top's u_history registers, which take the history partition's outputs, hung on a leaf of the
+# north spine 57 ps after the top's mean at SS, and most of their flat hold misses came from that. A leaf buffer of the
+# top's tree that clocks an endpoint under the hold margin in flat timing, and whose registers arrive after the top's
+# mean, moves a level up the tree (to the input of the buffer that drove it), unless that leaves its registers less
+# than 30 ps of setup at SS.
+set flat_hold_target [expr {$hold_margin + 4}]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc leaf_registers {leaf} {
+  set found {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+proc leaf_lateness {leaf} {
+  set times [lmap inst [leaf_registers $leaf] { arrival [$inst getName]/CLK }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [top_mean]}]
+}
+proc leaf_setup {leaf} {
+  set pins {}
+  foreach inst [leaf_registers $leaf] {
+    foreach name {D SI} {
+      set pin [sta::find_pin [$inst getName]/$name]
+      if {$pin ne "NULL" && $pin ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  set paths [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+}
+set late_leaves {}
+dict for {name flat_slack} $flat_slacks {
+  if {$flat_slack >= $flat_hold_target} continue
+  set clock_pin [[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set leaf [net_driver [$clock_pin getNet]]
+  if {$leaf ne "" && [string match clkbuf_leaf_* [$leaf getName]]} {
+    dict incr late_leaves [$leaf getName]
+  }
+}
+set moved 0
+dict for {leaf_name count} $late_leaves {
+  set leaf [$block findInst $leaf_name]
+  set before [leaf_lateness $leaf]
+  set parent [net_driver [[$leaf findITerm A] getNet]]
+  if {$before <= 0 || $parent eq "" || ![regexp {^clkbuf_[1-9]} [$parent getName]]} {
+    puts "leaf $leaf_name: $count endpoints under the margin, [format %+.1f $before] ps from the top's mean, stays"
+    continue
+  }
+  set setup_before [leaf_setup $leaf]
+  set below [[$leaf findITerm A] getNet]
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+  set after [leaf_lateness $leaf]
+  set setup_after [leaf_setup $leaf]
+  if {$setup_after < 30} {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $below
+    puts "leaf $leaf_name: moving it would leave [format %.1f $setup_after] ps of setup, stays"
+    continue
+  }
+  incr moved
+  puts [format "leaf %s: %d endpoints under the margin, moved above %s: %+.1f to %+.1f ps from the top's mean,\
+    setup %.1f to %.1f ps" $leaf_name $count [$parent getName] $before $after $setup_before $setup_after]
+}
+puts "late leaves: $moved of [dict size $late_leaves] moved a level up"
+report_slack "late leaves moved"
+
 # hold last, with scan_en free so that the shift paths count too
 set_dont_use $place_dont_use
 unset_case_analysis [get_ports scan_en]
@@ -308,6 +453,41 @@ repair_timing -hold -hold_margin [expr {$hold_margin + 4}]
 # scan_en is held again for the report: free, it starts paths that neither mode has
 set_case_analysis 0 [get_ports scan_en]
 report_slack "hold repaired"
+
+# delay cells where the views' hold, less its difference from flat timing, misses the margin; at most four an
+# endpoint, and none that would leave less than 30 ps of setup at SS
+proc flat_hold_estimate {pin offset} {
+  set slacks [lmap corner {slow fast} { view_hold_slack $pin $corner }]
+  return [expr {[tcl::mathfunc::min {*}$slacks] - $offset}]
+}
+set flat_hold_cells 0
+set flat_hold_short {}
+dict for {name offset} $optimistic {
+  set pin [sta::find_pin $name]
+  set estimate [flat_hold_estimate $pin $offset]
+  set added 0
+  while {$estimate < $flat_hold_target && $added < 4} {
+    set need [expr {$flat_hold_target - $estimate}]
+    set cell [expr {$need <= 8 ? "HB1xp67" : $need <= 16 ? "HB2xp67" : $need <= 24 ? "HB3xp67" : "HB4xp67"}]_ASAP7_75t_L
+    set setup_paths [find_timing_paths -to $pin -path_delay max -corner slow]
+    if {[llength $setup_paths] && [get_property [lindex $setup_paths 0] slack] < 30 + 2 * $need} break
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    incr flat_hold_cells
+    insert_buffer -buffer_cell $cell -load_pins [list $pin] -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+      -buffer_name eco_flat_hold_$flat_hold_cells -net_name eco_flat_hold_net_$flat_hold_cells
+    incr added
+    set estimate [flat_hold_estimate $pin $offset]
+  }
+  if {$estimate < $flat_hold_target} {
+    dict set flat_hold_short $name $estimate
+  }
+}
+puts "flat hold: $flat_hold_cells delay cells at [dict size $optimistic] endpoints, [dict size $flat_hold_short] left\
+  under $flat_hold_target ps"
+dict for {name estimate} $flat_hold_short {
+  puts "  $name [format %.1f $estimate] ps"
+}
+report_slack "flat hold repaired"
 
 # new and resized cells are legalized, every other cell stays where it is
 set locked {}

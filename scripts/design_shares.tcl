@@ -50,8 +50,9 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
-  # repair_timing -hold names every buffer that it inserts hold<N>
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  # repair_timing -hold names every buffer that it inserts hold<N>, and the top's ECO its delay cells for the flat
+  # hold eco_flat_hold_<N>
+  if {[regexp {^(hold|eco_flat_hold_)[0-9]+$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + [area $block $master]}]
   }

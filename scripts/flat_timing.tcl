@@ -90,6 +90,18 @@ foreach {check side} {setup max hold min} {
 report_checks -path_delay max -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 report_checks -path_delay min -format full_clock_expanded -fields {slew capacitance fanout} -digits 1
 
+# With HOLD_LIST_PS set, every endpoint whose hold slack lies below it, for the top's ECO, which repairs hold on the
+# partitions' views and corrects them by these figures
+if {[info exists ::env(HOLD_LIST_PS)]} {
+  set listed 0
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
+    -slack_max $::env(HOLD_LIST_PS) -sort_by_slack] {
+    puts "hold_endpoint [get_full_name [get_property $path endpoint]] [format %.1f [get_property $path slack]]"
+    incr listed
+  }
+  puts "hold_endpoints_listed $listed below $::env(HOLD_LIST_PS) ps"
+}
+
 # paths through partition boundaries
 set boundary {}
 dict for {instance master} $instances {
