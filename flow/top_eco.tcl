@@ -103,8 +103,8 @@ dict for {corner file} $flat_hold_logs {
     error "$file lists no hold endpoints"
   }
   set found [regexp -all -inline -line {^hold_endpoint (\S+) (\S+)$} $flat_text]
-  if {[llength $found] != 2 * $listed} {
-    error "$file lists $listed hold endpoints and gives [expr {[llength $found] / 2}]"
+  if {[llength $found] != 3 * $listed} {
+    error "$file lists $listed hold endpoints and gives [expr {[llength $found] / 3}]"
   }
   foreach {line name flat_slack} $found {
     # ports and endpoints inside a partition (which its own level times) are left to the views
@@ -198,9 +198,95 @@ proc open_changed_nets {} {
 }
 
 
+# Late leaves
+# In the sixth pass the top's u_history registers, which take the history partition's outputs, hung on a leaf of the
+# north spine 57 ps after the top's mean at SS, and most of their flat hold misses came from that. This comes before
+# the partition pins are balanced, which count from the top's mean as these moves leave it. A leaf buffer of the
+# top's tree that clocks an endpoint under the hold margin in flat timing, and whose registers arrive after the top's
+# mean, moves a level up the tree (to the input of the buffer that drove it), unless that leaves its registers less
+# than 30 ps of setup at SS.
+set flat_hold_target [expr {$hold_margin + 4}]
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+proc leaf_registers {leaf} {
+  set found {}
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend found [$iterm getInst]
+    }
+  }
+  return $found
+}
+proc leaf_lateness {leaf} {
+  # the mean first, since measuring it brings the timing up to date
+  set mean [top_mean]
+  set times [lmap inst [leaf_registers $leaf] { arrival [$inst getName]/CLK }]
+  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
+}
+proc leaf_setup {leaf} {
+  set pins {}
+  foreach inst [leaf_registers $leaf] {
+    foreach name {D SI} {
+      set pin [sta::find_pin [$inst getName]/$name]
+      if {$pin ne "NULL" && $pin ne ""} {
+        lappend pins $pin
+      }
+    }
+  }
+  set paths [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1]
+  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
+}
+set late_leaves {}
+dict for {name flat_slack} $flat_slacks {
+  if {$flat_slack >= $flat_hold_target} continue
+  set clock_pin [[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] findITerm CLK]
+  if {$clock_pin eq "NULL"} continue
+  set leaf [net_driver [$clock_pin getNet]]
+  if {$leaf ne "" && [string match clkbuf_leaf_* [$leaf getName]]} {
+    dict incr late_leaves [$leaf getName]
+  }
+}
+set moved 0
+set view_mean_before [top_mean]
+dict for {leaf_name count} $late_leaves {
+  set leaf [$block findInst $leaf_name]
+  set before [leaf_lateness $leaf]
+  set parent [net_driver [[$leaf findITerm A] getNet]]
+  if {$before <= 0 || $parent eq "" || ![regexp {^clkbuf_[1-9]} [$parent getName]]} {
+    puts "leaf $leaf_name: $count endpoints under the margin, [format %+.1f $before] ps from the top's mean, stays"
+    continue
+  }
+  set setup_before [leaf_setup $leaf]
+  set below [[$leaf findITerm A] getNet]
+  [$leaf findITerm A] disconnect
+  [$leaf findITerm A] connect [[$parent findITerm A] getNet]
+  set after [leaf_lateness $leaf]
+  set setup_after [leaf_setup $leaf]
+  if {$setup_after < 30} {
+    [$leaf findITerm A] disconnect
+    [$leaf findITerm A] connect $below
+    puts "leaf $leaf_name: moving it would leave [format %.1f $setup_after] ps of setup, stays"
+    continue
+  }
+  incr moved
+  puts [format "leaf %s: %d endpoints under the margin, moved above %s: %+.1f to %+.1f ps from the top's mean,\
+    setup %.1f to %.1f ps" $leaf_name $count [$parent getName] $before $after $setup_before $setup_after]
+}
+set view_mean_shift [expr {[top_mean] - $view_mean_before}]
+puts "late leaves: $moved of [dict size $late_leaves] moved a level up, the top's mean [format %+.1f $view_mean_shift] ps"
+report_slack "late leaves moved"
+
+
 # Clock: a stage of $clock_delay_buffer takes about 26 ps at SS. Each partition's port registers are centred on the
 # top's mean, the nearest whole number of stages away, so that the earliest and the latest lie as near it as they can.
-top_mean
+set top_mean [expr {$top_mean + $view_mean_shift}]
+puts "top's mean for the partition pins: [format %.1f $top_mean] ps, flat timing's moved as the late leaves moved it"
 set delays {}
 foreach inst [$block getInsts] {
   if {[string match clkdelay_u* [$inst getName]] && [[$inst getMaster] getName] eq $clock_delay_buffer} {
@@ -363,85 +449,6 @@ dict for {name reason} $skipped {
   puts "  not repaired: $name, $reason"
 }
 report_slack "slews repaired"
-
-# Late leaves
-# In the sixth pass the top's u_history registers, which take the history partition's outputs, hung on a leaf of the
-# north spine 57 ps after the top's mean at SS, and most of their flat hold misses came from that. A leaf buffer of the
-# top's tree that clocks an endpoint under the hold margin in flat timing, and whose registers arrive after the top's
-# mean, moves a level up the tree (to the input of the buffer that drove it), unless that leaves its registers less
-# than 30 ps of setup at SS.
-set flat_hold_target [expr {$hold_margin + 4}]
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-proc leaf_registers {leaf} {
-  set found {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend found [$iterm getInst]
-    }
-  }
-  return $found
-}
-proc leaf_lateness {leaf} {
-  set times [lmap inst [leaf_registers $leaf] { arrival [$inst getName]/CLK }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - [top_mean]}]
-}
-proc leaf_setup {leaf} {
-  set pins {}
-  foreach inst [leaf_registers $leaf] {
-    foreach name {D SI} {
-      set pin [sta::find_pin [$inst getName]/$name]
-      if {$pin ne "NULL" && $pin ne ""} {
-        lappend pins $pin
-      }
-    }
-  }
-  set paths [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
-}
-set late_leaves {}
-dict for {name flat_slack} $flat_slacks {
-  if {$flat_slack >= $flat_hold_target} continue
-  set clock_pin [[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] findITerm CLK]
-  if {$clock_pin eq "NULL"} continue
-  set leaf [net_driver [$clock_pin getNet]]
-  if {$leaf ne "" && [string match clkbuf_leaf_* [$leaf getName]]} {
-    dict incr late_leaves [$leaf getName]
-  }
-}
-set moved 0
-dict for {leaf_name count} $late_leaves {
-  set leaf [$block findInst $leaf_name]
-  set before [leaf_lateness $leaf]
-  set parent [net_driver [[$leaf findITerm A] getNet]]
-  if {$before <= 0 || $parent eq "" || ![regexp {^clkbuf_[1-9]} [$parent getName]]} {
-    puts "leaf $leaf_name: $count endpoints under the margin, [format %+.1f $before] ps from the top's mean, stays"
-    continue
-  }
-  set setup_before [leaf_setup $leaf]
-  set below [[$leaf findITerm A] getNet]
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect [[$parent findITerm A] getNet]
-  set after [leaf_lateness $leaf]
-  set setup_after [leaf_setup $leaf]
-  if {$setup_after < 30} {
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $below
-    puts "leaf $leaf_name: moving it would leave [format %.1f $setup_after] ps of setup, stays"
-    continue
-  }
-  incr moved
-  puts [format "leaf %s: %d endpoints under the margin, moved above %s: %+.1f to %+.1f ps from the top's mean,\
-    setup %.1f to %.1f ps" $leaf_name $count [$parent getName] $before $after $setup_before $setup_after]
-}
-puts "late leaves: $moved of [dict size $late_leaves] moved a level up"
-report_slack "late leaves moved"
 
 # hold last, with scan_en free so that the shift paths count too
 set_dont_use $place_dont_use
