@@ -205,7 +205,7 @@ proc open_changed_nets {} {
 # top's tree that clocks an endpoint under the hold margin in flat timing, and whose registers arrive after the top's
 # mean, moves a level up the tree (to the input of the buffer that drove it), unless that leaves its registers less
 # than 30 ps of setup at SS.
-set flat_hold_target [expr {$hold_margin + 4}]
+set flat_hold_target [expr {$hold_margin + 2}]
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -454,9 +454,11 @@ report_slack "slews repaired"
 set_dont_use $place_dont_use
 unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
-# The whole top is routed again after this, which moves hold by a few ps either way, so the margin is 4 ps over the
-# level's own.
-repair_timing -hold -hold_margin [expr {$hold_margin + 4}]
+# The whole top is routed again after this, which moves hold by a few ps either way (in the sixth pass the top's FF
+# hold went from +8.0 ps here to +7.6 ps at sign-off), so the margin is 2 ps over the level's own. A trial at 4 ps
+# over it, with the late leaves moved and the flat corrections below, put 100 hold buffers and 198 delay cells in,
+# which would have taken the top's hold buffers to about 8.2% of its cell area against 8%.
+repair_timing -hold -hold_margin [expr {$hold_margin + 2}]
 # scan_en is held again for the report: free, it starts paths that neither mode has
 set_case_analysis 0 [get_ports scan_en]
 report_slack "hold repaired"
