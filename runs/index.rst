@@ -588,6 +588,39 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,461.7
      - 16,250
+   * - pass-7
+     - 2fa3d20, empty build folder
+     - ``btb_hist``
+     - final, sign-off PASS
+     - +174.2
+     - 0
+     - +24.5 / +5.9
+     - 0
+     - 0
+     - 1,997.0
+     - 14,957
+   * - pass-7
+     - 2fa3d20, empty build folder
+     - ``btb_bank``
+     - final, sign-off PASS
+     - +11.0
+     - 0
+     - +16.8 / +2.1
+     - 0
+     - 0
+     - 2,752.7
+     - 18,487
+   * - pass-7
+     - 2fa3d20 (ECO at 24862ff), empty build folder
+     - ``longbill_btb``
+     - final after the routed ECO, sign-off FAIL
+     - +143.6
+     - 0
+     - +6.7 / -10.3
+     - 0
+     - 14
+     - 2,489.0
+     - 16,408
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -606,3 +639,4 @@ Records:
 - `Fourth full pass <fourth_pass.rst>`_
 - `Fifth full pass <fifth_pass.rst>`_
 - `Sixth full pass <sixth_pass.rst>`_
+- `Seventh full pass <seventh_pass.rst>`_
