@@ -70,7 +70,7 @@ The branch that is never taken is the saturation of the write-wait counter in th
 
 Two mutants survive in the bank. The first is the reset value of the response hysteresis register. It differs only in reset and in the first cycle after, when no response can be valid, and data outputs are 0 while their valid is 0. The second holds one lane of the write queue's three-lane gate count at 1 (``arrive_ge3``), so that one clock gate too many opens when exactly two sparse lanes arrive. Under the credit rule that gate opens a valid entry only when the queue holds ``WQ_DEPTH - 2`` entries, and that entry is then the head, which the port arbiter writes out in the same cycle because the queue is over its high-water mark. The overwritten word is never read. The directed case in ``test=drain`` reaches exactly that state for every lane pattern in all four banks, and catches a gate count that opens two entries too many or one too few. The mutation check runs the bank with unconstrained inputs, where the mutant would differ, so it can neither prove it equivalent nor set it aside. The history partition's earlier survivor, its local reset held off at the global history buffer, is now caught by a case in ``test=reset`` in which a marked checkpoint write two cycles ahead of a one-cycle reset must leave no bits in the buffer.
 
-The testbench does not compare ``scan_out``, which the RTL ties low and the stitched netlists drive from the chains. The whole sign-off runs of all three levels passed their gate-level simulations of the synthesized and final netlists (Third, Fourth, Fifth and Sixth full pass), in the fifth and sixth passes on layouts routed without a violation at every level.
+The testbench does not compare ``scan_out``, which the RTL ties low and the stitched netlists drive from the chains. The whole sign-off runs of all three levels passed their gate-level simulations of the synthesized and final netlists (Third to Seventh full pass), in the fifth and sixth passes on layouts routed without a violation at every level; in the seventh the top's layout has 14 router violations, 5 of them shorts, which the gate-level simulation of its netlist does not see.
 
 Known weaknesses
 ----------------

@@ -55,3 +55,59 @@ The partitions came out exactly as in the fifth and sixth passes: the same route
      - 13 data pins over 150 ps at SS (worst 162.1 ps at ``u_router.bank[1].credits[3]$_SDFF_PN1_/SE``), 8 clock pins over 90 ps (worst 96.8 ps at ``clkbuf_leaf_7_clknet_spine_north/A``)
    * - design shares, final
      - 16,408 cells, 1,848 hold buffers and delay cells, 7.45% of cell area
+
+Sign-off
+--------
+
+The run ended at 17:57 UTC (4 hours 32 minutes from its last start) with a non-zero status, on the top's failed checks and the project's scripts. The partitions' runs gave the fifth and sixth passes' figures. The top's run read the pending list of commit 2fa3d20, which listed only its slews, so it failed on the rest; the pending list now lists each of them with its figure.
+
+.. code-block:: text
+
+   SIGNOFF PASS btb_hist: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF PASS btb_bank: 26 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults, record
+   SIGNOFF FAIL longbill_btb (not signed off): 23 passed; failed: routing, lvs, slack, clocks; open: electrical; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure of the top
+     - Sixth pass
+     - Seventh pass
+   * - setup at SS
+     - +150.7 ps
+     - +143.6 ps
+   * - hold at SS / TT / FF
+     - +21.1 / +12.6 / +7.6 ps
+     - +6.7 / -5.1 / -10.3 ps (9 endpoints at FF, worst ``ckpt_data[62]`` to ``ckpt_data[16]/SI``)
+   * - clock skew, port skew
+     - 64.7 ps, 31.7 ps
+     - 130.6 ps, 65.1 ps against 55.6 (``ckpt_data[6]`` at 423 ps against the mean of 357.8 ps)
+   * - data pins over 150 ps at SS
+     - 5, worst 155.9 ps
+     - 13, worst 162.1 ps (the scan-enable pins of ``u_router.bank[1]``'s credit registers)
+   * - router violations
+     - 0
+     - 14, within 1 um of x 203 um, y 17.7 to 19.6 um, at the south-east corner of ``u_bank1``; 5 shorts, 3 of them shorts between nets in lvs
+   * - cells, cell area, wire
+     - 16,250, 2,461.7 um2, 291,208 um
+     - 16,408, 2,489.0 um2, 290,204 um
+   * - power, IR drop
+     - 92.9 mW, 1.307%
+     - 93.0 mW, 1.308%
+
+The project's scripts: the scan shift simulation PASS on the final netlists of all three levels (36 chains of 367 to 506 flops, 19,852 bits checked in 1,020 cycles, no mismatch, 8 minutes), design shares PASS at every level (the top's hold buffers and delay cells 7.45% of its cell area), IR shares PASS (1.858% in all), the four-state simulation PASS, clock transition PASS in the partitions (84.2 and 45.2 ps) and FAIL at the top (96.8 ps at ``clkbuf_leaf_7_clknet_spine_north/A`` against 90). Flat timing passed in ``func`` at SS (setup +11.0 ps, hold +2.8 ps, every partition's port registers within 22.4 ps of the top's mean, against 23.7 ps in the sixth pass) and failed in ``func`` at FF (hold -22.9 ps into ``u_history.out_data[45]``, -2,032.8 ps in all, against -19.0 and -2,093.5 ps), in ``shift`` at FF (hold -10.3 ps) and in ``shift`` at SS (the banks' port registers up to 51.1 ps and the history partition's 32.8 ps from the top's mean, against 30).
+
+What the leaf moves did
+-----------------------
+
+The ECO judged each leaf move on the first route's extracted wires. A moved leaf joins the net above its old driver, whose extracted wires do not reach it, so the session saw the moved registers about 35 ps earlier and nothing else. On the routed result the net above the moved leaves carries them all: ``clkbuf_0_clknet_spine_north`` drives 30 loads and 59.1 fF with 37.7 ps of transition at FF, and ``clkbuf_leaf_7_clknet_spine_north``, one of the moved leaves, takes 55.0 ps. The ``u_history`` registers under it arrive at 258.8 ps at FF, later than in the sixth pass (252.2 ps), so the flat correction, which counted on the move, left them: flat hold at FF is -22.9 ps. The same load slowed every leaf under that buffer, which gave the top's port skew (65.1 ps), its clock skew (130.6 ps) and the hold misses between ``ckpt_data`` registers on different leaves, and the slow net above the moved leaves gave the clock transition of 96.8 ps. The 14 router violations stand in one spot in the south spine, beside ``u_bank1``'s south-east corner, where the ECO's 785 upsized drivers, 101 slew buffers and 199 hold cells added to the spine's crowding; the router left them after its seventh and eighth passes.
+
+The flat correction itself worked where the clock stood still: in the trial and in this run it left no corrected endpoint under its margin on the views, and flat timing at SS passed.
+
+Next
+----
+
+- Take the leaf moves out of the ECO, or make each with a clock buffer of its own on the net above, and judge it on wires that include it (a global route of the changed clock nets, or an estimate for the changed nets alone).
+- Then correct hold by the flat offsets alone, and compare the delay cells' area with the hold-buffer limit (7.45% here with the moves).
+- Find what the ECO route leaves at ``u_bank1``'s south-east corner, and keep the slew and hold cells out of that spot.
+- Balance the partition pins in ``shift`` as well, or give the shift mode's port skew a reason.
