@@ -99,7 +99,7 @@ The project's scripts on the same runs:
    * - scan shift
      - PASS: 36 chains, 19,852 bits, no mismatch
 
-The hold misses are paths from the history partition's output registers, behind its output clock gate, into the top's ``u_history`` registers at the end of the north spine's tree (419.5 ps at SS against the top's mean of 361.9 ps). The top's own sign-off times the partition by its Liberty views and reads +21.1 and +7.6 ps there. At FF the partition's fast view gives ``clk`` to ``hist_data[90]`` about 177 ps, and flat timing 150 ps on the early path (pin at 94.5 ps, output at 244.7 ps) and 172 ps on the late one (106.7 and 278.8 ps). The view has one table per arc, which carries the late, derated delay, and the top times hold with it as well. The ECO took one delay stage out of the history partition's pin, which moved its launch about 14 ps earlier at FF, and repaired hold against the views, so the view's extra 27 ps hid the miss. In the fifth pass a path of the same kind read -1.9 ps flat at FF. The ECO balances the partition pins in ``func``; in ``shift`` the banks' port registers lie up to 45.0 ps from the top's mean, which was not traced.
+The hold misses are paths from the history partition's output registers, behind its output clock gate, into the top's ``u_history`` registers at the end of the north spine's tree (419.5 ps at SS against the top's mean of 361.9 ps). The top's own sign-off times the partition by its Liberty views and reads +21.1 and +7.6 ps there. At FF the partition's fast view gives ``clk`` to ``hist_data[90]`` about 177 ps, and flat timing 150 ps on the early path (pin at 94.5 ps, output at 244.7 ps) and 172 ps on the late one (106.7 and 278.8 ps). The view has one table per arc, which carries the late delay, and the top times hold with it as well (the seventh pass found that the view's delay is not derated: ``write_timing_model`` takes no derate, and the top derates the nominal late delay by 5%). The ECO took one delay stage out of the history partition's pin, which moved its launch about 14 ps earlier at FF, and repaired hold against the views, so the view's extra 27 ps hid the miss. In the fifth pass a path of the same kind read -1.9 ps flat at FF. The ECO balances the partition pins in ``func``; in ``shift`` the banks' port registers lie up to 45.0 ps from the top's mean, which was not traced.
 
 Not run or not finished
 -----------------------
