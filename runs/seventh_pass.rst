@@ -6,9 +6,9 @@ The seventh pass rebuilt every level with ``make signoff`` from an empty build f
 Partition views and flat timing
 -------------------------------
 
-The sixth pass found the top's own sign-off reading +7.6 ps of hold at FF into the top's ``u_history`` registers, where flat timing read -19.0 ps, and took the views' clock-to-output to carry the late, derated delay. That reading was half wrong. A probe on the sixth pass's history partition (session ``abstract.tcl`` with the fast corner, not kept) wrote the fast view twice, once with the partition's derates and once with each derate divided by the top's, and the two files were equal to the byte: ``write_timing_model`` takes no derate. The view gives ``clk`` to ``hist_data[90]`` 177.3 ps at its first load index, the nominal delay of the late path; the same session timed the path at 175.9 ps nominal late, 168.9 ps nominal early, 184.7 ps derated late and 160.5 ps derated early with 10 fF on the port. The top derates the view by 5% early, so hold reads about 168 ps where flat timing has 150 ps with the port's real load. A view has one table per arc, so it cannot carry both the early and the late delay, and views written another way would not mend that.
+The sixth pass found the top's own sign-off reading +7.6 ps of hold at FF into the top's ``u_history`` registers, where flat timing read -19.0 ps, and took the views' clock-to-output to carry the late, derated delay. That reading was half wrong. A probe on the sixth pass's history partition (session ``abstract.tcl`` with the fast corner, not kept) wrote the fast view twice, once with the partition's derates and once with each derate divided by the top's, and the two files were equal to the byte: ``write_timing_model`` takes no derate. The view gives ``clk`` to ``hist_data[90]`` 177.3 ps at its first load index, the nominal delay of the late path; the same session timed the path at 175.9 ps nominal late, 168.9 ps nominal early, 184.7 ps derated late and 160.5 ps derated early, with the constraints' load on the port. The top derates the view by 5% early, so hold reads about 168 ps where flat timing has 150 ps with the port's real load. A view has one table per arc, so it cannot carry both the early and the late delay, and views written another way would not mend that.
 
-The top's ECO therefore corrects its own hold repair by flat timing. The flat-timing script, given ``HOLD_LIST_PS``, lists every endpoint whose hold slack lies below that figure (commit b888924). On the sixth pass's first detailed route it listed, below 30 ps, 304 of the top's own endpoints at SS and 3,440 at FF (flat hold +15.8 ps at SS and -6.4 ps at FF before the ECO). The ECO times each listed top endpoint on the views before any change; 269 of the 3,599 were more optimistic on the views than flat by over 2 ps, by up to 58.7 ps.
+The top's ECO therefore corrects its own hold repair by flat timing. The flat-timing script, given ``HOLD_LIST_PS``, lists every endpoint whose hold slack lies below that figure (commit b888924). On the top's first detailed route (the sixth pass's, rebuilt unchanged) it listed 3,078 endpoints at SS and 15,062 at FF below 30 ps, most of them inside the partitions (flat hold +15.8 ps at SS and -6.4 ps at FF before the ECO). The ECO times each listed endpoint of the top's own on the views before any change; 269 of those 3,599 were more optimistic on the views than flat by over 2 ps, by up to 58.7 ps.
 
 ECO changes
 -----------
@@ -23,7 +23,7 @@ ECO changes
 
 The hold-buffer share counts the delay cells with the hold buffers (commit 9094d88).
 
-A trial of steps 1 to 5 on the sixth pass's build, with a margin of 4 ps over the level's own and the leaves moved after the pins were balanced (commit b888924), moved 32 of 75 candidate leaves a level up (from 20 to 37 ps after the top's mean), which left the views' hold at -21.5 ps on paths from the moved registers; hold repair then put in 100 buffers for 184 endpoints, and the flat correction 198 delay cells at 269 endpoints, with none left under the margin. Slew repair upsized 785 drivers and added 101 buffers. By the cells' areas that would have taken the top's hold buffers to about 8.2% of its cell area against 8%, so the margins were lowered to 2 ps over the level's own. The trial's route reached 11,372 and 2,638 violations in its first two passes and was then stopped by the kernel for want of memory (19.3 GB, beside the clean build's three routes); it left no database.
+A trial of steps 1 to 5 on the sixth pass's build, with a margin of 4 ps over the level's own and the leaves moved after the pins were balanced (commit b888924), moved 32 of 75 candidate leaves a level up (their registers 20 to 37 ps after the top's mean before the move; the figures it printed after each move were not brought up to date, which commit 2fa3d20 mends), which left the views' hold at -21.5 ps on paths from the moved registers; hold repair then put in 100 buffers for 184 endpoints, and the flat correction 198 delay cells at 269 endpoints, with none left under the margin. Slew repair upsized 785 drivers and added 101 buffers. By the cells' areas that would have taken the top's hold buffers to about 8.2% of its cell area against 8%, so the margins were lowered to 2 ps over the level's own. The trial's route reached 11,372 and 2,638 violations in its first two passes and was then stopped by the kernel for want of memory (19.3 GB, beside the clean build's three routes); it left no database.
 
 make signoff from an empty build folder
 ---------------------------------------
@@ -102,7 +102,7 @@ What the leaf moves did
 
 The ECO judged each leaf move on the first route's extracted wires. A moved leaf joins the net above its old driver, whose extracted wires do not reach it, so the session saw the moved registers about 35 ps earlier and nothing else. On the routed result the net above the moved leaves carries them all: ``clkbuf_0_clknet_spine_north`` drives 30 loads and 59.1 fF with 37.7 ps of transition at FF, and ``clkbuf_leaf_7_clknet_spine_north``, one of the moved leaves, takes 55.0 ps. The ``u_history`` registers under it arrive at 258.8 ps at FF, later than in the sixth pass (252.2 ps), so the flat correction, which counted on the move, left them: flat hold at FF is -22.9 ps. The same load slowed every leaf under that buffer, which gave the top's port skew (65.1 ps), its clock skew (130.6 ps) and the hold misses between ``ckpt_data`` registers on different leaves, and the slow net above the moved leaves gave the clock transition of 96.8 ps. The 14 router violations stand in one spot in the south spine, beside ``u_bank1``'s south-east corner, where the ECO's 785 upsized drivers, 101 slew buffers and 199 hold cells added to the spine's crowding; the router left them after its seventh and eighth passes.
 
-The flat correction itself worked where the clock stood still: in the trial and in this run it left no corrected endpoint under its margin on the views, and flat timing at SS passed.
+Whether the flat correction alone closes hold is not known from this run: it left no corrected endpoint under its margin on the views, but the leaf moves changed the clock that it counted on, and flat timing passed at SS only.
 
 Next
 ----
