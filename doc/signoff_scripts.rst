@@ -50,13 +50,13 @@ Checks
 Flat timing
 ~~~~~~~~~~~
 
-``scripts/flat_timing.tcl`` runs in ``sta``. It reads the slow or fast LVT and SLVT Liberty, the SRAMs' typical Liberty, each level's ``layout/final.v`` from its sign-off run, and links the top. Each partition instance (``u_bank0`` to ``u_bank3``, ``u_hist``) reads its own level's ``parasitics/CORNER.spef`` with ``read_spef -path``, and the top reads its own. The top's constraints of the mode are read with the tree built and clocks propagated. The SRAMs get the 10% derate of the partitions' own constraints, because the top's constraints do not name them.
+``scripts/flat_timing.tcl`` runs in ``sta``. It reads the slow or fast LVT and SLVT Liberty, the SRAMs' typical Liberty, each level's ``layout/final.v`` from its sign-off run, and links the top. Each partition instance (``u_bank0`` to ``u_bank3``, ``u_hist``) reads its own level's ``parasitics/CORNER.spef`` with ``read_spef -path``, and the top reads its own. The top's constraints of the mode are read with the tree built and clocks propagated. In ``shift``, the case analysis on the ``scan_en`` port is replaced by a case analysis of 1 on the scan flops' ``SE`` pins. The timer passes no rising edge through an ICG whose ``SE`` is held at 1, so with the port held, every register behind a clock gate went untimed (1,187 of the top's 2,943 registers in run pass-7) and the top's mean and the port registers were measured on the ungated registers alone. The SRAMs get the 10% derate of the partitions' own constraints, because the top's constraints do not name them.
 
 A net that crosses a partition edge is split between the top's parasitics and the partition's, and the timer does not join the two pieces. Such a driver is reported as partly annotated and does not fail the run. The wire inside the partition, from its pin to the first cell, is then left out of that path. The partitions register every port next to the pin, so this piece is short, but boundary slack is slightly optimistic.
 
 The port registers of a partition are the registers that its inputs reach and that drive its outputs through combinational logic alone. Its ``clk`` and ``scan_en`` pins are left out, because they reach every register. The top's mean is taken over every register outside the partitions. The top's constraints choose their reference register among all registers of the flat design, so port budgets count from a slightly different point than in the top's own sign-off run.
 
-The top's routed ECO (``flow/top_eco.tcl``) runs the same script in ``func`` at SS and FF on the top's first detailed route, with each level's netlist and extracted wires laid out as a sign-off run lays them out (``SIGNOFF_OUT=build/longbill_btb/eco_flat``), and reads its ``top_mean_latency_ps`` and ``port_registers`` lines to set the partition pins' delay stages. With ``HOLD_LIST_PS`` set (30 there), the script also prints a ``hold_endpoint`` line for every endpoint whose hold slack lies below that figure, and a ``hold_endpoints_listed`` count; the ECO compares each top-level endpoint's slack on the partitions' views with the flat one and corrects hold by the difference. There the script's verdict is not used, and the ECO stops if a line is missing or the count does not match the lines.
+The top's routed ECO (``flow/top_eco.tcl``) runs the same script in ``func`` at SS and FF on the top's routed database, with each level's netlist and extracted wires laid out as a sign-off run lays them out (``SIGNOFF_OUT=build/longbill_btb/eco_flat``), and reads its ``top_mean_latency_ps`` and ``port_registers`` lines to set the partition pins' delay stages. With ``HOLD_LIST_PS`` set (30 there), the script also prints a ``hold_endpoint`` line for every endpoint whose hold slack lies below that figure, and a ``hold_endpoints_listed`` count; the ECO compares each top-level endpoint's slack on the partitions' views with the flat one and corrects hold by the difference. There the script's verdict is not used, and the ECO stops if a line is missing or the count does not match the lines.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

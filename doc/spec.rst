@@ -19,17 +19,17 @@ Levels and units
    * - ``longbill_btb`` (top)
      - reset pipeline, port registers, intake port register and buffer, configuration decoder, intake filter, allocation router with credit counters, lookup hash and distribution, response merge, history port registers
      - none of its own
-     - 10,000
+     - 16,400
    * - ``btb_bank`` (placed four times as ``u_bank0`` to ``u_bank3``)
      - lookup input register, write queue with enqueue duplicate match and recent-write history, SRAM port arbiter, valid and replacement arrays, way compare and select, response and credit registers
      - 2 x ``fakeram_256x64`` (``u_way0``, ``u_way1``)
-     - 20,000
+     - 18,500
    * - ``btb_hist`` (``u_hist``)
      - checkpoint store, 512-bit global history buffer with outgoing-bit read, fold loop for eight tables, path history, chain hold and restart flag, output registers
      - 4 x ``fakeregfile_64x64`` (``u_ckpt0`` to ``u_ckpt3``)
-     - 22,000
+     - 15,000
 
-The planned total is about 112,000 placed cells. The sizing parameter is ``WQ_DEPTH``, the write-queue depth of each bank, a parameter default of ``btb_bank`` (hardened blocks are instantiated without overrides). The top's credit counters use a parameter of the same name and value. ``WQ_DEPTH`` is set from the trial synthesis and placement within the allowed 8 to 24 (see Sizing).
+The planned total is about 105,000 placed cells, physical-only cells (taps, decaps and filler) not counted. The first plan gave 10,000, 20,000 and 22,000 cells (about 112,000 in all). It was corrected to the placed counts of the seventh full pass, because ``WQ_DEPTH`` already stands at its upper bound of 24 and the history partition at full function comes to about 15,000 cells against its estimate of 22,000. No logic is added to reach a size. The sizing parameter is ``WQ_DEPTH``, the write-queue depth of each bank, a parameter default of ``btb_bank`` (hardened blocks are instantiated without overrides). The top's credit counters use a parameter of the same name and value. ``WQ_DEPTH`` is set from the trial synthesis and placement within the allowed 8 to 24 (see Sizing).
 
 Sizing
 ~~~~~~
@@ -56,7 +56,7 @@ Sizing
      - 2,943
      - 16,263 (after its tree)
 
-The total is about 124,000 cells without taps, against the plan's 112,000. Scan, the clock trees, hold buffers and timing repair added 15 to 94% to the synthesized counts, most at the top, whose hold buffers are 8.5% of its cell area. The history partition is smaller than planned because its datapath is, and no logic is added to make up a size.
+Scan, the clock trees, hold buffers and timing repair added 15 to 94% to the synthesized counts in that pass, most at the top. Later passes repaired less, and the seventh pass's final counts without physical-only cells are 18,487 in each bank, 14,957 in the history partition and 16,408 in the top, about 105,300 in all (run pass-7).
 
 SRAMs are instantiated only through the wrappers ``sram_256x64`` and ``sram_64x64_2p``, and clock gates only through ``clock_gate``, which holds the kit's ``ICGx1_ASAP7_75t_L`` with its test enable on ``scan_en``. Clock gates hold the write-queue and intake-buffer entries, which load far less often than every cycle. The branch predictor is the largest consumer of power in a recent out-of-order core (SimPoint-Based Microarchitectural Hotspot & Energy-Efficiency Analysis of RISC-V OoO CPUs, Section IV.B), so the unit gates what it can.
 

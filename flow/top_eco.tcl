@@ -8,8 +8,9 @@
 #   them at global route, whose estimate of the top's clock nets is slower than extraction: in the fifth pass the
 #   top's registers arrived 58 ps earlier on the routed wires than at global route, the partitions' pins 14 to 25 ps
 #   earlier, and the history partition's port registers landed up to 44.1 ps from the top's mean against 30.
+# - balances the two spines' registers on the routed wires,
 # - repairs hold and slews against the extracted wires,
-# - legalizes the new cells with every other cell locked, and routes the touched nets again.
+# - legalizes the new cells with every other cell locked, and routes again only the nets that it changed.
 source flow/open.tcl
 source flow/clocked.tcl
 source flow/top_clock.tcl
@@ -135,6 +136,10 @@ set worst_offset [expr {[dict size $optimistic] ? [tcl::mathfunc::max {*}[dict v
 puts "views against flat timing: [dict size $view_offsets] top endpoints, [dict size $optimistic] optimistic on the\
   views, by up to [format %.1f $worst_offset] ps; $outside ports or endpoints inside partitions"
 
+proc net_guides {net} {
+  return [lsort [lmap guide [$net getGuides] { list [[$guide getLayer] getName] {*}[[$guide getBox] ll] {*}[[$guide getBox] ur] }]]
+}
+
 # the connections of every net before the ECO, to find the nets whose wires must be routed again
 proc net_pins {net} {
   set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
@@ -152,6 +157,24 @@ foreach inst [$block getInsts] {
 }
 
 remove_fillers
+
+# The incremental global route needs a global route of the session. Routed again on the same placement, the guides
+# of the nets that the ECO leaves alone stay as the routed wires follow them, and the detailed router keeps those
+# wires.
+set guides_before {}
+foreach net [$block getNets] {
+  dict set guides_before [$net getName] [net_guides $net]
+}
+route_top_globally -allow_congestion
+set guides_changed 0
+foreach net [$block getNets] {
+  if {[dict get $guides_before [$net getName]] ne [net_guides $net]} {
+    incr guides_changed
+  }
+}
+puts "global route of the session: guides of $guides_changed nets differ from the routed database's"
+set_routing_layers -signal $min_layer-M8 -clock $clock_min_layer-M8
+global_route_every -start_incremental
 
 # cells that are new, resized or moved since the routed database was read
 proc changed_cells {} {
@@ -197,96 +220,32 @@ proc open_changed_nets {} {
   return $count
 }
 
-
-# Late leaves
-# In the sixth pass the top's u_history registers, which take the history partition's outputs, hung on a leaf of the
-# north spine 57 ps after the top's mean at SS, and most of their flat hold misses came from that. This comes before
-# the partition pins are balanced, which count from the top's mean as these moves leave it. A leaf buffer of the
-# top's tree that clocks an endpoint under the hold margin in flat timing, and whose registers arrive after the top's
-# mean, moves a level up the tree (to the input of the buffer that drove it), unless that leaves its registers less
-# than 30 ps of setup at SS.
 set flat_hold_target [expr {$hold_margin + 2}]
-proc net_driver {net} {
+
+# delay stages
+proc remove_delay_stage {stage} {
+  set input [[$stage findITerm A] getNet]
+  set output [[$stage findITerm Y] getNet]
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $stage} {
+      $iterm disconnect
+      $iterm connect $input
+    }
+  }
+  odb::dbInst_destroy $stage
+  odb::dbNet_destroy $output
+}
+proc spine_delay_stage {spine} {
+  set net [[[[ord::get_db_block] findInst clkbuf_spine_$spine] findITerm A] getNet]
   foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
+    if {[$iterm isOutputSignal] && [string match clkdelay_spine_${spine}_* [[$iterm getInst] getName]]} {
       return [$iterm getInst]
     }
   }
   return ""
 }
-proc leaf_registers {leaf} {
-  set found {}
-  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend found [$iterm getInst]
-    }
-  }
-  return $found
-}
-proc leaf_lateness {leaf} {
-  # the mean first, since measuring it brings the timing up to date
-  set mean [top_mean]
-  set times [lmap inst [leaf_registers $leaf] { arrival [$inst getName]/CLK }]
-  return [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}]
-}
-proc leaf_setup {leaf} {
-  set pins {}
-  foreach inst [leaf_registers $leaf] {
-    foreach name {D SI} {
-      set pin [sta::find_pin [$inst getName]/$name]
-      if {$pin ne "NULL" && $pin ne ""} {
-        lappend pins $pin
-      }
-    }
-  }
-  set paths [find_timing_paths -to $pins -path_delay max -corner slow -group_path_count 1]
-  return [expr {[llength $paths] ? [get_property [lindex $paths 0] slack] : 1e6}]
-}
-set late_leaves {}
-dict for {name flat_slack} $flat_slacks {
-  if {$flat_slack >= $flat_hold_target} continue
-  set clock_pin [[[sta::sta_to_db_pin [sta::find_pin $name]] getInst] findITerm CLK]
-  if {$clock_pin eq "NULL"} continue
-  set leaf [net_driver [$clock_pin getNet]]
-  if {$leaf ne "" && [string match clkbuf_leaf_* [$leaf getName]]} {
-    dict incr late_leaves [$leaf getName]
-  }
-}
-set moved 0
-set view_mean_before [top_mean]
-dict for {leaf_name count} $late_leaves {
-  set leaf [$block findInst $leaf_name]
-  set before [leaf_lateness $leaf]
-  set parent [net_driver [[$leaf findITerm A] getNet]]
-  if {$before <= 0 || $parent eq "" || ![regexp {^clkbuf_[1-9]} [$parent getName]]} {
-    puts "leaf $leaf_name: $count endpoints under the margin, [format %+.1f $before] ps from the top's mean, stays"
-    continue
-  }
-  set setup_before [leaf_setup $leaf]
-  set below [[$leaf findITerm A] getNet]
-  [$leaf findITerm A] disconnect
-  [$leaf findITerm A] connect [[$parent findITerm A] getNet]
-  set after [leaf_lateness $leaf]
-  set setup_after [leaf_setup $leaf]
-  if {$setup_after < 30} {
-    [$leaf findITerm A] disconnect
-    [$leaf findITerm A] connect $below
-    puts "leaf $leaf_name: moving it would leave [format %.1f $setup_after] ps of setup, stays"
-    continue
-  }
-  incr moved
-  puts [format "leaf %s: %d endpoints under the margin, moved above %s: %+.1f to %+.1f ps from the top's mean,\
-    setup %.1f to %.1f ps" $leaf_name $count [$parent getName] $before $after $setup_before $setup_after]
-}
-set view_mean_shift [expr {[top_mean] - $view_mean_before}]
-puts "late leaves: $moved of [dict size $late_leaves] moved a level up, the top's mean [format %+.1f $view_mean_shift] ps"
-report_slack "late leaves moved"
 
-
-# Clock: a stage of $clock_delay_buffer takes about 26 ps at SS. Each partition's port registers are centred on the
-# top's mean, the nearest whole number of stages away, so that the earliest and the latest lie as near it as they can.
-set top_mean [expr {$top_mean + $view_mean_shift}]
-puts "top's mean for the partition pins: [format %.1f $top_mean] ps, flat timing's moved as the late leaves moved it"
+# A stage of $clock_delay_buffer takes about 26 ps at SS.
 set delays {}
 foreach inst [$block getInsts] {
   if {[string match clkdelay_u* [$inst getName]] && [[$inst getMaster] getName] eq $clock_delay_buffer} {
@@ -298,6 +257,43 @@ if {![llength $delays]} {
 }
 set stage_delay [expr {[tcl::mathop::+ {*}$delays] / [llength $delays]}]
 puts "delay stage: [format %.1f $stage_delay] ps at SS, the mean of [llength $delays]"
+
+# Spines
+# The spines are balanced at global route, whose estimate of the top's clock nets differs from extraction: on the
+# sixth pass's routed wires the north spine's registers arrived 40 ps after the south spine's, and the u_history
+# registers, which take the history partition's outputs, 57 ps after the top's mean. The later spine gives up its
+# delay stages, and then the earlier one takes stages, the nearest whole number that brings the two means together.
+lassign [spine_means] north south
+set view_mean_before [top_mean]
+set late_spine [expr {$north > $south ? "north" : "south"}]
+set early_spine [expr {$north > $south ? "south" : "north"}]
+set gap [expr {abs($north - $south)}]
+set stages [expr {round($gap / $stage_delay)}]
+set removed 0
+while {$removed < $stages && [set stage [spine_delay_stage $late_spine]] ne ""} {
+  remove_delay_stage $stage
+  incr removed
+}
+for {set added 0} {$added < $stages - $removed} {incr added} {
+  set index 1
+  while {[$block findInst clkdelay_spine_${early_spine}_eco_$index] ne "NULL"} {
+    incr index
+  }
+  insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list clkbuf_spine_$early_spine/A] \
+    -buffer_name clkdelay_spine_${early_spine}_eco_$index -net_name clknet_delay_spine_${early_spine}_eco_$index
+}
+lassign [spine_means] north_after south_after
+set view_mean_shift [expr {[top_mean] - $view_mean_before}]
+puts [format "spines: north %.1f and south %.1f ps, %s spine %d stages removed, %s spine %d added: north %.1f and south\
+  %.1f ps, the top's mean %+.1f ps" $north $south $late_spine $removed $early_spine $added $north_after $south_after \
+  $view_mean_shift]
+report_slack "spines balanced"
+
+# Partition pins
+# Each partition's port registers are centred on the top's mean, the nearest whole number of stages away, so that
+# the earliest and the latest lie as near it as they can. Flat timing's mean moves as the spines moved the views'.
+set top_mean [expr {$top_mean + $view_mean_shift}]
+puts "top's mean for the partition pins: [format %.1f $top_mean] ps"
 foreach name [partition_names] {
   lassign [dict get $spans $name] low mean high
   set shift [expr {$top_mean - ($low + $high) / 2.0}]
@@ -317,16 +313,7 @@ foreach name [partition_names] {
     if {$stage eq ""} {
       error "$name needs [expr {-$stages}] delay stages removed and has only $removed"
     }
-    set input [[$stage findITerm A] getNet]
-    set output [[$stage findITerm Y] getNet]
-    foreach iterm [$output getITerms] {
-      if {[$iterm getInst] ne $stage} {
-        $iterm disconnect
-        $iterm connect $input
-      }
-    }
-    odb::dbInst_destroy $stage
-    odb::dbNet_destroy $output
+    remove_delay_stage $stage
   }
   set residual [expr {$shift - $stages * $stage_delay}]
   puts [format "%s port registers %.1f to %.1f ps against the top's mean %.1f: %+.1f ps, %d delay stages added, %d\
@@ -456,8 +443,8 @@ unset_case_analysis [get_ports scan_en]
 unset_dont_use [get_lib_cells HB*_ASAP7_75t_L]
 # The whole top is routed again after this, which moves hold by a few ps either way (in the sixth pass the top's FF
 # hold went from +8.0 ps here to +7.6 ps at sign-off), so the margin is 2 ps over the level's own. A trial at 4 ps
-# over it, with the late leaves moved and the flat corrections below, put 100 hold buffers and 198 delay cells in,
-# which would have taken the top's hold buffers to about 8.2% of its cell area against 8%.
+# over it, with the flat corrections below, put 100 hold buffers and 198 delay cells in, which would have taken the
+# top's hold buffers to about 8.2% of its cell area against 8%.
 repair_timing -hold -hold_margin [expr {$hold_margin + 2}]
 # scan_en is held again for the report: free, it starts paths that neither mode has
 set_case_analysis 0 [get_ports scan_en]
@@ -515,10 +502,10 @@ set rerouted [open_changed_nets]
 puts "eco cells: [llength [changed_cells]] new, resized or moved"
 puts "eco nets to route: $rerouted"
 
-# Global route runs in full, for the open nets' guides, in about half a minute at this level, with the routing
-# file's layer range. Its incremental mode needs a global route of the session. The detailed router keeps every wire
-# in place and routes the open nets.
-route_top_globally -allow_congestion
+# the open nets' guides; the rest keep theirs
+global_route_every -end_incremental -allow_congestion
+set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+drop_guides_above $max_layer
 
 # filler again, then detailed routing of the open nets
 set filler_cells {}

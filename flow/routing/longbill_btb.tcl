@@ -13,11 +13,11 @@ set clock_min_layer M4
 set route_threads 8
 
 # The first detailed-routing pass took 18 minutes at 5 threads and left 10,341 violations once the south spine's
-# logic was no longer fenced, against 24,568 in the fourth pass, and eight passes left none.
-# The top's routed ECO (flow/top_eco.tcl) balances the partition pins on extracted wires and routes the whole top
-# again, since the detailed router does not keep the wires of a routed database. The first detailed route therefore
-# runs one pass, for extraction, and the ECO's route runs to the end.
-set route_passes 1
+# logic was no longer fenced, against 24,568 in the fourth pass, and eight passes left none. The top is routed to the
+# end before its ECO, which measures the clock and the slews on those wires and then routes only the nets that it
+# changed. With one pass first and the rest in the ECO's route, every net was routed again after the ECO had measured
+# it, and the north spine's registers landed 30 ps later than measured (sixth pass).
+set route_passes 12
 set eco_route_passes 8
 
 # The partition pins' delay stages are set at the clock tree stage on placement estimates. In the fifth pass's
@@ -72,9 +72,13 @@ proc route_top_globally {args} {
   set_global_routing_layer_adjustment M8 1.0
   global_route_every {*}$args
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-  # The ports on M7 get a guide on M8 for access from above, which the detailed router refuses beyond its range
-  # (DRT-0155). No guide runs along M8, so these go.
-  set last [[[ord::get_db_tech] findLayer $max_layer] getRoutingLevel]
+  drop_guides_above $max_layer
+}
+
+# The ports on M7 get a guide on M8 for access from above, which the detailed router refuses beyond its range
+# (DRT-0155). No guide runs along M8, so these go.
+proc drop_guides_above {layer_name} {
+  set last [[[ord::get_db_tech] findLayer $layer_name] getRoutingLevel]
   set removed 0
   foreach net [[ord::get_db_block] getNets] {
     foreach guide [$net getGuides] {
@@ -88,7 +92,7 @@ proc route_top_globally {args} {
       }
     }
   }
-  puts "guides above $max_layer removed: $removed"
+  puts "guides above $layer_name removed: $removed"
 }
 
 rename global_route global_route_every
