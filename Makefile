@@ -9,3 +9,4 @@ include flow/scan.mk
 include flow/route.mk
 include flow/signoff.mk
 include flow/checks.mk
+include flow/b0_budget.mk

@@ -50,7 +50,7 @@ Checks
 Flat timing
 ~~~~~~~~~~~
 
-``scripts/flat_timing.tcl`` runs in ``sta``. It reads the slow or fast LVT and SLVT Liberty, the SRAMs' typical Liberty, each level's ``layout/final.v`` from its sign-off run, and links the top. Each partition instance (``u_bank0`` to ``u_bank3``, ``u_hist``) reads its own level's ``parasitics/CORNER.spef`` with ``read_spef -path``, and the top reads its own. The top's constraints of the mode are read with the tree built and clocks propagated. In ``shift``, the case analysis on the ``scan_en`` port is replaced by a case analysis of 1 on the scan flops' ``SE`` pins. The timer passes no rising edge through an ICG whose ``SE`` is held at 1, so with the port held, every register behind a clock gate went untimed (1,187 of the top's 2,943 registers in run pass-7) and the top's mean and the port registers were measured on the ungated registers alone. The SRAMs get the 10% derate of the partitions' own constraints, because the top's constraints do not name them.
+``scripts/flat_timing.tcl`` runs in ``sta``. It reads the slow or fast LVT and SLVT Liberty, the SRAMs' typical Liberty, each level's ``layout/final.v`` from its sign-off run, and links the top. Each partition instance (``u_bank0`` to ``u_bank3``, ``u_hist``) reads its own level's ``parasitics/CORNER.spef`` with ``read_spef -path``, and the top reads its own. The top's constraints of the mode are read with the tree built and clocks propagated. In ``shift``, the case analysis on the ``scan_en`` port is replaced, as the constraints are read (``scripts/shift_case.tcl``), by a case analysis of 1 on the scan flops' ``SE`` pins, so that the port budgets also choose their reference register among every register. The timer passes no rising edge through an ICG whose ``SE`` is held at 1, so with the port held, every register behind a clock gate went untimed (1,187 of the top's 2,943 registers in run pass-7) and the top's mean and the port registers were measured on the ungated registers alone. The SRAMs get the 10% derate of the partitions' own constraints, because the top's constraints do not name them.
 
 A net that crosses a partition edge is split between the top's parasitics and the partition's, and the timer does not join the two pieces. Such a driver is reported as partly annotated and does not fail the run. The wire inside the partition, from its pin to the first cell, is then left out of that path. The partitions register every port next to the pin, so this piece is short, but boundary slack is slightly optimistic.
 

@@ -62,25 +62,9 @@ if {[llength $missing]} {
 }
 
 # constraints of the top, with the tree built
-set ::clock_tree_built 1
-read_sdc $constraints
+source scripts/shift_case.tcl
+read_mode_constraints $constraints $mode
 set_propagated_clock [all_clocks]
-
-# An integrated clock gate whose SE is held at 1 passes no rising edge here, which left every gated register
-# untimed in shift (1,187 of the top's 2,943 registers timed in the seventh pass). The scan flops' own SE pins are
-# held at 1 instead, and the gates pass the clock.
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
-  set scan_enables [get_pins -hierarchical */SE -filter "direction == input"]
-  set scan_enables [lsearch -all -inline -glob [lmap pin $scan_enables {
-    expr {[string match SDF* [get_property [get_cells -of_objects $pin] ref_name]] ? $pin : ""}
-  }] ?*]
-  if {![llength $scan_enables]} {
-    error "no scan flop found to hold in shift"
-  }
-  set_case_analysis 1 $scan_enables
-  puts "scan_enables_held [llength $scan_enables]"
-}
 
 # The SRAMs are timed inside the partitions by their typical view alone, so they get the 10% derate of the
 # partitions' own constraints here as well.
