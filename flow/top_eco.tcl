@@ -49,7 +49,7 @@ if {$phase eq "reroute"} {
   close $handle
   set nets {}
   foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    dict set nets [string map {\\ ""} $name] 1
+    dict set nets $name 1
   }
   puts "nets in violations: [dict size $nets]"
   if {![dict size $nets]} {
@@ -58,6 +58,9 @@ if {$phase eq "reroute"} {
   set block [ord::get_db_block]
   foreach name [dict keys $nets] {
     set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
     if {$net eq "NULL"} {
       error "the route's report names $name, which is not in the database"
     }
