@@ -22,7 +22,6 @@ define top_eco
 	  > build/$(1)/eco_flat/flat_timing_fast.log 2>&1; \
 	  grep -E "^(hold_wns|hold_endpoints|flat_timing)" build/$(1)/eco_flat/flat_timing_fast.log || true
 	$(call run,$(1),flow/top_eco.tcl,6_3_eco_apply,PHASE=apply)
-	$(call run,$(1),flow/top_eco.tcl,6_3_eco_reroute,PHASE=reroute)
 endef
 
 define route_rules

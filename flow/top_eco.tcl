@@ -38,49 +38,6 @@ if {$phase eq "netlist"} {
   exit
 }
 
-# PHASE=reroute takes the nets that the ECO's route left in violations, removes their wires and routes them again.
-# In the eighth pass the route's last three passes left one short on M6 where rebuild_data[176] meets u_bank2's edge.
-if {$phase eq "reroute"} {
-  read_libraries slow
-  read_db $out/6_3_eco.odb
-  source flow/routing/$level.tcl
-  set handle [open $out/reports/6_3_eco.drc.rpt]
-  set report [read $handle]
-  close $handle
-  set nets {}
-  foreach {match name} [regexp -all -inline {net:(\S+)} $report] {
-    dict set nets $name 1
-  }
-  puts "nets in violations: [dict size $nets]"
-  if {![dict size $nets]} {
-    exit
-  }
-  set block [ord::get_db_block]
-  foreach name [dict keys $nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      set net [$block findNet [string map {\\ ""} $name]]
-    }
-    if {$net eq "NULL"} {
-      error "the route's report names $name, which is not in the database"
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    puts "  rerouted: $name"
-  }
-  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-  set_thread_count $route_threads
-  detailed_route -output_drc $out/reports/6_3_eco_reroute.drc.rpt -droute_end_iter $eco_route_passes -verbose 1
-  puts "eco reroute drc_violations [detailed_route_num_drvs]"
-  if {![design_is_routed]} {
-    error "the reroute left nets unrouted"
-  }
-  write_stage 6_3_eco
-  exit
-}
-
 # the flat check's figures: the top's mean and each partition's lowest and highest port register, at SS
 set handle [open $flat/flat_timing.log]
 set text [read $handle]
