@@ -158,23 +158,10 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 
-# The incremental global route needs a global route of the session. Routed again on the same placement, the guides
-# of the nets that the ECO leaves alone stay as the routed wires follow them, and the detailed router keeps those
-# wires.
 set guides_before {}
 foreach net [$block getNets] {
   dict set guides_before [$net getName] [net_guides $net]
 }
-route_top_globally -allow_congestion
-set guides_changed 0
-foreach net [$block getNets] {
-  if {[dict get $guides_before [$net getName]] ne [net_guides $net]} {
-    incr guides_changed
-  }
-}
-puts "global route of the session: guides of $guides_changed nets differ from the routed database's"
-set_routing_layers -signal $min_layer-M8 -clock $clock_min_layer-M8
-global_route_every -start_incremental
 
 # cells that are new, resized or moved since the routed database was read
 proc changed_cells {} {
@@ -502,10 +489,19 @@ set rerouted [open_changed_nets]
 puts "eco cells: [llength [changed_cells]] new, resized or moved"
 puts "eco nets to route: $rerouted"
 
-# the open nets' guides; the rest keep theirs
-global_route_every -end_incremental -allow_congestion
-set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
-drop_guides_above $max_layer
+# Global route runs in full, in about half a minute at this level, and gives the open nets their guides. Its
+# incremental mode, after a global route of the session that reproduced every routed net's guides, sent 57 of the
+# open nets (the history partition's outputs into their delay cells, and nets of new slew buffers) round the die, up
+# to 285 um for pins 16 um apart and 144 fF, and sign-off then read 3.3 ns of transition and -992 ps of setup
+# (eighth pass). Nets whose guides stay as they were keep their wires in the detailed route.
+route_top_globally -allow_congestion
+set guides_changed 0
+foreach net [$block getNets] {
+  if {![dict exists $guides_before [$net getName]] || [dict get $guides_before [$net getName]] ne [net_guides $net]} {
+    incr guides_changed
+  }
+}
+puts "eco global route: guides of $guides_changed nets new or changed"
 
 # filler again, then detailed routing of the open nets
 set filler_cells {}
