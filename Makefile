@@ -10,3 +10,4 @@ include flow/route.mk
 include flow/signoff.mk
 include flow/checks.mk
 include flow/b0_budget.mk
+include flow/handoff.mk
