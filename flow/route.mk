@@ -22,6 +22,8 @@ define top_eco
 	  > build/$(1)/eco_flat/flat_timing_fast.log 2>&1; \
 	  grep -E "^(hold_wns|hold_endpoints|flat_timing)" build/$(1)/eco_flat/flat_timing_fast.log || true
 	$(call run,$(1),flow/top_eco.tcl,6_3_eco_apply,PHASE=apply)
+	$(call run,$(1),flow/top_eco.tcl,6_3_eco_extract,PHASE=extract)
+	$(call run,$(1),flow/top_eco.tcl,6_3_eco_slews,PHASE=slews)
 endef
 
 define route_rules

@@ -38,6 +38,63 @@ if {$phase eq "netlist"} {
   exit
 }
 
+# PHASE=extract and PHASE=slews follow the ECO's route. Its new and rerouted nets were measured before they had
+# wires, and in the eighth pass two data pins stood at 152.8 ps at SS on the routed result. The route is extracted in a
+# session of its own, and the driver of each pin within 3% of its limit takes its SLVT twin, which shares footprint
+# and pin shapes, so that no wire moves.
+if {$phase eq "extract"} {
+  read_libraries slow
+  read_db $out/6_3_eco.odb
+  source $platform/setRC.tcl
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/6_3_eco.spef.tmp
+  file rename -force $out/6_3_eco.spef.tmp $out/6_3_eco.spef
+  exit
+}
+if {$phase eq "slews"} {
+  open_stage 6_3_eco
+  read_clocked_constraints func
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/6_3_eco.spef
+  }
+  proc near_limit {} {
+    set found {}
+    foreach pin [get_pins -hierarchical *] {
+      if {[get_property $pin direction] ne "input"} continue
+      set slew [get_property $pin slew_max]
+      if {$slew eq ""} continue
+      set limit [expr {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK" ? 90.0 : 150.0}]
+      if {$slew > 0.97 * $limit} {
+        lappend found $pin
+      }
+    }
+    return $found
+  }
+  set swapped 0
+  foreach pin [near_limit] {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set before [format %.1f [get_property $pin slew_max]]
+    if {$driver eq ""} {
+      puts "  [get_full_name $pin] $before ps: a port drives it"
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $master] || [get_lib_cells -quiet */[string range $master 0 end-1]SL] eq ""} {
+      puts "  [get_full_name $pin] $before ps: [get_full_name $cell] ($master) has no SLVT twin"
+      continue
+    }
+    replace_cell $cell [lindex [get_lib_cells */[string range $master 0 end-1]SL] 0]
+    incr swapped
+    puts "  [get_full_name $pin] $before ps to [format %.1f [get_property $pin slew_max]] ps: [get_full_name $cell] to SLVT"
+  }
+  puts "eco slews after route: $swapped drivers to SLVT, [llength [near_limit]] pins within 3% of their limit left"
+  puts "after route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  write_stage 6_3_eco
+  exit
+}
+
 # the flat check's figures: the top's mean and each partition's lowest and highest port register, at SS
 set handle [open $flat/flat_timing.log]
 set text [read $handle]
