@@ -1,7 +1,7 @@
 Revision B0 budget on the A0 databases
 ======================================
 
-Revision B0 keeps A0's clock (1111 ps), setup uncertainty (33 ps), derates (5% on-chip variation) and port budgets, raises hold uncertainty from 5 to 10 ps and lowers the transition limit on data nets from 150 to 110 ps (clock nets stay at 90 ps). B0 is made by an ECO on each level's routed database, within the specification's limit of 3% of the level's instances added or moved. This record measures, before that ECO, how many hold endpoints and slow nets B0 adds at each level, what setup the fixes would touch, and how many instances they would need. The data are the seventh pass's routed databases (run pass-7): the netlists and extracted parasitics of the sign-off runs under ``build/signoff``, timed with the B0 constraints (``constraints/LEVEL.b0.MODE.sdc``, commit 184fcaa).
+Revision B0 keeps A0's clock (1111 ps), setup uncertainty (33 ps), derates (5% on-chip variation) and port budgets, raises hold uncertainty from 5 to 10 ps and lowers the transition limit on data nets from 150 to 110 ps (clock nets stay at 90 ps). B0 is made by an ECO on each level's routed database, within the specification's limit of 3% of the level's instances added or moved. This record measures, before that ECO, how many hold endpoints and slow nets B0 adds at each level, what setup the fixes would touch, and how many instances they would need. The data are the partitions of the seventh pass (run pass-7) and the top of the eighth (run pass-8): the netlists and extracted parasitics of the sign-off runs under ``build/signoff``, timed with the B0 constraints (``constraints/LEVEL.b0.MODE.sdc``, commit 184fcaa). The partitions are the same in both passes. The seventh pass's top, whose ECO had moved leaves of its tree, is given where it differs.
 
 Method
 ------
@@ -81,19 +81,19 @@ B0 moves every hold slack down by exactly the 5 ps of extra uncertainty. ``func`
      - +0.9
      - 0
    * - ``longbill_btb`` flat
-     - 4 (total -3.7 ps)
-     - -2.2
-     - 372
-     - -27.9
-     - -3,093.5
+     - 0
+     - +12.4
+     - 166
+     - -3.1
+     - -125.0
    * - ``longbill_btb`` on the views
      - 0
-     - +1.7
-     - 61
-     - -15.3
-     - -154.6
+     - +13.9
+     - 2
+     - -3.1
+     - -3.5
 
-The bank's 47 misses are all SI pins. Of the 372 flat misses at FF in the top, 164 (-121.5 ps) lie inside the banks, 41 in each instance, every one among the bank's own 47. The other 208 (-2,972.0 ps) are the top's own registers (180 D pins, led by ``u_history.out_data[45]$_DFF_P_/D`` at -27.9 ps, and 28 SI pins). No miss crosses into a partition. On the views the top misses 61 endpoints (33 D and 28 SI pins, worst ``ckpt_data[16]$_DFF_P_/SI``). 48 of them are also among flat timing's 208, so the top's ECO faces 221 endpoints in all.
+The bank's 47 misses are all SI pins. Of the 166 flat misses at FF in the top, 164 (-121.5 ps) lie inside the banks, 41 in each instance, every one among the bank's own 47, and 2 (-3.5 ps) at the top's own registers, the same 2 as on the views. No miss crosses into a partition. On the seventh pass's top, whose ECO had moved leaves of the tree, flat timing found 208 of the top's own registers missing (-2,972.0 ps, 177 of them at the ``u_history`` registers) and the views 61.
 
 Transition on data nets
 -----------------------
@@ -123,21 +123,21 @@ Transition on data nets
      - 45
      - 127.5
    * - ``longbill_btb`` flat
-     - 63 of the top's own (907 at all levels)
-     - 5,837 at all levels
-     - 162.1
+     - 35 of the top's own (879 at all levels)
+     - 5,763 at all levels
+     - 149.7
      - 6 of the top's own (41 at all levels)
-     - 256 at all levels
-     - 166.2
+     - 247 at all levels
+     - 131.3
    * - ``longbill_btb`` on the views
-     - 127
-     - 207
-     - 162.1
-     - 11
-     - 26
-     - 166.2
+     - 60
+     - 95
+     - 147.6
+     - 14
+     - 23
+     - 135.4
 
-The top's worst pins are the SE pins of ``u_router.bank[1]``'s credit registers, already over A0's limit of 150 ps. Of the 127 slow nets on the views, 64 are not slow in flat timing. A view lumps the partition's input load at its pin (63 of the 207 slow pins are such pins, counted in a probe session), where flat timing sees the wire and loads inside the partition.
+The top's ECO repairs slews to 105 ps on the wires that it measures, which is under B0's limit, so the top's slow nets are nets that its own route changed afterwards or that it did not measure again, such as those of its new buffers. Which of the two applies to each net was not traced. The views find more slow nets than flat timing (60 against 35), because a view lumps the partition's input load at its pin, where flat timing sees the wire and the loads inside the partition. On the seventh pass's top the views found 127 slow nets, worst 162.1 ps at the SE pins of ``u_router.bank[1]``'s credit registers.
 
 Setup on the touched paths
 --------------------------
@@ -175,25 +175,25 @@ Setup at SS in ``func``, at every listed endpoint and through the driver of ever
      - 0
      - 0
    * - ``longbill_btb`` flat
-     - 208
-     - +576.3
+     - 2
+     - +654.9
      - 0
      - 0
-     - 63 (60)
-     - +173.9
+     - 35 (33)
+     - +364.5
      - 0
      - 0
    * - ``longbill_btb``, flat and views
-     - 221
-     - +417.7
+     - 2
+     - +654.9
      - 0
      - 0
-     - 127 (124)
-     - +173.9
+     - 60 (58)
+     - +364.5
      - 0
      - 0
 
-The hold fixes touch no path with less than 400 ps of setup. The bank's slow nets are the exception. They lie on the bank's thinnest paths, where a buffer would add delay, so a resize of the driver suits them better. In ``shift`` every touched path has over 6.7 ns of setup.
+The hold fixes touch no path with less than 650 ps of setup. The bank's slow nets are the exception. They lie on the bank's thinnest paths, where a buffer would add delay, so a resize of the driver suits them better. In ``shift`` every touched path has over 6.7 ns of setup.
 
 The bank's thinnest endpoints
 -----------------------------
@@ -345,39 +345,39 @@ The 3% limit is taken of each level's instances in its routed database (``final.
      - 156
      - 1.04%
    * - ``longbill_btb`` flat
-     - 79,406
-     - 62,993
-     - 16,413
-     - 492
-     - 208
-     - 63
-     - 271
-     - 1.65%
+     - 79,566
+     - 63,036
+     - 16,530
+     - 495
+     - 2
+     - 35
+     - 37
+     - 0.22%
    * - ``longbill_btb`` on the views
-     - 79,406
-     - 62,993
-     - 16,413
-     - 492
-     - 61
-     - 127
-     - 188
-     - 1.15%
+     - 79,566
+     - 63,036
+     - 16,530
+     - 495
+     - 2
+     - 60
+     - 62
+     - 0.38%
    * - ``longbill_btb``, flat and views
-     - 79,406
-     - 62,993
-     - 16,413
-     - 492
-     - 221
-     - 127
-     - 348
-     - 2.12%
+     - 79,566
+     - 63,036
+     - 16,530
+     - 495
+     - 2
+     - 60
+     - 62
+     - 0.38%
 
-Every level fits within 3%. The top, at 2.12%, has the least room, and most of it goes to flat timing's hold misses at the ``u_history`` output registers (177 of the 208).
+Every level fits within 3%, the bank with the most work at 1.18%. The top needs 62 instances (0.38%). Its A0 hold buffers take 7.71% of its cell area against the limit of 8%, and B0's two hold cells (about 0.2 um2) leave that under 8%. On the seventh pass's top the estimate was 348 (2.12%), most of it flat hold at the ``u_history`` registers.
 
 What was run
 ------------
 
-The target ``b0-budget`` of ``flow/b0_budget.mk`` ran at four jobs in 6 minutes 51 seconds, 16 OpenSTA sessions in all (each partition, the flat top and the top on the views, in ``func`` and ``shift`` at SS and FF). It writes ``build/checks/b0_budget_NAME_MODE_CORNER.log`` and a list of the same name ending in ``.list``. A flat session of the top took about 2 minutes and 2 GB. Lines from the logs:
+The target ``b0-budget`` of ``flow/b0_budget.mk`` ran at four jobs in 4 minutes 3 seconds on the eighth pass (6 minutes 51 seconds on the seventh), 16 OpenSTA sessions in all (each partition, the flat top and the top on the views, in ``func`` and ``shift`` at SS and FF). It writes ``build/checks/b0_budget_NAME_MODE_CORNER.log`` and a list of the same name ending in ``.list``. A flat session of the top took about 2 minutes and 2 GB. Lines from the logs:
 
 .. code-block:: text
 
@@ -386,11 +386,11 @@ The target ``b0-budget`` of ``flow/b0_budget.mk`` ran at four jobs in 6 minutes 
    b0_setup_touched slew all in flat:func: 172 timed 172 absent 0 under_20 2 under_50 19 worst 11.0
    b0_instances 36035 physical_only 17546 base 18489
    b0_instances_estimate 219 of 18489 (1.18%) limit 554 from flat
-   b0_instances_estimate 348 of 16413 (2.12%) limit 492 from all
+   b0_instances_estimate 62 of 16530 (0.38%) limit 495 from all
 
 ``b0-budget-demo`` gives the script a sign-off run of the history partition without its parasitics. The session stops before printing any figure (``Error: ... build/checks/b0_budget_demo/btb_hist/parasitics/SS.spef is missing``).
 
-The script was also run with A0's constraints, outside the make target, in both partitions and on the views at every mode and corner, and flat in ``func`` at both corners and in ``shift`` at FF. It gave the A0 sign-off's worst hold in both partitions (bank +2.1 and +16.8 ps, history partition +5.9 and +24.5 ps, at FF and SS), the top's on the views (-10.3 ps at FF over 9 endpoints, +6.7 ps at SS), the sign-off's 13 data pins over 150 ps at SS (worst 162.1 ps) and flat timing's -22.9 ps and -2,032.8 ps at FF in ``func``. In ``shift`` at FF the flat top gave the same -22.9 ps. Flat timing's own shift run reports -10.3 ps there. It keeps the case on ``scan_en``, which leaves the registers behind clock gates untimed.
+The script was also run with A0's constraints, outside the make target, in both partitions and on the views at every mode and corner, and flat in ``func`` at both corners and in ``shift`` at FF. It gave the A0 sign-off's worst hold in both partitions (bank +2.1 and +16.8 ps, history partition +5.9 and +24.5 ps, at FF and SS), the top's on the views (-10.3 ps at FF over 9 endpoints, +6.7 ps at SS), the sign-off's 13 data pins over 150 ps at SS (worst 162.1 ps) and flat timing's -22.9 ps and -2,032.8 ps at FF in ``func``. In ``shift`` at FF the flat top gave the same -22.9 ps, where flat timing's own shift run then reported -10.3 ps, because it kept the case on ``scan_en``. Flat timing now moves the case as this script does (``scripts/shift_case.tcl``).
 
 Not covered
 -----------

@@ -621,6 +621,28 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 14
      - 2,489.0
      - 16,408
+   * - pass-8-a
+     - f52ee05, on pass-7's build folder
+     - ``longbill_btb``
+     - final after the routed ECO with an incremental global route, sign-off stopped after FAIL on slack and electrical
+     - -992.2
+     - -6,056
+     - passed / passed
+     - congestion warning
+     - 1
+     - not read
+     - 16,525
+   * - pass-8
+     - 99b2d7e, on pass-7's build folder
+     - ``longbill_btb``
+     - final after the routed ECO, SIGNOFF PASS
+     - +149.5
+     - 0
+     - +18.9 / +1.9
+     - 0
+     - 0
+     - 2,497.7
+     - 16,525
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -640,3 +662,5 @@ Records:
 - `Fifth full pass <fifth_pass.rst>`_
 - `Sixth full pass <sixth_pass.rst>`_
 - `Seventh full pass <seventh_pass.rst>`_
+- `Eighth full pass <eighth_pass.rst>`_
+- `Revision B0 budget on the A0 databases <b0_budget.rst>`_

@@ -32,15 +32,15 @@ btb_hist,wire_length_um,129565
 longbill_btb,bench_allocs_per_kcycle,3000
 longbill_btb,bench_lookups_per_kcycle,1000
 longbill_btb,bench_rebuilt_branches_per_kcycle,4000
-longbill_btb,cell_area_um2,2488.97
+longbill_btb,cell_area_um2,2497.71
 longbill_btb,core_area_um2,46116.2
 longbill_btb,die_area_um2,46441.4
 longbill_btb,excepted_endpoints,0
 longbill_btb,exceptions,2
-longbill_btb,hold_slack_ns,-0.010344
+longbill_btb,hold_slack_ns,0.001947
 longbill_btb,period_ns,1.111
-longbill_btb,power_mw,93.046
-longbill_btb,setup_slack_ns,0.14356
+longbill_btb,power_mw,92.9908
+longbill_btb,setup_slack_ns,0.149549
 longbill_btb,synth_cells,8392
 longbill_btb,timed_endpoints,15630
-longbill_btb,wire_length_um,290204
+longbill_btb,wire_length_um,292899
