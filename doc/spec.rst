@@ -198,7 +198,7 @@ Clocks and modes
 
 There is one clock port, ``clk``. In mode ``func`` the constraints name it ``core_clk`` at 1,111 ps with ``scan_en`` held at 0. In mode ``shift`` it is ``scan_clk`` at 10 ns with ``scan_en`` held at 1. Setup uncertainty is 33 ps and hold uncertainty 5 ps in both modes. Timing is checked at SS (0.63 V, 100 C) with 5% on-chip variation on cells and nets, early and late, and hold also at FF. The maximum transition is 150 ps on data nets and 90 ps on clock nets.
 
-``clk`` enters at the middle of the north edge. Each spine's registers and clock gates hang from a buffer of their own in that spine, and each spine has its own tree below it. Each partition builds its own tree from its pin, and the top drives each partition pin from a buffer beside it, with delay stages that land the partition's port registers on the top's mean arrival. The stages are set at the clock tree stage on placement estimates, set again on global-route wires before hold is repaired, and set a last time by the top's ECO on the routed and extracted wires, where the flat timing of every level's netlist and wires places each partition's earliest and latest port registers as near the top's mean as a whole number of stages allows. Global route reads the top's clock nets slower than extraction does, by 58 ps at the top's registers in the fifth full pass (runs record Sixth full pass), so stages set there leave the partitions late. The top is routed to the end before its ECO, which measures on those wires and routes again only the nets that it changes, so the clock nets keep the wires on which the stages were set. The ECO first brings the two spines' register means within half a delay stage (about 14 ps) of each other, and after repairing hold on the partitions' views it adds delay cells where the views give more hold than flat timing does: a view has one clock-to-output table an arc, the nominal delay of the late path, which the top derates by only 5% for hold (runs record Eighth full pass). SRAM clock pins hang on the register tree, not on a separate macro tree.
+``clk`` enters at the middle of the north edge. Each spine's registers and clock gates hang from a buffer of their own in that spine, and each spine has its own tree below it. Each partition builds its own tree from its pin, and the top drives each partition pin from a buffer beside it, with delay stages that land the partition's port registers on the top's mean arrival. The stages are set at the clock tree stage on placement estimates, set again on global-route wires before hold is repaired, and set a last time by the top's ECO on the routed and extracted wires, where the flat timing of every level's netlist and wires places each partition's earliest and latest port registers as near the top's mean as a whole number of stages allows. Global route reads the top's clock nets slower than extraction does, by 58 ps at the top's registers in the fifth full pass (runs record Sixth full pass), so stages set there leave the partitions late. The top is routed to the end before its ECO, which measures on those wires. Only the nets of its new and changed cells lose their wires, and global route then runs in full, so the clock nets keep the wires on which the stages were set. The ECO first brings the two spines' register means within half a delay stage (about 14 ps) of each other, and after repairing hold on the partitions' views it adds delay cells where the views give more hold than flat timing does: a view has one clock-to-output table an arc, the nominal delay of the late path, which the top derates by only 5% for hold (runs record Eighth full pass). SRAM clock pins hang on the register tree, not on a separate macro tree.
 
 Timing budgets
 ~~~~~~~~~~~~~~
