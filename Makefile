@@ -11,3 +11,4 @@ include flow/signoff.mk
 include flow/checks.mk
 include flow/b0_budget.mk
 include flow/handoff.mk
+include flow/b0.mk

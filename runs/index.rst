@@ -664,3 +664,4 @@ Records:
 - `Seventh full pass <seventh_pass.rst>`_
 - `Eighth full pass <eighth_pass.rst>`_
 - `Revision B0 budget on the A0 databases <b0_budget.rst>`_
+- `Revision B0 of the partitions, first trial <b0_partitions.rst>`_

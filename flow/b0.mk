@@ -1,0 +1,64 @@
+# Revision B0 of the partitions: an ECO on each routed A0 database, its final views, and its sign-off.
+# Every OpenROAD session here takes four threads, so the levels are best built one at a time.
+B0_INPUTS := $(COMMON) flow/clocked.tcl flow/b0_eco.tcl
+
+.PHONY: b0-partitions b0-signoff-partitions
+
+# $(call b0_run,LEVEL,STEP,LOG[,VARIABLES])
+define b0_run
+	@mkdir -p build/$(1)/b0/logs
+	@echo "$(1) b0: $(3)"
+	@LEVEL=$(1) STEP=$(2) $(4) $(OPENROAD) flow/b0_eco.tcl > build/$(1)/b0/logs/$(3).log 2>&1 || { tail -25 build/$(1)/b0/logs/$(3).log; exit 1; }
+endef
+
+define b0_rules
+build/$(1)/b0/stamps/extract: build/$(1)/6_final.odb $$(B0_INPUTS) FORCE
+	$$(stamp)
+
+build/$(1)/b0/6_3_extract.spef: build/$(1)/b0/stamps/extract
+	$$(call b0_run,$(1),extract,6_3_extract)
+
+build/$(1)/b0/stamps/eco: build/$(1)/6_final.odb build/$(1)/b0/6_3_extract.spef $$(B0_INPUTS) flow/levels/$(1).tcl flow/routing/$(1).tcl constraints/$(1).b0.func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/b0/6_3_eco_place.odb: build/$(1)/b0/stamps/eco
+	$$(call b0_run,$(1),eco,6_3_eco_place)
+
+build/$(1)/b0/6_3_eco.odb: build/$(1)/b0/6_3_eco_place.odb
+	$$(call b0_run,$(1),route,6_3_eco_route)
+
+build/$(1)/b0/stamps/final: build/$(1)/b0/6_3_eco.odb $$(B0_INPUTS) FORCE
+	$$(stamp)
+
+# the database is written last, so it stands for the netlist, the def and the gds
+build/$(1)/b0/6_final.odb: build/$(1)/b0/stamps/final
+	$$(call b0_run,$(1),final,6_final)
+
+build/$(1)/b0/6_final.v build/$(1)/b0/6_final.def build/$(1)/b0/6_final.gds: build/$(1)/b0/6_final.odb
+	@test -f $$@
+
+build/$(1)/b0/stamps/views: build/$(1)/b0/6_final.odb $$(B0_INPUTS) constraints/$(1).b0.func.sdc FORCE
+	$$(stamp)
+
+build/$(1)/b0/signoff/$(1)_%.lib: build/$(1)/b0/stamps/views
+	$$(call b0_run,$(1),views,views_$$*,CORNER=$$*)
+
+# outline and pins are frozen, so B0 hands over the A0 abstract
+build/$(1)/b0/$(1).lef: build/$(1)/$(1).lef
+	@mkdir -p $$(dir $$@)
+	cp $$< $$@
+
+# a run that ends in FAIL still leaves its report
+build/signoff/$(1)_b0.done: build/$(1)/b0/6_final.odb build/$(1)/b0/6_final.gds build/$(1)/6_final.odb signoff/$(1)_b0.toml signoff/pending constraints/$(1).b0.func.sdc constraints/$(1).b0.shift.sdc
+	@mkdir -p build/signoff
+	@echo "signoff: $(1)_b0"
+	@$$(SIGNOFF) run signoff/$(1)_b0.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$(1)_b0 > build/signoff/$(1)_b0.log 2>&1; \
+	  echo $$$$? > $$@.status; tail -1 build/signoff/$(1)_b0.log
+	@mv $$@.status $$@
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call b0_rules,$(partition))))
+
+b0-partitions: $(foreach partition,$(PARTITIONS),build/$(partition)/b0/6_final.gds build/$(partition)/b0/6_final.v build/$(partition)/b0/$(partition).lef $(foreach corner,$(VIEW_CORNERS),build/$(partition)/b0/signoff/$(partition)_$(corner).lib))
+
+b0-signoff-partitions: $(foreach partition,$(PARTITIONS),build/signoff/$(partition)_b0.done)
