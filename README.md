@@ -33,7 +33,7 @@ The RTL was frozen at commit e3aa936 and changed twice since, each time for a re
 
 Revision A0 is signed off at every level, the partitions from the seventh pass's clean build and the top from the eighth pass, but not yet by one `make signoff` from an empty build folder. Revision B0 is not built: its constraints, its budget and a first trial of its ECO on the partitions are in place, and the trial's route did not converge ([runs/b0_partitions.rst](runs/b0_partitions.rst)). The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels.
 
-The seventh pass's top had failed on hold, port skew and routing after its ECO moved late leaves of the tree, judged on a first route of one pass that the ECO's own route then replaced. In the eighth pass the top is routed to the end before its ECO, the leaf moves are gone, the ECO balances the spines and partition pins on those wires, routes globally in full after its edits (the incremental mode sent 57 open nets round the die) and leaves untouched nets' wires in place, and its last step gives the drivers of near-limit pins their SLVT twins. The top's hold cells are still 7.71% of its cell area, 6.0% of it on the input ports, where each input's reference register and capture register are derated on their whole clock paths of about 360 ps. Three trials of earlier leaves for the input registers at the tree stage did not lower that count. Trees of their own for the input registers, fed from the clock port ahead of the top's delay stages and landing about 25 ps before the top's mean, took the hold buffers at global route from 1,561 to 1,001 (6.55% to 4.29% of the cell area, probe cts-x4), which is the next pass's change ([runs/eighth_pass.rst](runs/eighth_pass.rst)). [signoff/pending](signoff/pending) lists every open item with its figure, and is empty for A0.
+The seventh pass's top had failed on hold, port skew and routing after its ECO moved late leaves of the tree, judged on a first route of one pass that the ECO's own route then replaced. In the eighth pass the top is routed to the end before its ECO, the leaf moves are gone, the ECO balances the spines and partition pins on those wires, routes globally in full after its edits (the incremental mode sent 57 open nets round the die) and leaves untouched nets' wires in place, and its last step gives the drivers of near-limit pins their SLVT twins. The top's hold cells are still 7.71% of its cell area, 6.0% of it on the input ports, where each input's reference register and capture register are derated on their whole clock paths of about 360 ps. Three trials of earlier leaves for the input registers at the tree stage did not lower that count. Trees of their own for the input registers, fed from the clock port ahead of the top's delay stages and landing about 25 ps before the top's mean, took the top's hold cells on its final database from 1,957 to 1,208 (7.71% to 4.84% of its cell area, probe cts-x4, not signed off), which is the next pass's change ([runs/eighth_pass.rst](runs/eighth_pass.rst)). [signoff/pending](signoff/pending) lists every open item with its figure, and is empty for A0.
 
 ## Using it
 
