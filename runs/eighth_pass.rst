@@ -157,7 +157,7 @@ The top's hold cells come mostly from its input ports. On pass-8-a's ECO, 1,463 
 
 Three trials on the tree stage, on copies of the placed top, moved leaves that clock mostly input registers a level up. In probe cts-x1, 28 leaves that arrived 10 ps or more after the top's mean moved before the spines were balanced, and landed 23 ps early to 10 ps late. The spines' balance on every register then moved the reference with them, and hold took 1,578 buffers against 1,524. Probe cts-x2 left those registers out of the spines' balance, and they ended 11.4 ps after the mean (1,672 buffers). Probe cts-x3 moved 47 leaves after every other balancing step. Each leaf landed 20 to 40 ps earlier as it moved, but the load that each added to the net above slowed the leaves left there, and the input registers ended 0.5 ps after the mean on average (1,704 buffers). Leaf moves therefore do not give the input registers an earlier clock.
 
-Probe cts-x4 gave the 720 input registers trees of their own instead, one under a root buffer in each spine, left them out of the spines' balance, and after every other balancing step connected each root straight to the clock port, ahead of the top's delay stages, with delay stages of its own until its registers landed about 25 ps before the top's mean (8 stages in the north spine, -26.3 ps, and 7 in the south, -22.7 ps). Hold at the tree stage then took 954 buffers (97.3 um2, 4.44% of the cell area at that stage) against 1,524 (155.5 um2, 6.91%). The inputs' misses before repair fell from about -60 to -27 ps on average, and 449 paths from the early input registers into the intake's registers now missed, by -3.9 ps on average. Carried through the top's global route, whose repair runs hold again on the global-route wires, it ended with 1,001 hold buffers (102.0 um2, 4.29% of the cell area) against the eighth pass's 1,561 (159.3 um2, 6.55%) at the same stage, with no overflow and no setup violation. Routed in 12 passes to no violation and taken through the ECO of this pass (flow as at commit 61d7b4f, on copies), the top ended with 1,208 hold cells (117.5 um2, 4.84% of its cell area) against this pass's 1,957 (7.71%): 29 hold buffers and 178 delay cells for flat hold in the ECO, against 54 and 323. The ECO's route went from 9,110 violations to none in seven passes (25 minutes). Before its sign-off, the project's extraction at SS gave setup +153.1 ps, no data pin over 150 ps (worst 144.2 ps) and 64.7 ps on clock nets, and the views gave hold +3.4 ps. It was not signed off. It leaves the input registers up to about 30 ps from the top's mean, which the port skew's 55.6 ps allows.
+Probe cts-x4 gave the 720 input registers trees of their own instead, one under a root buffer in each spine, left them out of the spines' balance, and after every other balancing step connected each root straight to the clock port, ahead of the top's delay stages, with delay stages of its own until its registers landed about 25 ps before the top's mean (8 stages in the north spine, -26.3 ps, and 7 in the south, -22.7 ps). Hold at the tree stage then took 954 buffers (97.3 um2, 4.44% of the cell area at that stage) against 1,524 (155.5 um2, 6.91%). The inputs' misses before repair fell from about -60 to -27 ps on average, and 449 paths from the early input registers into the intake's registers now missed, by -3.9 ps on average. Carried through the top's global route, whose repair runs hold again on the global-route wires, it ended with 1,001 hold buffers (102.0 um2, 4.29% of the cell area) against the eighth pass's 1,561 (159.3 um2, 6.55%) at the same stage, with no overflow and no setup violation. Routed in 12 passes to no violation and taken through the ECO of this pass (with this pass's ECO of commit 3c5b389, on copies), the top ended with 1,208 hold cells (117.5 um2, 4.84% of its cell area) against this pass's 1,957 (7.71%): 29 hold buffers and 178 delay cells for flat hold in the ECO, against 54 and 323. The ECO's route went from 9,110 violations to none in seven passes (25 minutes). Before its sign-off, the project's extraction at SS gave setup +153.1 ps, no data pin over 150 ps (worst 144.2 ps) and 64.7 ps on clock nets, and the views gave hold +3.4 ps. It was not signed off. It leaves the input registers up to about 30 ps from the top's mean, which the port skew's 55.6 ps allows.
 
 B0's budget on this top (runs record Revision B0 budget on the A0 databases) is 62 instances, 0.38% of its 16,530, with 2 hold cells, so B0 fits under the hold-cell limit of 8% in spite of A0's 7.71%.
 
