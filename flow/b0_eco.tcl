@@ -28,8 +28,7 @@ if {$step eq "extract"} {
 }
 
 if {$step eq "eco"} {
-  # ECO session
-  # hold is repaired at every corner that sign-off times
+  # ECO session, with hold repaired at every corner that sign-off times
   set eco_corners {slow typical fast}
   read_libraries $eco_corners
   read_db $start
@@ -90,12 +89,6 @@ if {$step eq "eco"} {
   set eco_limit [expr {int(floor(0.03 * $base))}]
   puts "eco base: $base instances without physical-only cells, at most $eco_limit added or moved"
 
-  # Incremental global route tracks every edit from here. Where it refuses, the whole level is routed globally
-  # after the edits.
-  set incremental [expr {![catch {global_route -start_incremental} refusal]}]
-  if {!$incremental} {
-    puts "global route: incremental mode refused ($refusal), the level is routed globally in full after the edits"
-  }
   remove_fillers
 
   # cells in each row, for whether a larger cell still fits where it stands
@@ -499,18 +492,18 @@ if {$step eq "eco"} {
   }
   puts "b0 nets to route: $rerouted"
 
-  # The global router drops the detailed wires of every net that it routes again, threshold swaps among them, so the
-  # wires that stay are detached across it.
+  # Global route, in full
+  # In its incremental mode the global router routed the open nets around the usage of every other net's guides,
+  # and in the history partition's bottom rows took them up to 46 um out of their way: detailed routing then gave
+  # those nets 2 to 2.5 times their A0 wire, and 94 pins reached up to 281 ps at SS. Routed in full, every net
+  # shares the capacity again. The global router drops the detailed wires of the nets that it routes, so the wires
+  # that stay are detached across it.
   dict for {name wire} $kept {
     $wire detach
   }
   set congestion $out/reports/6_3_eco.congestion.rpt
   file delete -force $congestion
-  if {$incremental} {
-    global_route -end_incremental -allow_congestion -congestion_report_file $congestion
-  } else {
-    global_route -allow_congestion -congestion_report_file $congestion
-  }
+  global_route -allow_congestion -congestion_report_file $congestion
   dict for {name wire} $kept {
     $wire attach [$block findNet $name]
   }
@@ -545,6 +538,29 @@ if {$step eq "route"} {
   read_db $out/6_3_eco_place.odb
   source flow/routing/$level.tcl
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  set block [ord::get_db_block]
+
+  # A net whose wire reaches a pin away from every access point that the router finds for it now stops the route
+  # when a region's edge falls between the two (DRT-1231 on the scan enable of an unchanged flop, whose M2 pin
+  # strip the A0 wire joined at its far end). Make routes again after such a stop with each named pin's net opened.
+  set stopped $out/6_3_eco_route_pins.txt
+  if {[file exists $stopped]} {
+    set handle [open $stopped]
+    foreach name [split [string trim [read $handle]] \n] {
+      set split [string last / $name]
+      set inst [$block findInst [string range $name 0 $split-1]]
+      if {$inst eq "NULL"} {
+        error "$stopped names $name, which is not in the database"
+      }
+      set net [[$inst findITerm [string range $name $split+1 end]] getNet]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        puts "b0 route: [$net getName] opened, since $name stopped an earlier route"
+      }
+    }
+    close $handle
+  }
+
   set_thread_count $threads
   set passes [expr {[info exists eco_route_passes] ? $eco_route_passes : 64}]
   detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1
