@@ -25,7 +25,7 @@ Checks
      - none from the second cycle after reset is released
      - interface specification, Reset
    * - ``design-shares``
-     - SLVT share of the standard cells (``*_SL`` masters, taps, fillers and decaps left out) and the area share of the hold buffers that ``repair_timing -hold`` inserted (instances ``hold<N>``) and of the delay cells that the top's ECO adds for flat hold (``eco_flat_hold_<N>``), at each level
+     - SLVT share of the standard cells (``*_SL`` masters, taps, fillers and decaps left out) and the area share of the hold buffers that ``repair_timing -hold`` inserted (instances ``hold<N>``) of the delay cells that the top's ECO adds for flat hold (``eco_flat_hold_<N>``) and of those that B0's ECO adds (``b0_hold_<N>``), at each level
      - SLVT at most 32%, hold buffers under 8% of standard-cell area
      - requirements, Targets
    * -
@@ -45,7 +45,7 @@ Checks
      - top 1.8%, each partition 0.7%, sum 2.5%
      - specification, Power
 
-``make own-checks`` runs all of them, and ``make signoff`` runs that target after the ``signoff`` runs. The timing sessions use one thread each and load one mode and one corner. ``flat-timing-MODE-CORNER``, ``design-shares-LEVEL`` and ``clock-transition-LEVEL`` run one case, and ``SHARES_DB=5_cts`` (or another stage) points ``design-shares`` at an earlier database.
+``make own-checks`` runs all of them, and ``make signoff`` runs that target after the ``signoff`` runs, once for each revision. With ``REVISION=b0`` every script reads revision B0 instead (``scripts/revision.tcl``): the final databases ``build/LEVEL/b0/6_final.odb``, the sign-off runs in ``build/signoff/LEVEL_b0``, the constraints ``constraints/LEVEL.b0.MODE.sdc`` (10 ps of hold uncertainty, 110 ps on data nets), and at the top the partitions' B0 views; the logs then go to ``build/checks/b0``, and ``make scan-shift REVISION=b0`` simulates the B0 netlists. The hold-buffer share counts B0's own delay cells (``b0_hold_<N>``) with A0's. The four-state simulation runs on the RTL, which B0 keeps. The timing sessions use one thread each and load one mode and one corner. ``flat-timing-MODE-CORNER``, ``design-shares-LEVEL`` and ``clock-transition-LEVEL`` run one case, and ``SHARES_DB=5_cts`` (or another stage) points ``design-shares`` at an earlier database.
 
 Flat timing
 ~~~~~~~~~~~

@@ -1,8 +1,11 @@
-# Revision B0 of the partitions: an ECO on each routed A0 database, its final views, and its sign-off.
-# Every OpenROAD session here takes four threads, so the levels are best built one at a time.
+# Revision B0: an ECO on each level's routed A0 database, partitions first, then the top against the partitions'
+# B0 views; the final databases, views and sign-off. Every OpenROAD session here takes four threads, except the
+# top's detailed route, which takes the top's eight, so the levels are best built one at a time.
 B0_INPUTS := $(COMMON) flow/clocked.tcl flow/b0_eco.tcl
+B0_VIEWS := $(foreach partition,$(PARTITIONS),$(foreach corner,$(VIEW_CORNERS),build/$(partition)/b0/signoff/$(partition)_$(corner).lib))
+B0_PARTITION_LAYOUTS := $(foreach partition,$(PARTITIONS),build/$(partition)/b0/6_final.gds build/$(partition)/b0/$(partition).lef)
 
-.PHONY: b0-partitions b0-signoff-partitions
+.PHONY: b0 b0-partitions b0-top b0-signoff b0-signoff-partitions b0-signoff-top
 
 # $(call b0_run,LEVEL,STEP,LOG[,VARIABLES])
 define b0_run
@@ -12,13 +15,13 @@ define b0_run
 endef
 
 define b0_rules
-build/$(1)/b0/stamps/extract: build/$(1)/6_final.odb $$(B0_INPUTS) FORCE
+build/$(1)/b0/stamps/extract: build/$(1)/6_final.odb $$(B0_INPUTS) $(2) FORCE
 	$$(stamp)
 
 build/$(1)/b0/6_3_extract.spef: build/$(1)/b0/stamps/extract
 	$$(call b0_run,$(1),extract,6_3_extract)
 
-build/$(1)/b0/stamps/eco: build/$(1)/6_final.odb build/$(1)/b0/6_3_extract.spef $$(B0_INPUTS) flow/levels/$(1).tcl flow/routing/$(1).tcl constraints/$(1).b0.func.sdc FORCE
+build/$(1)/b0/stamps/eco: build/$(1)/6_final.odb build/$(1)/b0/6_3_extract.spef $$(B0_INPUTS) flow/levels/$(1).tcl flow/routing/$(1).tcl constraints/$(1).b0.func.sdc $(2) FORCE
 	$$(stamp)
 
 build/$(1)/b0/6_3_eco_place.odb: build/$(1)/b0/stamps/eco
@@ -39,7 +42,7 @@ build/$(1)/b0/6_3_eco.odb: build/$(1)/b0/6_3_eco_place.odb
 	done; \
 	echo "$(1) b0: the route stopped on DRT-1231 in every attempt"; exit 1
 
-build/$(1)/b0/stamps/final: build/$(1)/b0/6_3_eco.odb $$(B0_INPUTS) FORCE
+build/$(1)/b0/stamps/final: build/$(1)/b0/6_3_eco.odb $$(B0_INPUTS) $(3) FORCE
 	$$(stamp)
 
 # the database is written last, so it stands for the netlist, the def and the gds
@@ -61,7 +64,7 @@ build/$(1)/b0/$(1).lef: build/$(1)/$(1).lef
 	cp $$< $$@
 
 # a run that ends in FAIL still leaves its report
-build/signoff/$(1)_b0.done: build/$(1)/b0/6_final.odb build/$(1)/b0/6_final.gds build/$(1)/6_final.odb signoff/$(1)_b0.toml signoff/pending constraints/$(1).b0.func.sdc constraints/$(1).b0.shift.sdc
+build/signoff/$(1)_b0.done: build/$(1)/b0/6_final.odb build/$(1)/b0/6_final.gds build/$(1)/6_final.odb signoff/$(1)_b0.toml signoff/pending constraints/$(1).b0.func.sdc constraints/$(1).b0.shift.sdc $(4)
 	@mkdir -p build/signoff
 	@echo "signoff: $(1)_b0"
 	@$$(SIGNOFF) run signoff/$(1)_b0.toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$(1)_b0 > build/signoff/$(1)_b0.log 2>&1; \
@@ -69,7 +72,14 @@ build/signoff/$(1)_b0.done: build/$(1)/b0/6_final.odb build/$(1)/b0/6_final.gds 
 	@mv $$@.status $$@
 endef
 
-$(foreach partition,$(PARTITIONS),$(eval $(call b0_rules,$(partition))))
+# $(call b0_rules,LEVEL,ECO INPUTS,FINAL INPUTS,SIGN-OFF INPUTS)
+$(foreach partition,$(PARTITIONS),$(eval $(call b0_rules,$(partition),,,)))
+$(eval $(call b0_rules,longbill_btb,$(B0_VIEWS),$(B0_PARTITION_LAYOUTS),$(B0_VIEWS) $(B0_PARTITION_LAYOUTS) $(foreach partition,$(PARTITIONS),build/signoff/$(partition)_b0.done)))
+
+b0: b0-partitions b0-top
+b0-top: build/longbill_btb/b0/6_final.gds build/longbill_btb/b0/6_final.v
+b0-signoff: b0-signoff-top
+b0-signoff-top: build/signoff/longbill_btb_b0.done
 
 b0-partitions: $(foreach partition,$(PARTITIONS),build/$(partition)/b0/6_final.gds build/$(partition)/b0/6_final.v build/$(partition)/b0/$(partition).lef $(foreach corner,$(VIEW_CORNERS),build/$(partition)/b0/signoff/$(partition)_$(corner).lib))
 

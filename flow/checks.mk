@@ -1,7 +1,10 @@
 # the project's own checks of the targets that signoff does not measure, on the final databases and the sign-off runs
 CHECK_OPENROAD := timeout 3600 openroad -no_splash -threads 1 -exit
 CHECK_STA := timeout 3600 sta -no_splash -threads 1 -exit
-CHECKS := build/checks
+# REVISION=b0 runs the checks on revision B0's databases, sign-off runs and constraints (scripts/revision.tcl), with
+# their logs under build/checks/b0
+CHECKS := build/checks$(if $(filter b0,$(CHECK_REV)),/b0)
+export REV := $(CHECK_REV)
 TOP_LEVEL := longbill_btb
 MODES := func shift
 FLAT_RUNS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),flat-timing-$(mode)-$(corner)))
@@ -50,7 +53,7 @@ design-shares: $(foreach level,$(LEVELS),design-shares-$(level))
 
 $(foreach level,$(LEVELS),design-shares-$(level)): design-shares-%:
 	@mkdir -p $(CHECKS)
-	@LEVEL=$* DB=build/$*/$(SHARES_DB).odb $(CHECK_OPENROAD) scripts/design_shares.tcl > $(CHECKS)/design_shares_$*.log 2>&1; \
+	@LEVEL=$* DB=build/$*/$(if $(filter b0,$(CHECK_REV)),b0/)$(SHARES_DB).odb $(CHECK_OPENROAD) scripts/design_shares.tcl > $(CHECKS)/design_shares_$*.log 2>&1; \
 	  status=$$?; grep -E "^[a-z_]+ |Error" $(CHECKS)/design_shares_$*.log | grep -v "^\[" ; exit $$status
 
 # the bank measured against the history partition's floorplan misses its starting utilization

@@ -1,4 +1,6 @@
 LEVELS := btb_bank btb_hist longbill_btb
+# the revision that the own checks and the scan shift simulation read: a0, or b0 with REVISION=b0
+CHECK_REV := $(if $(filter b0,$(REVISION)),b0,a0)
 PARTITIONS := btb_bank btb_hist
 CORNERS := slow fast
 VIEW_CORNERS := slow typical fast

@@ -6,7 +6,8 @@ $(foreach level,$(LEVELS),$(eval build/$(level)/stamps/gplace: flow/scan_stitch.
 # the simulation reads the final netlists, or with SCAN_STAGE set, netlists written from that stage's databases
 SCAN_STAGE ?=
 SCAN_ORDER := $(filter-out $(PARTITIONS),$(LEVELS)) $(PARTITIONS)
-scan_netlist = $(if $(SCAN_STAGE),build/scan/$(1)_$(SCAN_STAGE).v,build/$(1)/6_final.v)
+# REVISION=b0 simulates revision B0's final netlists
+scan_netlist = $(if $(SCAN_STAGE),build/scan/$(1)_$(SCAN_STAGE).v,build/$(1)/$(if $(filter b0,$(CHECK_REV)),b0/)6_final.v)
 SCAN_NETLISTS := $(foreach level,$(SCAN_ORDER),$(level)=$(call scan_netlist,$(level)))
 SCAN_WRITTEN := $(if $(SCAN_STAGE),$(foreach level,$(SCAN_ORDER),build/scan/$(level)_$(SCAN_STAGE).v))
 
@@ -14,7 +15,7 @@ $(foreach level,$(LEVELS),$(eval build/scan/$(level)_%.v: build/$(level)/%.odb ;
   @mkdir -p build/scan && printf 'read_db %s\nwrite_verilog %s\n' $$< $$@ | $(OPENROAD) /dev/stdin > build/scan/$(level)_$$*.log 2>&1 || { tail -5 build/scan/$(level)_$$*.log; exit 1; }))
 
 scan-shift: $(SCAN_WRITTEN)
-	@tclsh scripts/scan_shift.tcl build/scan/shift$(if $(SCAN_STAGE),_$(SCAN_STAGE)) $(SCAN_NETLISTS)
+	@tclsh scripts/scan_shift.tcl build/scan/shift$(if $(SCAN_STAGE),_$(SCAN_STAGE))$(if $(filter b0,$(CHECK_REV)),_b0) $(SCAN_NETLISTS)
 
 # the simulation must fail on a bank with one scan input tied low, and on a missing netlist
 scan-shift-demo: $(SCAN_WRITTEN)

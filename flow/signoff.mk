@@ -1,16 +1,18 @@
-# the whole sign-off: every level to GDS, the command at every level, partitions first, then the project's own scripts
+# The whole sign-off of both revisions: every level of A0 to GDS, B0's ECO on each level's routed A0 database
+# (flow/b0.mk), the command at every level of each, partitions first, then the project's own scripts on each revision
 SIGNOFF_JOBS ?= 4
-# --record renews runs/signoff.csv after a change that moves the figures
+# --record renews runs/signoff.csv after a change that moves the figures, --release applies the release bars
 SIGNOFF_FLAGS ?=
-SIGNOFF_LEVELS := $(PARTITIONS) longbill_btb
+SIGNOFF_LEVELS := $(PARTITIONS) longbill_btb $(addsuffix _b0,$(PARTITIONS) longbill_btb)
 
 .PHONY: signoff signoff-partitions signoff-top signoff-summary
 
 # the project's own scripts read the sign-off runs' netlists and parasitics, so they follow them
 signoff:
-	@$(MAKE) --no-print-directory signoff-top
+	@$(MAKE) --no-print-directory signoff-top b0-signoff-top
 	@mkdir -p build/signoff
 	@$(MAKE) --no-print-directory -k own-checks scan-shift; echo $$? > build/signoff/own_checks.status
+	@$(MAKE) --no-print-directory -k own-checks scan-shift REVISION=b0; echo $$? > build/signoff/own_checks_b0.status
 	@$(MAKE) --no-print-directory signoff-summary
 
 # a run that ends in FAIL still leaves its report, which the summary reads, so the next level goes on
@@ -37,5 +39,8 @@ signoff-summary:
 	  echo "$$level: $$(tail -1 build/signoff/$$level.log)"; \
 	  [ "$$(cat build/signoff/$$level.done)" = 0 ] || status=1; \
 	done; \
-	if [ "$$(cat build/signoff/own_checks.status 2>/dev/null)" = 0 ]; then echo "own scripts: PASS"; else echo "own scripts: FAIL or not run"; status=1; fi; \
+	for revision in a0 b0; do \
+	  file=build/signoff/own_checks$$( [ $$revision = a0 ] || echo _$$revision ).status; \
+	  if [ "$$(cat $$file 2>/dev/null)" = 0 ]; then echo "own scripts $$revision: PASS"; else echo "own scripts $$revision: FAIL or not run"; status=1; fi; \
+	done; \
 	exit $$status

@@ -1,8 +1,13 @@
 source flow/open.tcl
 set_thread_count 1
-set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/$level/6_final.odb"}]
+source scripts/revision.tcl
+# the top reads the partitions' views of the same revision
+if {$rev eq "b0"} {
+  set ::partition_views b0/signoff/
+}
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : [rev_database $level]}]
 set runs [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
-set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "$runs/$level/parasitics/SS.spef"}]
+set spef [expr {[info exists ::env(SPEF)] ? $::env(SPEF) : "[rev_run $runs $level]/parasitics/SS.spef"}]
 set limit 90.0
 foreach file [list $database $spef] {
   if {![file exists $file]} {
@@ -14,7 +19,7 @@ foreach file [list $database $spef] {
 read_libraries slow
 read_db $database
 set ::clock_tree_built 1
-read_sdc constraints/$level.func.sdc
+read_sdc [rev_constraints $level func]
 set_propagated_clock [all_clocks]
 read_spef $spef
 

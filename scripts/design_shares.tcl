@@ -1,6 +1,7 @@
 source flow/settings.tcl
 set level $::env(LEVEL)
-set database [expr {[info exists ::env(DB)] ? $::env(DB) : "build/$level/6_final.odb"}]
+source scripts/revision.tcl
+set database [expr {[info exists ::env(DB)] ? $::env(DB) : [rev_database $level]}]
 set floorplan [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) : "build/$level/2_floorplan.odb"}]
 set slvt_limit 0.32
 set hold_limit 0.08
@@ -50,9 +51,9 @@ foreach inst [$block getInsts] {
   if {[string match *_SL [$master getName]]} {
     incr slvt
   }
-  # repair_timing -hold names every buffer that it inserts hold<N>, and the top's ECO its delay cells for the flat
-  # hold eco_flat_hold_<N>
-  if {[regexp {^(hold|eco_flat_hold_)[0-9]+$} [$inst getName]]} {
+  # repair_timing -hold names every buffer that it inserts hold<N>, the top's ECO its delay cells for the flat hold
+  # eco_flat_hold_<N>, and B0's ECO its own b0_hold_<N>, to which insert_buffer may append a number
+  if {[regexp {^(hold[0-9]+|eco_flat_hold_[0-9]+|b0_hold_[0-9_]+)$} [$inst getName]]} {
     incr hold_cells
     set hold_area [expr {$hold_area + [area $block $master]}]
   }

@@ -2,8 +2,9 @@ source flow/settings.tcl
 set top longbill_btb
 set mode $::env(MODE)
 set corner $::env(CORNER)
+source scripts/revision.tcl
 set runs [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
-set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints/$top.$mode.sdc"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : [rev_constraints $top $mode]}]
 set port_skew_limit 30.0
 set failures {}
 
@@ -12,7 +13,7 @@ set spef_corner [dict get {slow SS typical TT fast FF} $corner]
 
 # netlists and parasitics of the sign-off runs
 foreach level [concat $partitions $top] {
-  foreach file [list $runs/$level/layout/final.v $runs/$level/parasitics/$spef_corner.spef] {
+  foreach file [list [rev_run $runs $level]/layout/final.v [rev_run $runs $level]/parasitics/$spef_corner.spef] {
     if {![file exists $file]} {
       error "$file is missing: run signoff on $level first"
     }
@@ -29,7 +30,7 @@ foreach lib [concat [cell_libs $corner LVT] [cell_libs $corner SLVT] [sram_libs]
 }
 
 foreach level [concat $partitions $top] {
-  read_verilog $runs/$level/layout/final.v
+  read_verilog [rev_run $runs $level]/layout/final.v
 }
 link_design $top
 
@@ -47,9 +48,9 @@ foreach partition $partitions {
   }
 }
 dict for {instance master} $instances {
-  read_spef -path $instance $runs/$master/parasitics/$spef_corner.spef
+  read_spef -path $instance [rev_run $runs $master]/parasitics/$spef_corner.spef
 }
-read_spef $runs/$top/parasitics/$spef_corner.spef
+read_spef [rev_run $runs $top]/parasitics/$spef_corner.spef
 
 # A net that crosses a partition edge is split between two parasitics files, and the timer does not join the
 # pieces, so its driver counts as partly annotated. Only drivers with no parasitics at all fail the run.

@@ -1,6 +1,7 @@
 package require json
 source flow/settings.tcl
 set top longbill_btb
+source scripts/revision.tcl
 set runs [expr {[info exists ::env(SIGNOFF_OUT)] ? $::env(SIGNOFF_OUT) : "build/signoff"}]
 set top_limit 1.8
 set partition_limit 0.7
@@ -8,7 +9,7 @@ set budget 2.5
 
 # the figure that each level's own sign-off run reports
 proc ir_drop {level} {
-  set path $::runs/$level/report.json
+  set path [rev_run $::runs $level]/report.json
   if {![file exists $path]} {
     error "$path is missing: run signoff on $level first"
   }
