@@ -27,20 +27,9 @@ build/$(1)/b0/stamps/eco: build/$(1)/6_final.odb build/$(1)/b0/6_3_extract.spef 
 build/$(1)/b0/6_3_eco_place.odb: build/$(1)/b0/stamps/eco
 	$$(call b0_run,$(1),eco,6_3_eco_place)
 
-# The route runs up to six times while it stops on a pin without an access point (DRT-1231), and
-# flow/b0_eco.tcl opens the net of each such pin before the next.
-build/$(1)/b0/6_3_eco.odb: build/$(1)/b0/6_3_eco_place.odb
-	@mkdir -p build/$(1)/b0/logs
-	@rm -f build/$(1)/b0/6_3_eco_route_pins.txt
-	@for attempt in 1 2 3 4 5 6; do \
-	  log=build/$(1)/b0/logs/6_3_eco_route_$$$$attempt.log; \
-	  echo "$(1) b0: 6_3_eco_route, attempt $$$$attempt"; \
-	  LEVEL=$(1) STEP=route $$(OPENROAD) flow/b0_eco.tcl > $$$$log 2>&1 && exit 0; \
-	  pin=$$$$(sed -n 's/^\[ERROR DRT-1231\] Pin \(.*\) does not have access point$$$$/\1/p' $$$$log); \
-	  [ -n "$$$$pin" ] || { tail -25 $$$$log; exit 1; }; \
-	  echo "$$$$pin" >> build/$(1)/b0/6_3_eco_route_pins.txt; \
-	done; \
-	echo "$(1) b0: the route stopped on DRT-1231 in every attempt"; exit 1
+# the route and its repair rounds on the routed wires
+build/$(1)/b0/6_3_eco.odb: build/$(1)/b0/6_3_eco_place.odb flow/b0_rounds.sh
+	@OPENROAD="$$(OPENROAD)" bash flow/b0_rounds.sh $(1)
 
 build/$(1)/b0/stamps/final: build/$(1)/b0/6_3_eco.odb $$(B0_INPUTS) $(3) FORCE
 	$$(stamp)

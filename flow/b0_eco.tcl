@@ -6,6 +6,16 @@ set step $::env(STEP)
 if {$step ni {extract eco route final views}} {
   error "STEP is $step, and must be extract, eco, route, final or views"
 }
+
+# Round 1 of the ECO starts from the A0 database and its extracted wires. Each later round (ROUND=2 and on) starts
+# from the last round's routed database and its extracted wires, measures its slews and hold, and repairs what the
+# route left; it counts cells added and moved against A0 all the same.
+set eco_round [expr {[info exists ::env(ROUND)] ? $::env(ROUND) : 1}]
+if {![string is integer -strict $eco_round] || $eco_round < 1} {
+  error "ROUND is $eco_round, and must be 1 or more"
+}
+set eco_start [expr {$eco_round == 1 ? $start : "$out/6_3_eco.odb"}]
+set eco_spef [expr {$eco_round == 1 ? "$out/6_3_extract.spef" : "$out/6_3_routed.spef"}]
 file mkdir $out/reports
 set physical_only {DECAP* FILLER* TAPCELL*}
 
@@ -18,12 +28,12 @@ if {$level ni $partitions} {
 # The extractor rewrites the routed wires as it orders them, so it runs in a session whose database is never written.
 if {$step eq "extract"} {
   read_libraries slow
-  read_db $start
+  read_db $eco_start
   source $platform/setRC.tcl
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/6_3_extract.spef.tmp
-  file rename -force $out/6_3_extract.spef.tmp $out/6_3_extract.spef
+  write_spef $eco_spef.tmp
+  file rename -force $eco_spef.tmp $eco_spef
   exit
 }
 
@@ -31,7 +41,7 @@ if {$step eq "eco"} {
   # ECO session, with hold repaired at every corner that sign-off times
   set eco_corners {slow typical fast}
   read_libraries $eco_corners
-  read_db $start
+  read_db $eco_start
   read_clocked_constraints b0.func
   source flow/routing/$level.tcl
   set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
@@ -44,7 +54,7 @@ if {$step eq "eco"} {
     rename repair_timing_all repair_timing
   }
   foreach corner $eco_corners {
-    read_spef -corner $corner $out/6_3_extract.spef
+    read_spef -corner $corner $eco_spef
   }
   set block [ord::get_db_block]
 
@@ -55,7 +65,7 @@ if {$step eq "eco"} {
     }
     puts "$line setup tns [format %.1f [total_negative_slack -max]] ps"
   }
-  report_slack "a0 database, b0 constraints"
+  report_slack "round $eco_round start, b0 constraints"
 
   proc is_physical_only {master} {
     foreach pattern $::physical_only {
@@ -75,19 +85,48 @@ if {$step eq "eco"} {
   foreach net [$block getNets] {
     dict set before [$net getName] [net_pins $net]
   }
-  set masters {}
-  set locations {}
-  set base 0
-  foreach inst [$block getInsts] {
-    set master [[$inst getMaster] getName]
-    dict set masters [$inst getName] $master
-    dict set locations [$inst getName] [$inst getLocation]
-    if {![is_physical_only $master]} {
-      incr base
+  # masters and locations at the round's start decide which nets open; A0's count against the limit
+  proc cell_state {block} {
+    set masters {}
+    set locations {}
+    foreach inst [$block getInsts] {
+      dict set masters [$inst getName] [[$inst getMaster] getName]
+      dict set locations [$inst getName] [$inst getLocation]
     }
+    return [list $masters $locations]
+  }
+  lassign [cell_state $block] masters locations
+  if {$eco_round == 1} {
+    set masters_a0 $masters
+    set locations_a0 $locations
+  } else {
+    set a0_database [odb::dbDatabase_create]
+    odb::read_db $a0_database $start
+    lassign [cell_state [[$a0_database getChip] getBlock]] masters_a0 locations_a0
+    odb::dbDatabase_destroy $a0_database
+  }
+  set base 0
+  dict for {name master} $masters_a0 {
+    incr base [expr {![is_physical_only $master]}]
   }
   set eco_limit [expr {int(floor(0.03 * $base))}]
-  puts "eco base: $base instances without physical-only cells, at most $eco_limit added or moved"
+  puts "eco base: $base instances of A0 without physical-only cells, at most $eco_limit added or moved"
+
+  # cells added or moved against A0
+  proc changed_against_a0 {} {
+    global block masters_a0 locations_a0
+    set count 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[is_physical_only [[$inst getMaster] getName]]} continue
+      if {![dict exists $masters_a0 $name] || [dict get $locations_a0 $name] ne [$inst getLocation]} {
+        incr count
+      }
+    }
+    return $count
+  }
+  set changed_at_start [changed_against_a0]
+  puts "round $eco_round start: $changed_at_start cells added or moved against A0"
 
   remove_fillers
 
@@ -139,22 +178,27 @@ if {$step eq "eco"} {
   # whole net, or halfway to the slow pins where a buffer or inverter drives it already. The tree's cells and nets
   # stay as they are, and so do registers' sizes, so that the clock's arrivals do not change. Nets with a buffer added
   # keep extracted wires that no longer match their pins, so they are not measured again.
+  # A later round repairs to a lower target, since the nets that it changes are routed again, and only on the nets
+  # that come within 5 ps of the limit (below). Sign-off checks driver pins too: an inverter that drove an SRAM's
+  # data pin in the history partition read 131 ps at its own output and 99 ps at the SRAM's pin.
   set slew_limit 110.0
-  set slew_margin 10.0
+  set slew_margin [expr {$eco_round == 1 ? 10.0 : 15.0}]
   set slew_target [expr {$slew_limit - $slew_margin}]
   set slew_buffer BUFx6f_ASAP7_75t_L
   set stale {}
   set skipped {}
 
   # data pins over the target, with their slews, and their drivers
-  proc slow_pins {target} {
+  proc slow_pins {target {nets {}}} {
     global stale
     set found {}
-    foreach pin [concat [get_pins -hierarchical -filter "direction == input" *] [get_ports -filter "direction == output" *]] {
+    foreach pin [concat [get_pins -hierarchical -filter "direction == input || direction == output" *] \
+      [get_ports -filter "direction == output" *]] {
       set slew [get_property $pin slew_max]
       if {$slew eq "" || $slew <= $target} continue
       set net [get_nets -quiet -of_objects $pin]
       if {$net eq "" || [dict exists $stale [get_full_name $net]]} continue
+      if {[dict size $nets] && ![dict exists $nets [get_full_name $net]]} continue
       if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
       dict set found [get_full_name $pin] $slew
     }
@@ -221,84 +265,125 @@ if {$step eq "eco"} {
 
   set swapped {}
   set upsized {}
-  for {set round 1} {$round <= 10} {incr round} {
-    set slow [slow_pins $slew_target]
-    puts "slew round $round: [dict size $slow] pins over $slew_target ps, [count_over $slow $slew_limit] over $slew_limit ps"
-    set changes 0
-    dict for {name pins} [slow_drivers $slow] {
-      if {[get_ports -quiet $name] ne ""} continue
-      set cell [get_cells -of_objects [get_pins $name]]
-      set inst [sta::sta_to_db_inst $cell]
-      set cell_name [$inst getName]
-      set master [get_property $cell ref_name]
-      if {[[$inst getMaster] isBlock]} continue
-      if {[string match *_ASAP7_75t_L $master] && ![string match HB* $master]} {
-        set twin [string range $master 0 end-1]SL
-        if {[get_lib_cells -quiet */$twin] ne ""} {
-          replace_cell $cell [lindex [get_lib_cells */$twin] 0]
-          if {![dict exists $upsized $cell_name]} {
-            dict set swapped $cell_name $master
+  set buffered 0
+
+  # Drivers of slow pins, round by round, then buffers for what is left. With nets given, only their pins count.
+  proc repair_slews {label {nets {}}} {
+    global swapped upsized buffered stale slew_target slew_limit slew_buffer
+    set changes_all 0
+    for {set round 1} {$round <= 10} {incr round} {
+      set slow [slow_pins $slew_target $nets]
+      puts "$label, slew round $round: [dict size $slow] pins over $slew_target ps, [count_over $slow $slew_limit] over\
+        $slew_limit ps"
+      set changes 0
+      dict for {name pins} [slow_drivers $slow] {
+        if {[get_ports -quiet $name] ne ""} continue
+        set cell [get_cells -of_objects [get_pins $name]]
+        set inst [sta::sta_to_db_inst $cell]
+        set cell_name [$inst getName]
+        set master [get_property $cell ref_name]
+        if {[[$inst getMaster] isBlock]} continue
+        if {[string match *_ASAP7_75t_L $master] && ![string match HB* $master]} {
+          set twin [string range $master 0 end-1]SL
+          if {[get_lib_cells -quiet */$twin] ne ""} {
+            replace_cell $cell [lindex [get_lib_cells */$twin] 0]
+            if {![dict exists $upsized $cell_name]} {
+              dict set swapped $cell_name $master
+            }
+            incr changes
+            continue
           }
-          incr changes
-          continue
+        }
+        if {[is_register $master]} continue
+        set larger [next_size $master]
+        if {$larger eq ""} continue
+        replace_cell $cell [lindex [get_lib_cells */$larger] 0]
+        dict unset swapped $cell_name
+        dict set upsized $cell_name [fits_in_place $inst]
+        incr changes
+      }
+      puts "$label, slew round $round: $changes drivers changed"
+      incr changes_all $changes
+      if {!$changes} break
+    }
+
+    dict for {name pins} [slow_drivers [slow_pins $slew_target $nets]] {
+      set port [get_ports -quiet $name]
+      set loads {}
+      if {$port ne ""} {
+        set net [get_nets [[[sta::sta_to_db_port $port] getNet] getName]]
+        set box [[sta::sta_to_db_port $port] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      } else {
+        set driver [get_pins $name]
+        set net [get_nets -of_objects $driver]
+        lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+        if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+          set loads [get_pins -quiet $pins]
         }
       }
-      if {[is_register $master]} continue
-      set larger [next_size $master]
-      if {$larger eq ""} continue
-      replace_cell $cell [lindex [get_lib_cells */$larger] 0]
-      dict unset swapped $cell_name
-      dict set upsized $cell_name [fits_in_place $inst]
-      incr changes
-    }
-    puts "slew round $round: $changes drivers changed"
-    if {!$changes} break
-  }
-
-  set buffered 0
-  dict for {name pins} [slow_drivers [slow_pins $slew_target]] {
-    set port [get_ports -quiet $name]
-    set loads {}
-    if {$port ne ""} {
-      set net [get_nets [[[sta::sta_to_db_port $port] getNet] getName]]
-      set box [[sta::sta_to_db_port $port] getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    } else {
-      set driver [get_pins $name]
-      set net [get_nets -of_objects $driver]
-      lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-      if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
-        set loads [get_pins -quiet $pins]
+      dict set stale [get_full_name $net] 1
+      incr buffered
+      incr changes_all
+      if {[llength $loads]} {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $loads {
+          lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+          set sum_x [expr {$sum_x + $load_x}]
+          set sum_y [expr {$sum_y + $load_y}]
+        }
+        set x [expr {($x + $sum_x / [llength $loads]) / 2}]
+        set y [expr {($y + $sum_y / [llength $loads]) / 2}]
+        set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
+          -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name b0_slew_$buffered -net_name b0_slew_net_$buffered]
+      } else {
+        set buffer [insert_buffer -buffer_cell $slew_buffer -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+          -buffer_name b0_slew_$buffered -net_name b0_slew_net_$buffered]
+      }
+      foreach pin [get_pins -of_objects $buffer] {
+        dict set stale [get_full_name [get_nets -of_objects $pin]] 1
       }
     }
-    dict set stale [get_full_name $net] 1
-    incr buffered
-    if {[llength $loads]} {
-      set sum_x 0
-      set sum_y 0
-      foreach pin $loads {
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
-        set sum_x [expr {$sum_x + $load_x}]
-        set sum_y [expr {$sum_y + $load_y}]
-      }
-      set x [expr {($x + $sum_x / [llength $loads]) / 2}]
-      set y [expr {($y + $sum_y / [llength $loads]) / 2}]
-      set buffer [insert_buffer -buffer_cell $slew_buffer -load_pins $loads \
-        -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] -buffer_name b0_slew_$buffered -net_name b0_slew_net_$buffered]
-    } else {
-      set buffer [insert_buffer -buffer_cell $slew_buffer -net $net -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-        -buffer_name b0_slew_$buffered -net_name b0_slew_net_$buffered]
+    set over [slow_pins $slew_limit $nets]
+    puts "b0 slew, $label: [dict size $swapped] drivers swapped to SLVT, [dict size $upsized] upsized, $buffered buffers\
+      added in all, [dict size $over] pins over $slew_limit ps left outside the [dict size $stale] nets of the added buffers"
+    foreach name [lrange [dict keys $over] 0 19] {
+      puts "  $name [format %.1f [dict get $over $name]] ps"
     }
-    foreach pin [get_pins -of_objects $buffer] {
-      dict set stale [get_full_name [get_nets -of_objects $pin]] 1
+    return $changes_all
+  }
+  # A later round that finds no pin within 5 ps of the limit and no hold miss leaves the routed database as it is
+  set clean_marker $out/6_3_eco_clean
+  file delete -force $clean_marker
+  if {$eco_round > 1} {
+    set near [slow_pins [expr {$slew_limit - 5.0}]]
+    set hold_worst [worst_slack -min]
+    puts "round $eco_round: [dict size $near] pins over [expr {$slew_limit - 5.0}] ps, hold [format %.1f $hold_worst] ps on the\
+      routed wires"
+    if {![dict size $near] && $hold_worst >= 0} {
+      set handle [open $clean_marker w]
+      puts $handle "round $eco_round: no pin over [expr {$slew_limit - 5.0}] ps and no hold miss on the routed wires"
+      close $handle
+      exit
     }
   }
-  set over [slow_pins $slew_limit]
-  puts "b0 slew: [dict size $swapped] drivers swapped to SLVT, [dict size $upsized] upsized, $buffered buffers added,\
-    [dict size $over] pins over $slew_limit ps left outside the [dict size $stale] nets of the added buffers"
-  foreach name [lrange [dict keys $over] 0 19] {
-    puts "  $name [format %.1f [dict get $over $name]] ps"
+  # Round 1 repairs every pin over its target. A later round repairs only the nets with a pin within 5 ps of the
+  # limit, to the lower target, so that it changes and routes again as few nets as it can.
+  if {$eco_round == 1} {
+    repair_slews "round 1 wires"
+  } else {
+    set near_nets {}
+    foreach name [dict keys $near] {
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} {
+        set pin [get_ports $name]
+      }
+      dict set near_nets [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    puts "round $eco_round: [dict size $near_nets] nets with a pin over [expr {$slew_limit - 5.0}] ps"
+    repair_slews "round $eco_round wires" $near_nets
   }
   dict for {name reason} $skipped {
     puts "  not repaired: $name, $reason"
@@ -319,7 +404,7 @@ if {$step eq "eco"} {
     incr moving [expr {!$fits}]
   }
   set cells_before [llength [$block getInsts]]
-  set budget [expr {$eco_limit - $buffered - $moving}]
+  set budget [expr {$eco_limit - $changed_at_start - $buffered - $moving}]
   set buffer_percent [expr {max(0.0, 100.0 * $budget / $cells_before)}]
   if {[catch {repair_timing -hold -hold_margin $hold_margin_b0 -setup_margin $hold_setup_floor \
     -max_buffer_percent $buffer_percent} message]} {
@@ -348,7 +433,7 @@ if {$step eq "eco"} {
   foreach inst [$block getInsts] {
     incr new_cells [expr {![dict exists $masters [$inst getName]]}]
   }
-  set budget [expr {$eco_limit - $moving - $new_cells}]
+  set budget [expr {$eco_limit - $changed_at_start - $moving - $new_cells}]
   for {set round 1} {$round <= 4} {incr round} {
     set added 0
     dict for {name slack} [hold_misses] {
@@ -412,108 +497,121 @@ if {$step eq "eco"} {
   puts "b0 setup: $setup_swaps cells swapped to SLVT on failing paths"
   report_slack "setup checked"
 
-  # Legalize the new cells, and the larger ones that no longer fit where they stand, with every other cell locked
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
-    if {[dict exists $upsized $name] && ![dict get $upsized $name]} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-  check_placement -verbose
+  # Legalize, count against the limit, open the changed nets and route globally; returns the open nets
+  proc legalize_and_route {label} {
+    global block masters locations upsized swapped before eco_limit base out eco_round
+    # Legalize the new cells, and the larger ones that no longer fit where they stand, with every other cell locked
+    set locked {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $masters $name]} continue
+      if {[dict exists $upsized $name] && ![dict get $upsized $name]} continue
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+    detailed_placement
+    foreach inst $locked {
+      $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 
-  # counts against the 3% of the base
-  set added {}
-  set resized {}
-  set moved {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set master [[$inst getMaster] getName]
-    if {[is_physical_only $master]} continue
-    if {![dict exists $masters $name]} {
-      lappend added $name
-      continue
+    # this round's changes, and the count against 3% of A0's instances
+    set added {}
+    set resized {}
+    set moved {}
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      if {[is_physical_only $master]} continue
+      if {![dict exists $masters $name]} {
+        lappend added $name
+        continue
+      }
+      if {[dict get $masters $name] ne $master} {
+        lappend resized $name
+      }
+      if {[dict get $locations $name] ne [$inst getLocation]} {
+        lappend moved $name
+      }
     }
-    if {[dict get $masters $name] ne $master} {
-      lappend resized $name
+    set removed 0
+    dict for {name master} $masters {
+      if {![is_physical_only $master] && [$block findInst $name] eq "NULL"} {
+        incr removed
+      }
     }
-    if {[dict get $locations $name] ne [$inst getLocation]} {
-      lappend moved $name
+    set threshold_swaps 0
+    foreach name $resized {
+      incr threshold_swaps [dict exists $swapped $name]
     }
-  }
-  set removed 0
-  dict for {name master} $masters {
-    if {![is_physical_only $master] && [$block findInst $name] eq "NULL"} {
-      incr removed
+    set total [changed_against_a0]
+    puts "b0 cells, $label, round $eco_round: [llength $added] added, [llength $resized] resized ($threshold_swaps threshold\
+      swaps), [llength $moved] moved, $removed removed; against A0 $total added or moved against $eco_limit (3% of $base)"
+    if {$removed} {
+      error "the eco removed $removed cells"
     }
-  }
-  set threshold_swaps 0
-  foreach name $resized {
-    incr threshold_swaps [dict exists $swapped $name]
-  }
-  puts "b0 cells: [llength $added] added, [llength $resized] resized ($threshold_swaps threshold swaps),\
-    [llength $moved] moved, $removed removed; [expr {[llength $added] + [llength $moved]}] added or moved against\
-    $eco_limit (3% of $base)"
-  if {$removed} {
-    error "the eco removed $removed cells of the A0 database"
-  }
-  if {[llength $added] + [llength $moved] > $eco_limit} {
-    error "the eco added or moved [expr {[llength $added] + [llength $moved]}] cells, over 3% of $base ($eco_limit)"
-  }
+    if {$total > $eco_limit} {
+      error "the eco added or moved $total cells against A0, over 3% of $base ($eco_limit)"
+    }
 
-  # Wires of every net whose pins changed, or one of whose cells is new, moved or resized, go. A threshold swap in
-  # place keeps its wires.
-  set rewired {}
-  foreach name [concat $added $moved $resized] {
-    if {[dict exists $swapped $name] && $name ni $moved} continue
-    dict set rewired $name 1
-  }
-  set rerouted 0
-  set kept {}
-  foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {[$net isSpecial] || $wire eq "NULL"} continue
-    set dirty [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]}]
-    foreach iterm [$net getITerms] {
-      if {$dirty} break
-      set dirty [dict exists $rewired [[$iterm getInst] getName]]
+    # Wires of every net whose pins changed, or one of whose cells is new, moved or resized, go. A threshold swap in
+    # place keeps its wires.
+    set rewired {}
+    foreach name [concat $added $moved $resized] {
+      if {[dict exists $swapped $name] && $name ni $moved} continue
+      dict set rewired $name 1
     }
-    if {$dirty} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    } else {
-      dict set kept [$net getName] $wire
+    set rerouted 0
+    set kept {}
+    foreach net [$block getNets] {
+      set wire [$net getWire]
+      if {[$net isSpecial] || $wire eq "NULL"} continue
+      set dirty [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]}]
+      foreach iterm [$net getITerms] {
+        if {$dirty} break
+        set dirty [dict exists $rewired [[$iterm getInst] getName]]
+      }
+      if {$dirty} {
+        odb::dbWire_destroy $wire
+        incr rerouted
+      } else {
+        dict set kept [$net getName] $wire
+      }
     }
-  }
-  puts "b0 nets to route: $rerouted"
+    puts "b0 nets to route, $label: $rerouted"
 
-  # Global route, in full
-  # In its incremental mode the global router routed the open nets around the usage of every other net's guides,
-  # and in the history partition's bottom rows took them up to 46 um out of their way: detailed routing then gave
-  # those nets 2 to 2.5 times their A0 wire, and 94 pins reached up to 281 ps at SS. Routed in full, every net
-  # shares the capacity again. The global router drops the detailed wires of the nets that it routes, so the wires
-  # that stay are detached across it.
-  dict for {name wire} $kept {
-    $wire detach
+    # Global route, in full
+    # In its incremental mode the global router routed the open nets around the usage of every other net's guides,
+    # and in the history partition's bottom rows took them up to 46 um out of their way: detailed routing then gave
+    # those nets 2 to 2.5 times their A0 wire, and 94 pins reached up to 281 ps at SS. Routed in full, every net
+    # shares the capacity again. The global router drops the detailed wires of the nets that it routes, so the wires
+    # that stay are detached across it.
+    dict for {name wire} $kept {
+      $wire detach
+    }
+    set congestion $out/reports/6_3_eco.congestion.rpt
+    file delete -force $congestion
+    global_route -allow_congestion -congestion_report_file $congestion
+    dict for {name wire} $kept {
+      $wire attach [$block findNet $name]
+    }
+    set overflow 0
+    if {[file exists $congestion]} {
+      set report [open $congestion]
+      set overflow [regexp -all -line {^violation type} [read $report]]
+      close $report
+    }
+    puts "b0 overflow_gcells, $label: $overflow"
+    set open {}
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set open [$net getName] 1
+      }
+    }
+    return $open
   }
-  set congestion $out/reports/6_3_eco.congestion.rpt
-  file delete -force $congestion
-  global_route -allow_congestion -congestion_report_file $congestion
-  dict for {name wire} $kept {
-    $wire attach [$block findNet $name]
-  }
-  set overflow 0
-  if {[file exists $congestion]} {
-    set report [open $congestion]
-    set overflow [regexp -all -line {^violation type} [read $report]]
-    close $report
-  }
-  puts "b0 overflow_gcells $overflow"
+  set open_nets [legalize_and_route "eco"]
+
 
   # filler ahead of the route, since decap placed after it can break spacing to the wires
   set filler_cells {}
@@ -561,7 +659,8 @@ if {$step eq "route"} {
     close $handle
   }
 
-  set_thread_count $threads
+  # the top routes at its own thread count (flow/routing), as its A0 route did
+  set_thread_count [expr {$level in $partitions ? $threads : $route_threads}]
   set passes [expr {[info exists eco_route_passes] ? $eco_route_passes : 64}]
   detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1
   puts "b0 drc_violations [detailed_route_num_drvs]"
