@@ -643,6 +643,50 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,497.7
      - 16,525
+   * - pass-9
+     - d792111, empty build folder, lock applied
+     - ``btb_bank``
+     - final, SIGNOFF PASS (databases equal to pass-7's)
+     - +11.0
+     - 0
+     - +16.8 / +2.1
+     - 0
+     - 0
+     - 2,752.7
+     - 18,487
+   * - pass-9
+     - d792111, empty build folder, lock applied
+     - ``btb_hist``
+     - final, SIGNOFF PASS (databases equal to pass-7's)
+     - +174.2
+     - 0
+     - +24.5 / +5.9
+     - 0
+     - 0
+     - 1,997.0
+     - 14,957
+   * - pass-9
+     - d792111, empty build folder, lock applied
+     - ``longbill_btb``
+     - final, SIGNOFF PASS (databases equal to pass-8's)
+     - +149.5
+     - 0
+     - +18.9 / +1.9
+     - 0
+     - 0
+     - 2,497.7
+     - 16,525
+   * - b0-2
+     - d792111 to fada93c, on pass-7's folder
+     - ``btb_hist`` B0
+     - final after four ECO rounds, SIGNOFF PASS
+     - +173.6
+     - 0
+     - +21.3 / +2.4 (10 ps uncertainty)
+     - 0
+     - 0
+     - 2,014.6
+     - 15,012
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -665,3 +709,5 @@ Records:
 - `Eighth full pass <eighth_pass.rst>`_
 - `Revision B0 budget on the A0 databases <b0_budget.rst>`_
 - `Revision B0 of the partitions, first trial <b0_partitions.rst>`_
+- `Ninth full pass <ninth_pass.rst>`_
+- `Revision B0 at every level <b0.rst>`_

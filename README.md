@@ -50,12 +50,14 @@ The flow, one Tcl script per stage with a database saved after each, is driven b
     make place LEVEL=btb_bank        # synthesis, floorplan, power grid, placement with scan chains, timing at SS and FF
     make grt LEVEL=btb_hist          # clock tree and global route, with timing reports
     make final LEVEL=btb_hist        # detailed route, setup ECO on extracted wires (at the top also the routed ECO), final database, netlist, DEF and GDS
-    make signoff                     # every level to GDS, signoff at every level, then the project's own scripts
+    make b0                          # revision B0: the ECO on each level's routed A0 database, partitions first, with its repair rounds
+    make signoff                     # both revisions to GDS, signoff at every level of each, then the project's own scripts on each
     make signoff SIGNOFF_FLAGS=--record   # the same, renewing runs/signoff.csv after a change that moves the figures
-    make own-checks                  # flat timing, four-state simulation, shares, clock transition, IR shares
-    make scan-shift                  # the gate-level scan shift simulation of the final netlists
+    make own-checks                  # flat timing, four-state simulation, shares, clock transition, IR shares (REVISION=b0 for B0)
+    make scan-shift                  # the gate-level scan shift simulation of the final netlists (REVISION=b0 for B0)
+    make handoff                     # hand-off views of each level and revision under build/handoff
 
-`make signoff` takes hours and runs outside CI. In the fourth pass it ran in a fresh clone with an empty build folder from commit 6033f8e to commit 61d1e52, restarted on the same build folder at each of five commits in between, and took 3 hours 30 minutes with three levels side by side on 15 cores ([runs/fourth_pass.rst](runs/fourth_pass.rst)). The fifth pass built its levels with `make` in clones at the commits named in its record and brought their build folders together. The sixth pass rebuilt the top with `make` on that folder from its global route on, and `make -j3 signoff SIGNOFF_FLAGS=--record` at commit ca0ea51 then ran the top's eco and final stages, every level's sign-off and the project's scripts, in 1 hour 55 minutes, most of it the top's ECO route and its drc at three jobs ([runs/sixth_pass.rst](runs/sixth_pass.rst)). In the seventh pass `make -j3 signoff SIGNOFF_FLAGS=--record` ran in a fresh clone with an empty build folder from commit 2fa3d20, with `flow/top_eco.tcl` of commit 24862ff taken before the top's eco stage began, and took 4 hours 32 minutes with three levels side by side on 15 cores; the partitions' stages and the top's stages before its ECO gave exactly the earlier passes' results ([runs/seventh_pass.rst](runs/seventh_pass.rst)). Its first start, at 8e3c819, had stopped at once on a missing make rule for the partitions' routed extraction (fixed in 764351e). In the eighth pass the top's stages from its detailed route on were run by hand in `make`'s order on the seventh pass's build folder, and its sign-off run took 29 minutes ([runs/eighth_pass.rst](runs/eighth_pass.rst)). It ends with a non-zero status while a level is open or an own script fails. Each own script has a `-demo` target that feeds it a bad input ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)). `build/` holds every result and is never committed.
+`make signoff` takes hours and runs outside CI. In the fourth pass it ran in a fresh clone with an empty build folder from commit 6033f8e to commit 61d1e52, restarted on the same build folder at each of five commits in between, and took 3 hours 30 minutes with three levels side by side on 15 cores ([runs/fourth_pass.rst](runs/fourth_pass.rst)). The fifth pass built its levels with `make` in clones at the commits named in its record and brought their build folders together. The sixth pass rebuilt the top with `make` on that folder from its global route on, and `make -j3 signoff SIGNOFF_FLAGS=--record` at commit ca0ea51 then ran the top's eco and final stages, every level's sign-off and the project's scripts, in 1 hour 55 minutes, most of it the top's ECO route and its drc at three jobs ([runs/sixth_pass.rst](runs/sixth_pass.rst)). In the seventh pass `make -j3 signoff SIGNOFF_FLAGS=--record` ran in a fresh clone with an empty build folder from commit 2fa3d20, with `flow/top_eco.tcl` of commit 24862ff taken before the top's eco stage began, and took 4 hours 32 minutes with three levels side by side on 15 cores; the partitions' stages and the top's stages before its ECO gave exactly the earlier passes' results ([runs/seventh_pass.rst](runs/seventh_pass.rst)). Its first start, at 8e3c819, had stopped at once on a missing make rule for the partitions' routed extraction (fixed in 764351e). In the eighth pass the top's stages from its detailed route on were run by hand in `make`'s order on the seventh pass's build folder, and its sign-off run took 29 minutes ([runs/eighth_pass.rst](runs/eighth_pass.rst)). In the ninth pass `make -j3 signoff SIGNOFF_FLAGS=--record` ran at commit d792111 in a fresh clone beside the project's checkout, with an empty build folder and the lock check applied, and took 2 hours 41 minutes on 15 cores shared with B0's runs; at that commit it built and signed off A0 alone ([runs/ninth_pass.rst](runs/ninth_pass.rst)). Since commit a591ca2 it builds B0 as well, which no single run has done yet. It ends with a non-zero status while a level is open or an own script fails. Each own script has a `-demo` target that feeds it a bad input ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)). `build/` holds every result and is never committed.
 
 ## Contents
 
