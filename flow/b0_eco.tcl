@@ -360,11 +360,18 @@ if {$step eq "eco"} {
   if {$eco_round > 1} {
     set near [slow_pins [expr {$slew_limit - 5.0}]]
     set hold_worst [worst_slack -min]
+    # the last route's violations; without its count the round goes on, and routes again
+    set violations -1
+    if {[file exists $out/6_3_eco_route_violations.txt]} {
+      set handle [open $out/6_3_eco_route_violations.txt]
+      set violations [string trim [read $handle]]
+      close $handle
+    }
     puts "round $eco_round: [dict size $near] pins over [expr {$slew_limit - 5.0}] ps, hold [format %.1f $hold_worst] ps on the\
-      routed wires"
-    if {![dict size $near] && $hold_worst >= 0} {
+      routed wires, [expr {$violations < 0 ? "no count of" : $violations}] router violations left"
+    if {![dict size $near] && $hold_worst >= 0 && $violations == 0} {
       set handle [open $clean_marker w]
-      puts $handle "round $eco_round: no pin over [expr {$slew_limit - 5.0}] ps and no hold miss on the routed wires"
+      puts $handle "round $eco_round: no pin over [expr {$slew_limit - 5.0}] ps, no hold miss and no router violation on the routed wires"
       close $handle
       exit
     }
@@ -661,9 +668,14 @@ if {$step eq "route"} {
 
   # the top routes at its own thread count (flow/routing), as its A0 route did
   set_thread_count [expr {$level in $partitions ? $threads : $route_threads}]
-  set passes [expr {[info exists eco_route_passes] ? $eco_route_passes : 64}]
-  detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 -droute_end_iter $passes -verbose 1
-  puts "b0 drc_violations [detailed_route_num_drvs]"
+  # The router stops once no violation is left. With the top's 8 passes of its A0 ECO, B0's second round at the top
+  # still had 9 violations after the sixth.
+  detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1
+  set violations [detailed_route_num_drvs]
+  puts "b0 drc_violations $violations"
+  set handle [open $out/6_3_eco_route_violations.txt w]
+  puts $handle $violations
+  close $handle
   if {![design_is_routed]} {
     error "the eco's detailed route left nets unrouted"
   }

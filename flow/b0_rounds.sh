@@ -1,8 +1,9 @@
 #!/bin/bash
 # The route of one level's B0 ECO, then up to three repair rounds on the routed wires (flow/b0_eco.tcl with ROUND=2
 # to 4): each extracts the routed database, repairs the slews and hold misses that the route left, and routes again,
-# or stops when nothing is within 5 ps of the slew limit and no hold is missed. Each route runs up to six times while
-# it stops on a pin without an access point (DRT-1231); flow/b0_eco.tcl opens the net of each such pin before the next.
+# or stops when nothing is within 5 ps of the slew limit, no hold is missed and the route left no violation. Each route
+# runs up to six times while it stops on a pin without an access point (DRT-1231); flow/b0_eco.tcl opens the net of
+# each such pin before the next.
 # Usage: OPENROAD="openroad ..." flow/b0_rounds.sh LEVEL
 set -u
 level=$1
