@@ -273,16 +273,16 @@ B0 is an ECO on each level's routed A0 database with the clock tree, macros, pin
      - B0 budget on the A0 database
      - B0 sign-off
    * - ``btb_bank``
-     - SIGNOFF PASS (run pass-7)
+     - SIGNOFF PASS (run pass-9)
      - 219 instances, 1.18% of 18,489
-     - not built
+     - SIGNOFF PASS (run b0-2), 365 of 554 added or moved (1.97%)
    * - ``btb_hist``
-     - SIGNOFF PASS (run pass-7)
+     - SIGNOFF PASS (run pass-9)
      - 156 instances, 1.04% of 14,961
-     - not built
+     - SIGNOFF PASS (run b0-2), 119 of 448 added or moved (0.80%)
    * - ``longbill_btb``
-     - SIGNOFF PASS (run pass-8)
+     - SIGNOFF PASS (run pass-9)
      - 62 instances, 0.38% of 16,530
-     - not built
+     - sign-off cut off before its verdict (run b0-2), 98 of 495 added or moved (0.59%)
 
-The budget is an estimate of the cells that B0's hold and transition fixes need, counted against 3% of each level's instances without physical-only cells (runs record Revision B0 budget on the A0 databases). A0 has no open miss. Its views are those of the seventh pass's partitions and the eighth pass's top, which were not built by one ``make signoff`` from an empty build folder.
+The budget is an estimate of the cells that B0's hold and transition fixes need, counted against 3% of each level's instances without physical-only cells (runs record Revision B0 budget on the A0 databases); the B0 column gives what the ECO and its repair rounds added or moved, from the sign-off command's figures (runs record Revision B0 at every level). B0's databases were built by hand in ``make b0``'s order on the A0 build, not yet by one ``make signoff``, and ``make handoff-b0`` has not been run on them. B0 keeps A0's clock tree, so the clock arrivals above hold for it within the ECO's load changes; its hold at FF is +1.7 ps at the top and in the bank, and its setup at SS +13.8 ps in the bank. A0 has no open miss. Its databases and views come from one ``make signoff`` in a clean clone with an empty build folder (run pass-9), and equal those of the seventh pass's partitions and the eighth pass's top; ``make handoff-a0`` built every A0 view from that build in 38 seconds.

@@ -687,6 +687,28 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,014.6
      - 15,012
+   * - b0-2
+     - d792111 to cbbc1e8, on pass-9's folder
+     - ``btb_bank`` B0
+     - final after three ECO rounds, SIGNOFF PASS
+     - +13.8
+     - 0
+     - +13.1 / +1.7 (10 ps uncertainty)
+     - 0
+     - 0
+     - 2,794.8
+     - 18,805
+   * - b0-2
+     - fada93c to cbbc1e8, on pass-8's folder
+     - ``longbill_btb`` B0
+     - final after four ECO rounds; sign-off cut off before its verdict
+     - +149.1
+     - 0
+     - +14.5 / +1.7 (10 ps uncertainty)
+     - 0
+     - 0
+     - 2,513.4
+     - 16,581
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
