@@ -733,3 +733,4 @@ Records:
 - `Revision B0 of the partitions, first trial <b0_partitions.rst>`_
 - `Ninth full pass <ninth_pass.rst>`_
 - `Revision B0 at every level <b0.rst>`_
+- `First release attempt <release_attempt.rst>`_

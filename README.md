@@ -30,7 +30,7 @@ The RTL was frozen at commit e3aa936 and changed twice since, each time for a re
 | Detailed routing | no violations | none at any level | none at any level after the last repair round |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: history 28 checks, bank 28, top 29 (lock applied) | SIGNOFF PASS: history 29 checks, bank 29; top: its run was cut off before its verdict, every check reached had passed |
 
-Revision A0 is signed off at every level from one `make signoff` in a clean clone, with every project script passing, and [signoff/pending](signoff/pending) is empty. Revision B0 gives SIGNOFF PASS in the history partition and the bank; the top's B0 layout is routed without violations in four repair rounds, and its sign-off run had passed every check it reached when the machine that held the build was shut down, so the top's B0 verdict is open until a run ends. Release 1.0, one `make release` in a clean clone (a recorded `make signoff` that builds both revisions, then `signoff run --release` at every level, since the command refuses `--record` and `--release` in one run), has not been made, and `make handoff-b0` has not been run; `make handoff-a0` built every A0 view from the ninth pass's build in 38 seconds. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels of each revision.
+Revision A0 is signed off at every level from one `make signoff` in a clean clone, with every project script passing, and [signoff/pending](signoff/pending) is empty. Revision B0 gives SIGNOFF PASS in the history partition and the bank; the top's B0 layout is routed without violations in four repair rounds, and its sign-off run had passed every check it reached when the machine that held the build was shut down, so the top's B0 verdict is open until a run ends. Release 1.0, one `make release` in a clean clone (a recorded `make signoff` that builds both revisions, then `signoff run --release` at every level, since the command refuses `--record` and `--release` in one run), has not been made: a first attempt at commit cbbc1e8 gave the history partition's A0 SIGNOFF PASS with the release bars (29 checks, record matched) and was ended before the bank's A0 route was done ([runs/release_attempt.rst](runs/release_attempt.rst)), and `make handoff-b0` has not been run; `make handoff-a0` built every A0 view from the ninth pass's build in 38 seconds. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels of each revision.
 
 The top's hold cells are 7.71% of its cell area in A0 and 7.77% in B0, under the 8% limit with little room, 6.0% of it on the input ports, where each input's reference register and capture register are derated on their whole clock paths of about 360 ps. Trees of their own for the input registers, fed from the clock port ahead of the top's delay stages, took the top's hold cells on its final database from 1,957 to 1,208 (7.71% to 4.84% of its cell area, probe cts-x4, not signed off, [runs/eighth_pass.rst](runs/eighth_pass.rst)); that change is not adopted, since it would move A0's signed-off tree.
 
