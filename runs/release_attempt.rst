@@ -37,4 +37,4 @@ Setup at SS read +165.7 ps against the +174.2 ps that the ninth pass recorded, a
 Where it stopped
 ----------------
 
-At 17:00 UTC the bank's A0 detailed route was still in its early passes (started at 14:22, against about 2 hours 40 minutes for the whole ninth pass), the top's A0 route had 54 violations left, and the history partition's B0 was in its second repair round. The run was then ended with the session, so release 1.0 is not made: the bank's and the top's A0 and every level's B0 have no release run, and no ``make handoff`` ran in the clone.
+At 17:00 UTC the bank's A0 detailed route was still in its early passes (started at 14:22, against about 2 hours 40 minutes for the whole ninth pass), the top's A0 route had 54 violations left, and the history partition's B0 was in its second repair round. The run was then stopped, so release 1.0 is not made: the bank's and the top's A0 and every level's B0 have no release run, and no ``make handoff`` ran in the clone.
