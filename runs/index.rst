@@ -734,3 +734,4 @@ Records:
 - `Ninth full pass <ninth_pass.rst>`_
 - `Revision B0 at every level <b0.rst>`_
 - `First release attempt <release_attempt.rst>`_
+- `Release 1.0 <release.rst>`_

@@ -17,19 +17,19 @@ btb_bank,wire_length_um,147280
 btb_bank_b0,bench_allocs_per_kcycle,3000
 btb_bank_b0,bench_lookups_per_kcycle,1000
 btb_bank_b0,bench_rebuilt_branches_per_kcycle,4000
-btb_bank_b0,cell_area_um2,2794.77
-btb_bank_b0,cells_added_or_moved,365
+btb_bank_b0,cell_area_um2,2795.79
+btb_bank_b0,cells_added_or_moved,372
 btb_bank_b0,core_area_um2,5585.01
 btb_bank_b0,die_area_um2,5668.7
 btb_bank_b0,excepted_endpoints,0
 btb_bank_b0,exceptions,2
-btb_bank_b0,hold_slack_ns,0.001675
+btb_bank_b0,hold_slack_ns,0.002043
 btb_bank_b0,period_ns,1.111
-btb_bank_b0,power_mw,13.4886
-btb_bank_b0,setup_slack_ns,0.013799
+btb_bank_b0,power_mw,13.4893
+btb_bank_b0,setup_slack_ns,0.009856
 btb_bank_b0,synth_cells,15707
 btb_bank_b0,timed_endpoints,12622
-btb_bank_b0,wire_length_um,148513
+btb_bank_b0,wire_length_um,148583
 btb_hist,bench_allocs_per_kcycle,3000
 btb_hist,bench_lookups_per_kcycle,1000
 btb_hist,bench_rebuilt_branches_per_kcycle,4000
@@ -48,19 +48,19 @@ btb_hist,wire_length_um,129565
 btb_hist_b0,bench_allocs_per_kcycle,3000
 btb_hist_b0,bench_lookups_per_kcycle,1000
 btb_hist_b0,bench_rebuilt_branches_per_kcycle,4000
-btb_hist_b0,cell_area_um2,2014.59
-btb_hist_b0,cells_added_or_moved,119
+btb_hist_b0,cell_area_um2,2013.15
+btb_hist_b0,cells_added_or_moved,108
 btb_hist_b0,core_area_um2,4541.09
 btb_hist_b0,die_area_um2,4618.94
 btb_hist_b0,excepted_endpoints,0
 btb_hist_b0,exceptions,2
-btb_hist_b0,hold_slack_ns,0.002437
+btb_hist_b0,hold_slack_ns,0.002282
 btb_hist_b0,period_ns,1.111
-btb_hist_b0,power_mw,28.1276
-btb_hist_b0,setup_slack_ns,0.173607
+btb_hist_b0,power_mw,28.1232
+btb_hist_b0,setup_slack_ns,0.173609
 btb_hist_b0,synth_cells,13176
 btb_hist_b0,timed_endpoints,8462
-btb_hist_b0,wire_length_um,130441
+btb_hist_b0,wire_length_um,130397
 longbill_btb,bench_allocs_per_kcycle,3000
 longbill_btb,bench_lookups_per_kcycle,1000
 longbill_btb,bench_rebuilt_branches_per_kcycle,4000
