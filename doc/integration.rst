@@ -176,7 +176,7 @@ Power
 
 The top's supply pins are its M9 straps: 86 for ``VDD`` and 86 for ``VSS``, 2.0 um wide and running north to south over the whole depth, alternating every 3 um, so each rail has a strap every 6 um. Under them, M8 straps of the same width and pitch run along the strip, and M7 straps stand in pairs every 3.6 um. The partitions' supply pins are their M6 straps (15 for each rail in a bank, 12 in the history partition, 0.288 um wide, every 4.32 um), which the top joins to its M7 straps with vias. The grids are written in ``flow/pdn/top.tcl`` and ``flow/pdn/partition.tcl``.
 
-Power enters at the bump sites on the M9 straps that ``signoff/longbill_btb.toml`` lists under ``[power]``, in two rows over the partitions. The static drop allowed per rail (2.5%) is counted from those sites and shared out as 1.8% in the top's grid and 0.7% inside each partition (specification, Power), so the drop of the core's grid up to the bumps is outside the block's budget.
+Power enters at the bump sites on the M9 straps that ``signoff/longbill_btb.toml`` lists under ``[power]``, in two rows over the partitions. The static drop allowed per rail (2.5%) is counted from those sites and shared out as 1.8% in the top's grid and 0.7% inside each partition (specification, Power), so the drop of the core's grid up to the bumps is outside the block's budget. Measured from those sites at SS in release 1.0 (the sign-off command's ``ir`` check, added up by the project's ``ir_shares`` script): A0 drops 1.307% in the top's grid, 0.474% in a bank and 0.550% in the history partition, 1.857% in all; B0 drops 1.310%, 0.474% and 0.551%, 1.861% in all.
 
 Reset and start-up
 ------------------
@@ -273,16 +273,16 @@ B0 is an ECO on each level's routed A0 database with the clock tree, macros, pin
      - B0 budget on the A0 database
      - B0 sign-off
    * - ``btb_bank``
-     - SIGNOFF PASS (run pass-9)
+     - SIGNOFF PASS with the release bars (release 1.0)
      - 219 instances, 1.18% of 18,489
-     - SIGNOFF PASS (run b0-2), 365 of 554 added or moved (1.97%)
+     - SIGNOFF PASS with the release bars (release 1.0), 372 of 554 added or moved (2.01%)
    * - ``btb_hist``
-     - SIGNOFF PASS (run pass-9)
+     - SIGNOFF PASS with the release bars (release 1.0)
      - 156 instances, 1.04% of 14,961
-     - SIGNOFF PASS (run b0-2), 119 of 448 added or moved (0.80%)
+     - SIGNOFF PASS with the release bars (release 1.0), 108 of 448 added or moved (0.72%)
    * - ``longbill_btb``
-     - SIGNOFF PASS (run pass-9)
+     - SIGNOFF PASS with the release bars (release 1.0)
      - 62 instances, 0.38% of 16,530
-     - sign-off cut off before its verdict (run b0-2), 98 of 495 added or moved (0.59%)
+     - SIGNOFF PASS with the release bars (release 1.0), 97 of 495 added or moved (0.59%)
 
-The budget is an estimate of the cells that B0's hold and transition fixes need, counted against 3% of each level's instances without physical-only cells (runs record Revision B0 budget on the A0 databases); the B0 column gives what the ECO and its repair rounds added or moved, from the sign-off command's figures (runs record Revision B0 at every level). B0's databases were built by hand in ``make b0``'s order on the A0 build, not yet by one ``make signoff``, and ``make handoff-b0`` has not been run on them. B0 keeps A0's clock tree, so the clock arrivals above hold for it within the ECO's load changes; its hold at FF is +1.7 ps at the top and in the bank, and its setup at SS +13.8 ps in the bank. A0 has no open miss. Its databases and views come from one ``make signoff`` in a clean clone with an empty build folder (run pass-9), and equal those of the seventh pass's partitions and the eighth pass's top; ``make handoff-a0`` built every A0 view from that build in 38 seconds.
+The budget is an estimate of the cells that B0's hold and transition fixes need, counted against 3% of each level's instances without physical-only cells (runs record Revision B0 budget on the A0 databases); the B0 column gives what the ECO and its repair rounds added or moved, from the sign-off command's figures in release 1.0 (runs record Release 1.0), where one ``make release`` in a clean clone built both revisions and ``make handoff`` then handed both off. B0 keeps A0's clock tree, so the clock arrivals above hold for it within the ECO's load changes: the top's mean register arrival moves from 357.6 to 357.1 ps at SS and from 211.0 to 210.8 ps at FF. B0's hold at FF is +1.7 ps at the top, +2.0 ps in the bank and +2.3 ps in the history partition with 10 ps of uncertainty, and its setup at SS +9.9 ps in the bank; its history partition's clock transition is 84.9 ps against the 90 ps limit. B0's pin-order files equal A0's at every level, and its abstracts equal A0's except for the history partition's threshold-implant covers. Neither revision has an open miss.

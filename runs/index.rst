@@ -709,6 +709,72 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,513.4
      - 16,581
+   * - rel-2
+     - 864a50b, empty build folder, lock applied
+     - ``btb_bank``
+     - final, SIGNOFF PASS with the release bars
+     - +11.0
+     - 0
+     - +16.8 / +2.1
+     - 0
+     - 0
+     - 2,752.7
+     - 18,487
+   * - rel-2
+     - 864a50b, empty build folder, lock applied
+     - ``btb_hist``
+     - final, SIGNOFF PASS with the release bars
+     - +174.2
+     - 0
+     - +24.5 / +5.9
+     - 0
+     - 0
+     - 1,997.0
+     - 14,957
+   * - rel-2
+     - 864a50b, empty build folder, lock applied
+     - ``longbill_btb``
+     - final, SIGNOFF PASS with the release bars
+     - +149.5
+     - 0
+     - +18.9 / +1.9
+     - 0
+     - 0
+     - 2,497.7
+     - 16,525
+   * - rel-2
+     - 864a50b, empty build folder, lock applied
+     - ``btb_bank`` B0
+     - final after three ECO rounds, SIGNOFF PASS with the release bars
+     - +9.9
+     - 0
+     - +16.1 / +2.0 (10 ps uncertainty)
+     - 0
+     - 0
+     - 2,795.8
+     - 18,814
+   * - rel-2
+     - 864a50b, empty build folder, lock applied
+     - ``btb_hist`` B0
+     - final after four ECO rounds, SIGNOFF PASS with the release bars
+     - +173.6
+     - 0
+     - +21.3 / +2.3 (10 ps uncertainty)
+     - 0
+     - 0
+     - 2,013.1
+     - 15,006
+   * - rel-2
+     - 864a50b, empty build folder, lock applied
+     - ``longbill_btb`` B0
+     - final after three ECO rounds, SIGNOFF PASS with the release bars
+     - +149.1
+     - 0
+     - +14.5 / +1.7 (10 ps uncertainty)
+     - 0
+     - 0
+     - 2,513.3
+     - 16,581
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 

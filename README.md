@@ -8,31 +8,31 @@ The picture is the top after its routed ECO in the eighth full pass (run pass-8,
 
 ## Targets and results
 
-The RTL was frozen at commit e3aa936 and changed twice since, each time for a reason that the runs' reports gave (specification, RTL freeze). A0's figures come from the ninth full pass, one `make -j3 signoff SIGNOFF_FLAGS=--record` at commit d792111 in a clean clone beside the project's checkout with an empty build folder and the lock check applied ([runs/ninth_pass.rst](runs/ninth_pass.rst)). B0's come from run b0-2, the B0 ECO of each level on those A0 databases, run by hand in `make b0`'s order at commits d792111 to cbbc1e8 ([runs/b0.rst](runs/b0.rst)). Bench figures come from the bench run named. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+The RTL was frozen at commit e3aa936 and changed twice since, each time for a reason that the runs' reports gave (specification, RTL freeze). Both columns come from release 1.0, run rel-2: one `make -j4 release` at commit 864a50b in a clean clone beside the project's checkout, with an empty build folder and the lock check applied, which built A0 and B0 at every level, signed off each with `--record`, ran every project script on each revision and then `signoff run --release` at every level of both; it took 6 hours 39 minutes on 15 cores ([runs/release.rst](runs/release.rst)). Its A0 figures equal the ninth pass's to the digit. Bench figures come from the bench run named. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
-| Target | Specification | A0 (pass-9) | B0 (b0-2) |
+| Target | Specification | A0 (release 1.0) | B0 (release 1.0) |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +174.2 ps, bank +11.0 ps, top +149.5 ps (sign-off); flat +11.0 ps (own script) | history +173.6 ps, bank +13.8 ps, top +149.1 ps (sign-off, the top's from the ECO's first run); flat +13.9 ps (own script) |
-| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps (sign-off); flat +17.4 / +1.9 ps in `func` and `shift` (own script) | history +21.3 / +2.4 ps, bank +13.1 / +1.7 ps, top +14.5 / +1.7 ps (sign-off); flat +14.5 / +1.7 ps in `func` and `shift` (own script) |
-| Port registers against the top's mean | within 30 ps (flat) | 23.5 ps at SS, 16.0 ps at FF, `func` and `shift` (own script) | 24.4 ps at SS, 16.6 ps at FF (own script) |
-| Scan shift clock | 100 MHz | +4.7 ns setup in `shift` flat at SS (own script), every level passes (sign-off) | +4.7 ns flat at SS (own script) |
-| Max transition, data | 150 ps (A0), 110 ps (B0) | no data pin over 150 ps at any level (sign-off) | no data pin over 110 ps at the history partition and bank (sign-off), none at the top on the ECO's extraction |
-| Max transition, clock | 90 ps | 84.2, 45.2 and 63.5 ps in the history partition, bank and top (own script) | 83.4, 45.6 and 63.6 ps (own script) |
-| SLVT share of cells | at most 32% | history 0%, bank 0.02%, top 0.03% (own script) | history 2.39%, bank 1.78%, top 1.48% (own script) |
-| Hold buffers | under 8% of cell area | history 2.26%, bank 3.31%, top 7.71% (own script) | history 2.28%, bank 4.10%, top 7.77% (own script) |
-| Cells added or moved by B0 | at most 3% of the level's instances without physical-only cells | budget on A0: bank 219, history 156, top 62 ([runs/b0_budget.rst](runs/b0_budget.rst)) | bank 365 of 554 (1.97%), history 119 of 448 (0.80%), top 98 of 495 (0.59%) (sign-off's figures) |
+| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +174.2 ps, bank +11.0 ps, top +149.5 ps, TNS 0 (sign-off); flat +11.0 ps (own script) | history +173.6 ps, bank +9.9 ps, top +149.1 ps, TNS 0 (sign-off); flat +9.9 ps (own script) |
+| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps (sign-off); flat +17.4 / +1.9 ps in `func` and `shift` (own script) | history +21.3 / +2.3 ps, bank +16.1 / +2.0 ps, top +14.5 / +1.7 ps (sign-off); flat +14.5 / +1.7 ps in `func` and `shift` (own script) |
+| Port registers against the top's mean | within 30 ps (flat) | 23.5 ps at SS, 16.0 ps at FF, `func` and `shift` (own script) | 24.3 ps at SS, 16.4 ps at FF (own script) |
+| Scan shift clock | 100 MHz | +4.7 ns setup in `shift` flat at SS (own script), every level passes (sign-off) | the same |
+| Max transition, data | 150 ps (A0), 110 ps (B0) | no data pin over 150 ps at any level (sign-off) | no data pin over 110 ps at any level (sign-off) |
+| Max transition, clock | 90 ps | 84.2, 45.2 and 63.5 ps in the history partition, bank and top (own script) | 84.9, 45.4 and 63.6 ps (own script) |
+| SLVT share of cells | at most 32% | history 0%, bank 0.02%, top 0.03% (own script) | history 2.29%, bank 1.78%, top 1.48% (own script) |
+| Hold buffers | under 8% of cell area | history 2.26%, bank 3.31%, top 7.71% (own script) | history 2.28%, bank 4.13%, top 7.77% (own script) |
+| Cells added or moved by B0 | at most 3% of the level's instances without physical-only cells | budget on A0: bank 219, history 156, top 62 ([runs/b0_budget.rst](runs/b0_budget.rst)) | bank 372 of 554 (2.01%), history 108 of 448 (0.72%), top 97 of 495 (0.59%) (sign-off's figures) |
 | Starting utilization | bank 52%, history 46% | 51.9%, 45.5% (own script) | unchanged (outline frozen) |
 | Channels between partitions | at most 12 um | 4.32 um, closed to signals | unchanged |
-| Static IR drop | 2.5% in all (0.7% partition, 1.8% top) | history 0.550%, bank 0.474%, top 1.307%, 1.857% in all (sign-off, own script) | not run on B0 |
+| Static IR drop | 2.5% in all (0.7% partition, 1.8% top) | history 0.550%, bank 0.474%, top 1.307%, 1.857% in all (sign-off, own script) | history 0.551%, bank 0.474%, top 1.310%, 1.861% in all (sign-off, own script) |
 | Lookup latency | at most 6 cycles | exactly 5 (bench `test=latency`) | same logic (equivalence, sign-off) |
 | Lookups, allocations, rebuilt branches per kcycle | 1,000, 3,000, 4,000 | 1,000, 3,000, 4,000 (bench `test=workload`) | same logic |
-| Placed cells | about 105,000 (corrected from 112,000, specification, Sizing) | about 105,400 (4 x 18,487 bank, 14,957 history, 16,525 top) | about 106,800 (4 x 18,805, 15,012, 16,581) |
+| Placed cells | about 105,000 (corrected from 112,000, specification, Sizing) | about 105,400 (4 x 18,487 bank, 14,957 history, 16,525 top) | about 106,800 (4 x 18,814, 15,006, 16,581) |
 | Detailed routing | no violations | none at any level | none at any level after the last repair round |
-| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS: history 28 checks, bank 28, top 29 (lock applied) | SIGNOFF PASS: history 29 checks, bank 29; top: its run was cut off before its verdict, every check reached had passed |
+| Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars: history 29 checks, bank 29, top 30 | SIGNOFF PASS with the release bars: history 30 checks, bank 30, top 31 |
 
-Revision A0 is signed off at every level from one `make signoff` in a clean clone, with every project script passing, and [signoff/pending](signoff/pending) is empty. Revision B0 gives SIGNOFF PASS in the history partition and the bank; the top's B0 layout is routed without violations in four repair rounds, and its sign-off run had passed every check it reached when the machine that held the build was shut down, so the top's B0 verdict is open until a run ends. Release 1.0, one `make release` in a clean clone (a recorded `make signoff` that builds both revisions, then `signoff run --release` at every level, since the command refuses `--record` and `--release` in one run), has not been made: a first attempt at commit cbbc1e8 gave the history partition's A0 SIGNOFF PASS with the release bars (29 checks, record matched) and was ended before the bank's A0 route was done ([runs/release_attempt.rst](runs/release_attempt.rst)), and `make handoff-b0` has not been run; `make handoff-a0` built every A0 view from the ninth pass's build in 38 seconds. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels of each revision.
+Release 1.0 is commit 864a50b: at that commit, `make release` in a clean clone gave SIGNOFF PASS with the release bars at all six levels, A0 and B0 of `btb_bank`, `btb_hist` and `longbill_btb`, with every project script passing on each revision and [signoff/pending](signoff/pending) empty. B0 adds or moves 108, 372 and 97 cells in the history partition, bank and top, within their 3%. `make handoff` built the views of both revisions from that build in 43 seconds each; B0's pin order equals A0's at every level. Later commits change only the records and the CI script's defaults for the tool folders. Nothing in the specification is open. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels of each revision. Earlier steps: A0 first passed from one `make signoff` in the ninth pass ([runs/ninth_pass.rst](runs/ninth_pass.rst)), B0 first at the partitions in run b0-2 ([runs/b0.rst](runs/b0.rst)), and a first release attempt stopped on the command's refusal of `--record` with `--release` ([runs/release_attempt.rst](runs/release_attempt.rst)).
 
-The top's hold cells are 7.71% of its cell area in A0 and 7.77% in B0, under the 8% limit with little room, 6.0% of it on the input ports, where each input's reference register and capture register are derated on their whole clock paths of about 360 ps. Trees of their own for the input registers, fed from the clock port ahead of the top's delay stages, took the top's hold cells on its final database from 1,957 to 1,208 (7.71% to 4.84% of its cell area, probe cts-x4, not signed off, [runs/eighth_pass.rst](runs/eighth_pass.rst)); that change is not adopted, since it would move A0's signed-off tree.
+The top's hold cells are 7.71% of its cell area in A0 and 7.77% in B0, under the 8% limit with little room, 6.0% of it on the input ports, where each input's reference register and capture register are derated on their whole clock paths of about 360 ps. Trees of their own for the input registers, fed from the clock port ahead of the top's delay stages, took the top's hold cells on its final database from 1,957 to 1,208 (7.71% to 4.84% of its cell area, probe cts-x4, not signed off, [runs/eighth_pass.rst](runs/eighth_pass.rst)); that change is not adopted, since it would move A0's signed-off tree. The history partition's clock transition in B0 (84.9 ps) is the closest figure to its limit (90 ps) after the top's hold share.
 
 ## Using it
 
@@ -42,7 +42,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 7 minutes (412 s) from a clean clone of commit cbbc1e8 with an empty HOME and two sign-off cores a level.
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 7 minutes (425 s) from a clean clone of commit 4caafcd with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
@@ -57,7 +57,7 @@ The flow, one Tcl script per stage with a database saved after each, is driven b
     make scan-shift                  # the gate-level scan shift simulation of the final netlists (REVISION=b0 for B0)
     make handoff                     # hand-off views of each level and revision under build/handoff
 
-`make signoff` takes hours and runs outside CI. In the fourth pass it ran in a fresh clone with an empty build folder from commit 6033f8e to commit 61d1e52, restarted on the same build folder at each of five commits in between, and took 3 hours 30 minutes with three levels side by side on 15 cores ([runs/fourth_pass.rst](runs/fourth_pass.rst)). The fifth pass built its levels with `make` in clones at the commits named in its record and brought their build folders together. The sixth pass rebuilt the top with `make` on that folder from its global route on, and `make -j3 signoff SIGNOFF_FLAGS=--record` at commit ca0ea51 then ran the top's eco and final stages, every level's sign-off and the project's scripts, in 1 hour 55 minutes, most of it the top's ECO route and its drc at three jobs ([runs/sixth_pass.rst](runs/sixth_pass.rst)). In the seventh pass `make -j3 signoff SIGNOFF_FLAGS=--record` ran in a fresh clone with an empty build folder from commit 2fa3d20, with `flow/top_eco.tcl` of commit 24862ff taken before the top's eco stage began, and took 4 hours 32 minutes with three levels side by side on 15 cores; the partitions' stages and the top's stages before its ECO gave exactly the earlier passes' results ([runs/seventh_pass.rst](runs/seventh_pass.rst)). Its first start, at 8e3c819, had stopped at once on a missing make rule for the partitions' routed extraction (fixed in 764351e). In the eighth pass the top's stages from its detailed route on were run by hand in `make`'s order on the seventh pass's build folder, and its sign-off run took 29 minutes ([runs/eighth_pass.rst](runs/eighth_pass.rst)). In the ninth pass `make -j3 signoff SIGNOFF_FLAGS=--record` ran at commit d792111 in a fresh clone beside the project's checkout, with an empty build folder and the lock check applied, and took 2 hours 41 minutes on 15 cores shared with B0's runs; at that commit it built and signed off A0 alone ([runs/ninth_pass.rst](runs/ninth_pass.rst)). Since commit a591ca2 it builds B0 as well, which no single run has done to its end yet. It ends with a non-zero status while a level is open or an own script fails. Each own script has a `-demo` target that feeds it a bad input ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)). `build/` holds every result and is never committed.
+`make signoff` takes hours and runs outside CI. In the fourth pass it ran in a fresh clone with an empty build folder from commit 6033f8e to commit 61d1e52, restarted on the same build folder at each of five commits in between, and took 3 hours 30 minutes with three levels side by side on 15 cores ([runs/fourth_pass.rst](runs/fourth_pass.rst)). The fifth pass built its levels with `make` in clones at the commits named in its record and brought their build folders together. The sixth pass rebuilt the top with `make` on that folder from its global route on, and `make -j3 signoff SIGNOFF_FLAGS=--record` at commit ca0ea51 then ran the top's eco and final stages, every level's sign-off and the project's scripts, in 1 hour 55 minutes, most of it the top's ECO route and its drc at three jobs ([runs/sixth_pass.rst](runs/sixth_pass.rst)). In the seventh pass `make -j3 signoff SIGNOFF_FLAGS=--record` ran in a fresh clone with an empty build folder from commit 2fa3d20, with `flow/top_eco.tcl` of commit 24862ff taken before the top's eco stage began, and took 4 hours 32 minutes with three levels side by side on 15 cores; the partitions' stages and the top's stages before its ECO gave exactly the earlier passes' results ([runs/seventh_pass.rst](runs/seventh_pass.rst)). Its first start, at 8e3c819, had stopped at once on a missing make rule for the partitions' routed extraction (fixed in 764351e). In the eighth pass the top's stages from its detailed route on were run by hand in `make`'s order on the seventh pass's build folder, and its sign-off run took 29 minutes ([runs/eighth_pass.rst](runs/eighth_pass.rst)). In the ninth pass `make -j3 signoff SIGNOFF_FLAGS=--record` ran at commit d792111 in a fresh clone beside the project's checkout, with an empty build folder and the lock check applied, and took 2 hours 41 minutes on 15 cores shared with B0's runs; at that commit it built and signed off A0 alone ([runs/ninth_pass.rst](runs/ninth_pass.rst)). Since commit a591ca2 it builds B0 as well. Release 1.0, `make -j4 release` at commit 864a50b in a fresh clone with an empty build folder, built and signed off both revisions and ran every release run in 6 hours 39 minutes on 15 cores, with the release runs started beside it as their prerequisites were met ([runs/release.rst](runs/release.rst)). It ends with a non-zero status while a level is open or an own script fails. Each own script has a `-demo` target that feeds it a bad input ([doc/signoff_scripts.rst](doc/signoff_scripts.rst)). `build/` holds every result and is never committed.
 
 ## Contents
 
