@@ -1,0 +1,35 @@
+# btb_bank, 1 GHz grade: the same bank closed at a 1.000 ns core clock
+kind = "block"
+kit = "asap7"
+cells = 40000
+
+[limits]
+ir_drop_pct = 0.7
+
+[timing]
+max_slew_ns = 0.150
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 1.000
+uncertainty_ns = [0.005, 0.033]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.005, 0.033]
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+# 2.0 mW at 900 MHz, scaled to 1 GHz
+[power]
+macro_mw.fakeram_256x64 = 2.23
+
+# the A0 outline (97.20 x 58.32 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5669
