@@ -12,3 +12,4 @@ include flow/checks.mk
 include flow/b0_budget.mk
 include flow/handoff.mk
 include flow/b0.mk
+include flow/grade.mk

@@ -1,0 +1,52 @@
+# 1 GHz grade, func mode: as revision A0's, with a 1,000 ps core clock and the partition's port budget scaled
+# with the cycle (650 ps outside the partition becomes 585 ps)
+# core clock
+create_clock -name core_clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 33 [get_clocks core_clk]
+set_clock_uncertainty -hold 5 [get_clocks core_clk]
+set_max_transition -clock_path 90 [get_clocks core_clk]
+set_max_transition 150 [current_design]
+
+# scan is idle in functional mode
+set_case_analysis 0 [get_ports scan_en]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM has a typical view only, so it is derated by 10% at every corner
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# drivers and loads
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L [all_inputs]
+set_load 10 [all_outputs]
+
+# port budgets: registers next to the pins, the rest of the cycle outside
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+
+# checkpoint writes and rebuilt history
+set checkpoint_inputs [get_ports {ckpt_valid ckpt_tag[*] ckpt_data[*] ckpt_bits[*] ckpt_count[*] ckpt_restart}]
+set_input_delay {*}$outside -max 585 $checkpoint_inputs
+set_input_delay {*}$outside -min 0 $checkpoint_inputs
+set history_outputs [get_ports {hist_valid hist_tag[*] hist_data[*] hist_bits[*] hist_count[*]}]
+set_output_delay {*}$outside -max 585 $history_outputs
+set_output_delay {*}$outside -min 0 $history_outputs
+
+# decode group and flush
+set decode_inputs [get_ports {dec_valid dec_lane_valid[*] dec_dir[*] dec_path[*] dec_tag[*] flush flush_fix flush_pos[*] flush_dir}]
+set_input_delay {*}$outside -max 585 $decode_inputs
+set_input_delay {*}$outside -min 0 $decode_inputs
+
+# reset
+set_input_delay {*}$outside -max 585 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# scan
+set_input_delay {*}$outside -max 585 [get_ports {scan_en scan_in[*]}]
+set_input_delay {*}$outside -min 0 [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max 585 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0 [get_ports {scan_out[*]}]

@@ -1,0 +1,1 @@
+# the grade's targets in its work area
