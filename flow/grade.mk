@@ -3,13 +3,30 @@
 GRADE_PERIOD_PS := 1000
 GRADE_BUILD := build/1ghz
 GRADE_WORK := $(GRADE_BUILD)/work
-GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_WORK) -f Makefile -f flow/1ghz/rules.mk
+GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_WORK) -f Makefile -f flow/1ghz/rules.mk PROJECT_ROOT=$(CURDIR)
 
-.PHONY: grade-work grade-1ghz-%
+.PHONY: grade-work signoff-1ghz release-1ghz handoff-1ghz grade-1ghz-%
 
 grade-work:
 	@mkdir -p $(GRADE_BUILD)
 	@bash flow/1ghz/work.sh $(GRADE_WORK) $(GRADE_PERIOD_PS)
+
+# every level to GDS, the sign-off runs with --record and the project's scripts
+signoff-1ghz: grade-work
+	@$(GRADE_MAKE) grade-signoff
+
+# release 1.1: as signoff-1ghz, and each level's release run once its recorded run has passed
+release-1ghz: grade-work
+	@$(GRADE_MAKE) grade-release
+	@$(GRADE_MAKE) grade-times
+
+# the grade's views, in build/1ghz/handoff/a0, since the work area builds the grade under A0's names
+handoff-1ghz: grade-work
+	@$(GRADE_MAKE) handoff-a0
+
+# make handoff takes the grade too once every level has its final database
+grade_databases := $(foreach level,$(LEVELS),$(GRADE_BUILD)/$(level)/6_final.odb)
+handoff: $(if $(filter-out $(wildcard $(grade_databases)),$(grade_databases)),,handoff-1ghz)
 
 # any of the work area's targets, as in grade-1ghz-grt LEVEL=btb_bank
 grade-1ghz-%: grade-work
