@@ -13,3 +13,4 @@ include flow/b0_budget.mk
 include flow/handoff.mk
 include flow/b0.mk
 include flow/grade.mk
+include flow/release_inputs.mk

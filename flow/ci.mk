@@ -6,9 +6,9 @@ EARLY_INPUTS := build/btb_bank/4_1_gplace.odb build/btb_hist/1_synth.v build/lon
 .PHONY: test test-function test-early
 
 # bench, coverage and mutants at three levels, the bank flow and its floorplan and chain checks, three early runs, the
-# checker's own bad inputs
-test: test-function ci-flow test-early check-floorplan-demo check-scan-demo
-	@echo "9 passed, 0 failed"
+# checker's own bad inputs, and the 1 GHz grade's bench and early runs
+test: test-function ci-flow test-early check-floorplan-demo check-scan-demo test-1ghz
+	@echo "15 passed, 0 failed"
 
 # bench, coverage and mutants of the three levels side by side
 test-function:

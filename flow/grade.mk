@@ -31,3 +31,18 @@ handoff: $(if $(filter-out $(wildcard $(grade_databases)),$(grade_databases)),,h
 # any of the work area's targets, as in grade-1ghz-grt LEVEL=btb_bank
 grade-1ghz-%: grade-work
 	@$(GRADE_MAKE) $*
+
+# CI: the grade's configurations and design files, the locked bench at 1.000 ns, and an early run on each level's
+# synthesized netlist
+.PHONY: test-1ghz
+test-1ghz: grade-work
+	@$(GRADE_MAKE) $(foreach level,$(LEVELS),build/$(level)/1_synth.v)
+	@mkdir -p $(GRADE_BUILD)/signoff
+	@for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$${level}_1ghz.toml --only lock,design,bench -j $(SIGNOFF_CORES) --out $(GRADE_BUILD)/signoff/ci_$$level \
+	    > $(GRADE_BUILD)/signoff/ci_$$level.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN)|SIGNOFF" $(GRADE_BUILD)/signoff/ci_$$level.log; [ $$status -eq 0 ] || exit 1; \
+	  $(SIGNOFF) run signoff/$${level}_1ghz.toml --early $(GRADE_BUILD)/$$level/1_synth.v -j $(SIGNOFF_CORES) \
+	    --out $(GRADE_BUILD)/signoff/early_$$level > $(GRADE_BUILD)/signoff/early_$$level.log 2>&1; status=$$?; \
+	  grep -E "^(PASS|FAIL|ERROR|OPEN)|^ +(error|note)|SIGNOFF" $(GRADE_BUILD)/signoff/early_$$level.log; [ $$status -eq 0 ] || exit 1; \
+	done
