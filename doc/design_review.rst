@@ -117,3 +117,38 @@ The architecture was reviewed before design work by reviewers who had only the r
      - high
      - None needed. The epoch was already removed (DR-10). Each flush marks every entry then queued as stale, and stale entries leave without a write. A directed case with lookups of the queued branches in every cycle found none of them visible after the flushes.
      - ``test=config``
+
+Speed grade at 1 GHz
+--------------------
+
+The plan for the 1 GHz grade (A0's frozen RTL at a 1,000 ps core clock, with A0's outlines, pins, grid and scan) was reviewed against the budgets, with release 1.0's records as the measured facts. It gave GR-1 to GR-4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - GR-1
+     - A0's routed bank meets 1,111 ps by +11.0 ps, so it misses 1,000 ps by about 100 ps on every write-queue entry word, and routing took 34 to 37 ps of its global-route slack. SLVT is 16 to 18% faster than LVT at SS, so threshold swaps alone recover 100 ps only if most cells on every failing path swap.
+     - high
+     - A feasibility step before the first full build: A0's routed bank timed at 1,000 ps, then a trial of the grade's bank with SLVT in setup repair from placement on and useful skew on the entries' clock gates, judged at global route against the 35 ps that routing takes. A same-cycle restructure of the enqueue was held ready if the trial fell short.
+     - `1 GHz grade: feasibility of the bank <../runs/grade_feasibility.rst>`_ (-100.0 ps on A0's routed bank, +41.9 ps at global route in the trial), and the sign-off of ``btb_bank_1ghz``
+   * - GR-2
+     - An enqueue stage added to the path from ``alloc_lane[1].tag_q[7]`` to ``entry_word[1023]`` lets a duplicate in the next group enqueue a second time and moves the SRAM write a cycle later, so a lookup that hits in A0 misses and ``test=dup`` and ``test=replace`` fail.
+     - medium
+     - No stage is added. Only a restructure within the cycle that keeps every A0 register would be allowed, as the grade's own patch to a copy of the RTL, proved equivalent to A0's RTL at the level's ports and passing the locked bench.
+     - Not needed: the trial reached the margin with A0's RTL, and the grade's design files list A0's RTL files unchanged. The locked bench passes on them at 1.000 ns in CI (``make test-1ghz``), and sign-off's equivalence check compares each level's netlist with that RTL.
+   * - GR-3
+     - The lock check needs a project copy of every locked file. Release 1.0's commit holds only the 900 MHz limits, so once the grade's limits are locked, ``make release`` at that commit fails ``lock`` at every configuration, and CI fails until the copies land.
+     - medium
+     - The copies land in the grade's first commit (64f8a18), and the README states that release 1.0 was run against the lock as it stood at its commit.
+     - CI at commit 64f8a18 and after
+   * - GR-4
+     - ``flow/settings.tcl`` sets the synthesis period for every stage, and ``design.json`` gives the bench and the power run 1.111 ns. A grade that reuses them runs its workload at 1.111 ns against a 1,000 ps clock, and a grade that edits them reruns every A0 and B0 stage.
+     - low
+     - The grade has its own design files at 1.000 ns (``designs/LEVEL_1ghz.json``), its own constraints and a synthesis period given by its make target (``GRADE_PERIOD_PS`` in ``flow/grade.mk``, written into the work area's settings by ``flow/1ghz/work.sh``). A0's make rules build it in a work area of its own, so no file that A0 or B0 builds from changes.
+     - ``make release-inputs``, which compares every file, rule and recipe that A0's and B0's builds read with commit 864a50b, and ``make release-inputs-demo``, in which a changed setting, a changed recipe and an unknown commit each fail it

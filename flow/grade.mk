@@ -15,8 +15,9 @@ grade-work:
 signoff-1ghz: grade-work
 	@$(GRADE_MAKE) grade-signoff
 
-# release 1.1: as signoff-1ghz, and each level's release run once its recorded run has passed
-release-1ghz: grade-work
+# release 1.1: as signoff-1ghz, and each level's release run once its recorded run has passed, with A0's and B0's
+# inputs held to release 1.0's
+release-1ghz: grade-work release-inputs
 	@$(GRADE_MAKE) grade-release
 	@$(GRADE_MAKE) grade-times
 

@@ -801,3 +801,5 @@ Records:
 - `Revision B0 at every level <b0.rst>`_
 - `First release attempt <release_attempt.rst>`_
 - `Release 1.0 <release.rst>`_
+- `Sign-off figures and how the command is called <signoff_calls.rst>`_
+- `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
