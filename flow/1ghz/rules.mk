@@ -14,10 +14,10 @@ GRADE_LEVELS := $(PARTITIONS) longbill_btb
 define grade_run
 	@mkdir -p build/signoff
 	@echo "signoff: $(1)_$(GRADE) $(2)"
-	@start=$$$$(date +%s); \
+	@start=$$(date +%s); \
 	  ( cd $(PROJECT_ROOT) && $(SIGNOFF) run signoff/$(1)_$(GRADE).toml -j $(SIGNOFF_JOBS) $(2) --out $(GRADE_OUT)/signoff/$(3) ) \
-	  > build/signoff/$(3).log 2>&1; echo $$$$? > build/signoff/$(3).status; \
-	  echo "$(1) signoff$(2) $$$$start $$$$(date +%s)" >> build/stage_times.txt; tail -1 build/signoff/$(3).log
+	  > build/signoff/$(3).log 2>&1; echo $$? > build/signoff/$(3).status; \
+	  echo "$(1) signoff$(subst --,_,$(2)) $$start $$(date +%s)" >> build/stage_times.txt; tail -1 build/signoff/$(3).log
 endef
 
 define grade_rules

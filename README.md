@@ -30,7 +30,7 @@ The RTL was frozen at commit e3aa936 and changed twice since, each time for a re
 | Detailed routing | no violations | none at any level | none at any level after the last repair round |
 | Sign-off | SIGNOFF PASS at every level | SIGNOFF PASS with the release bars: history 29 checks, bank 29, top 30 | SIGNOFF PASS with the release bars: history 30 checks, bank 30, top 31 |
 
-Release 1.0 is commit 864a50b: at that commit, `make release` in a clean clone gave SIGNOFF PASS with the release bars at all six levels, A0 and B0 of `btb_bank`, `btb_hist` and `longbill_btb`, with every project script passing on each revision and [signoff/pending](signoff/pending) empty. B0 adds or moves 108, 372 and 97 cells in the history partition, bank and top, within their 3%. `make handoff` built the views of both revisions from that build in 43 seconds each; B0's pin order equals A0's at every level. Later commits change only documents, records and the CI script's defaults for the tool folders; none changes the design, the flow or the sign-off configuration. Nothing in the specification is open. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels of each revision. Earlier steps: A0 first passed from one `make signoff` in the ninth pass ([runs/ninth_pass.rst](runs/ninth_pass.rst)), B0 first at the partitions in run b0-2 ([runs/b0.rst](runs/b0.rst)), and a first release attempt stopped on the command's refusal of `--record` with `--release` ([runs/release_attempt.rst](runs/release_attempt.rst)).
+Release 1.0 is commit 864a50b, run against the lock as it stood at that commit, before the 1 GHz grade's limits were locked (at that commit the lock check now fails, since the commit has no copy of those limits). At that commit, `make release` in a clean clone gave SIGNOFF PASS with the release bars at all six levels, A0 and B0 of `btb_bank`, `btb_hist` and `longbill_btb`, with every project script passing on each revision and [signoff/pending](signoff/pending) empty. B0 adds or moves 108, 372 and 97 cells in the history partition, bank and top, within their 3%. `make handoff` built the views of both revisions from that build in 43 seconds each; B0's pin order equals A0's at every level. Later commits change only documents, records and the CI script's defaults for the tool folders; none changes the design, the flow or the sign-off configuration. Nothing in the specification is open. The RTL, the reference model and the self-checking bench are complete and pass at every level, with 100% line coverage and at least 97.5% branch coverage. Two bank mutants survive and are explained in [doc/verification.rst](doc/verification.rst), one of them the write queue's gate count, which no legal input can show. A second review of the plan found six cases; four were fixed in the RTL, one in the bank and one was already handled ([doc/design_review.rst](doc/design_review.rst), DR-16 to DR-21). Scan chains are stitched by placement at every level and checked in CI, and a gate-level simulation shifts all 36 chains through the final netlists of all three levels of each revision. Earlier steps: A0 first passed from one `make signoff` in the ninth pass ([runs/ninth_pass.rst](runs/ninth_pass.rst)), B0 first at the partitions in run b0-2 ([runs/b0.rst](runs/b0.rst)), and a first release attempt stopped on the command's refusal of `--record` with `--release` ([runs/release_attempt.rst](runs/release_attempt.rst)).
 
 The top's hold cells are 7.71% of its cell area in A0 and 7.77% in B0, under the 8% limit with little room, 6.0% of it on the input ports, where each input's reference register and capture register are derated on their whole clock paths of about 360 ps. Trees of their own for the input registers, fed from the clock port ahead of the top's delay stages, took the top's hold cells on its final database from 1,957 to 1,208 (7.71% to 4.84% of its cell area, probe cts-x4, not signed off, [runs/eighth_pass.rst](runs/eighth_pass.rst)); that change is not adopted, since it would move A0's signed-off tree. The history partition's clock transition in B0 (84.9 ps) is the closest figure to its limit (90 ps) after the top's hold share.
 
