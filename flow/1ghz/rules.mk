@@ -66,3 +66,15 @@ grade-times:
 	@test -s build/stage_times.txt || { echo "grade-times: no stage has ended"; exit 1; }
 	@awk '{ printf "%-14s %-28s %s %s %6.1f\n", $$1, $$2, strftime("%H:%M:%S", $$3, 1), strftime("%H:%M:%S", $$4, 1), ($$4 - $$3) / 60 }' \
 	  build/stage_times.txt
+
+# A partition's route that ends with violations gets those nets routed again before its extraction. The step writes
+# the routed database in place, and the extraction waits for it without hashing it as an input.
+define route_drc_rules
+build/$(1)/6_route.drc: build/$(1)/6_route.odb flow/1ghz/route_drc.tcl
+	$$(call run,$(1),flow/1ghz/route_drc.tcl,6_2_route_drc)
+	@grep -h -E "^(route_drc|drc_violations)" build/$(1)/logs/6_2_route_drc.log > $$@
+
+build/$(1)/stamps/eco: | build/$(1)/6_route.drc
+endef
+
+$(foreach partition,$(PARTITIONS),$(eval $(call route_drc_rules,$(partition))))
