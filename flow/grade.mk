@@ -4,6 +4,8 @@ GRADE_PERIOD_PS := 1000
 GRADE_BUILD := build/1ghz
 GRADE_WORK := $(GRADE_BUILD)/work
 GRADE_MAKE = $(MAKE) --no-print-directory -C $(GRADE_WORK) -f Makefile -f flow/1ghz/rules.mk PROJECT_ROOT=$(CURDIR)
+# A0's floorplans and placed abstracts, against which make compare-1ghz holds the grade's interface
+COMPARE_A0 := $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb) $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef)
 
 .PHONY: grade-work signoff-1ghz release-1ghz handoff-1ghz grade-1ghz-%
 
@@ -16,8 +18,9 @@ signoff-1ghz: grade-work
 	@$(GRADE_MAKE) grade-signoff
 
 # release 1.1: as signoff-1ghz, and each level's release run once its recorded run has passed, with A0's and B0's
-# inputs held to release 1.0's, then the grade's views and their interface against A0's
-release-1ghz: grade-work release-inputs
+# inputs held to release 1.0's, then the grade's views and their interface against A0's. A0's floorplans and placed
+# abstracts, which the comparison reads, build beside the grade under make -j.
+release-1ghz: grade-work release-inputs $(COMPARE_A0)
 	@$(GRADE_MAKE) grade-release
 	@$(GRADE_MAKE) handoff-a0
 	@$(MAKE) --no-print-directory compare-1ghz
@@ -30,6 +33,14 @@ handoff-1ghz: grade-work
 # make handoff takes the grade too once every level has its final database
 grade_databases := $(foreach level,$(LEVELS),$(GRADE_BUILD)/$(level)/6_final.odb)
 handoff: $(if $(filter-out $(wildcard $(grade_databases)),$(grade_databases)),,handoff-1ghz)
+
+# routed layout pictures of the grade's levels, in runs/pictures
+.PHONY: pictures-1ghz
+pictures-1ghz: grade-work
+	@mkdir -p $(GRADE_WORK)/doc runs/pictures
+	@$(GRADE_MAKE) pictures PICTURE_STAGE=6_final
+	@cp $(GRADE_WORK)/doc/layout.png runs/pictures/1ghz_longbill_btb_6_final.png
+	@$(foreach partition,$(PARTITIONS),cp $(GRADE_WORK)/runs/pictures/$(partition)_6_final.png runs/pictures/1ghz_$(partition)_6_final.png;)
 
 # any of the work area's targets, as in grade-1ghz-grt LEVEL=btb_bank
 grade-1ghz-%: grade-work
@@ -55,7 +66,6 @@ test-1ghz: grade-work
 COMPARE_GRADE ?= $(GRADE_BUILD)
 COMPARE_STAGE ?= 6_final
 COMPARE_OUT ?= build/compare_1ghz
-COMPARE_A0 := $(foreach level,$(LEVELS),build/$(level)/2_floorplan.odb) $(foreach partition,$(PARTITIONS),build/$(partition)/$(partition).lef)
 COMPARE_OPENROAD := openroad -no_splash -threads 2 -exit
 
 .PHONY: compare-1ghz compare-1ghz-demo
