@@ -775,6 +775,105 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,513.3
      - 16,581
+   * - a0-1ghz
+     - c9c8d30, release 1.0's recorded netlist and parasitics
+     - ``btb_bank`` A0 timed at 1,000 ps
+     - timing only (feasibility)
+     - -100.0
+     - -126,786.1
+     - not read
+     - not run
+     - not run
+     - 2,752.7
+     - 18,487
+   * - grade-t1
+     - c9c8d30 to 5e1d57f, trial work area
+     - ``btb_bank`` grade
+     - global route
+     - +41.0
+     - 0
+     - not read / +2.2
+     - 0
+     - not read
+     - 2,813.3
+     - not read
+   * - grade-t2
+     - c9c8d30 to 5e1d57f, trial work area
+     - ``btb_bank`` grade
+     - global route
+     - +41.9
+     - 0
+     - not read / +4.3
+     - 0
+     - not read
+     - 2,795.2
+     - not read
+   * - grade-1
+     - 5e1d57f with patches 55 and 60 as landed in 9decc83, project checkout
+     - ``btb_hist`` grade
+     - final, SIGNOFF PASS (recorded run)
+     - +62.5
+     - 0
+     - +24.6 / +7.3
+     - 0
+     - 0
+     - 2,027.1
+     - 15,247
+   * - rel-11
+     - 6111f08, empty build folder, lock applied
+     - ``btb_hist`` grade
+     - final, SIGNOFF PASS with the release bars
+     - +62.5
+     - 0
+     - +24.6 / +7.3
+     - 0
+     - 0
+     - 2,027.1
+     - 15,247
+   * - rel-11
+     - 6111f08, empty build folder, lock applied
+     - ``btb_bank`` grade
+     - detailed route, stopped on 1 violation after the reroute
+     - not read
+     - not read
+     - not read
+     - 0
+     - 1
+     - not read
+     - not read
+   * - rel-12
+     - 73ea793, empty build folder, lock applied
+     - ``btb_hist`` grade
+     - final, SIGNOFF PASS with the release bars
+     - +62.5
+     - 0
+     - +24.6 / +7.3
+     - 0
+     - 0
+     - 2,027.1
+     - 15,247
+   * - rel-12
+     - 73ea793, empty build folder, lock applied
+     - ``btb_bank`` grade
+     - final, SIGNOFF FAIL (IR drop 1.416%, 6 slews over 150 ps)
+     - +19.8
+     - 0
+     - +14.9 / +2.2
+     - 0
+     - 0
+     - 2,795.2
+     - 18,721
+   * - rel-12
+     - 73ea793, empty build folder, lock applied
+     - ``longbill_btb`` grade
+     - ECO route stopped on DRT-1231
+     - +84.7 (routed, flow's timing)
+     - 0
+     - -1.7 before the ECO (flow's timing)
+     - 0
+     - 0 before the ECO
+     - not read
+     - not read
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -803,3 +902,4 @@ Records:
 - `Release 1.0 <release.rst>`_
 - `Sign-off figures and how the command is called <signoff_calls.rst>`_
 - `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
+- `1 GHz grade: build and release 1.1 <grade_build.rst>`_
