@@ -793,8 +793,8 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - +41.0
      - 0
      - not read / +2.2
-     - 0
      - not read
+     - not run
      - 2,813.3
      - not read
    * - grade-t2
@@ -804,8 +804,8 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - +41.9
      - 0
      - not read / +4.3
-     - 0
      - not read
+     - not run
      - 2,795.2
      - not read
    * - grade-1
