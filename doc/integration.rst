@@ -286,3 +286,16 @@ B0 is an ECO on each level's routed A0 database with the clock tree, macros, pin
      - SIGNOFF PASS with the release bars (release 1.0), 97 of 495 added or moved (0.59%)
 
 The budget is an estimate of the cells that B0's hold and transition fixes need, counted against 3% of each level's instances without physical-only cells (runs record Revision B0 budget on the A0 databases); the B0 column gives what the ECO and its repair rounds added or moved, from the sign-off command's figures in release 1.0 (runs record Release 1.0), where one ``make release`` in a clean clone built both revisions and ``make handoff`` then handed both off. B0 keeps A0's clock tree, so the clock arrivals above hold for it within the ECO's load changes: the top's mean register arrival moves from 357.6 to 357.1 ps at SS and from 211.0 to 210.8 ps at FF. B0's hold at FF is +1.7 ps at the top, +2.0 ps in the bank and +2.3 ps in the history partition with 10 ps of uncertainty, and its setup at SS +9.9 ps in the bank; its history partition's clock transition is 84.9 ps against the 90 ps limit. B0's pin-order files equal A0's at every level, and its abstracts equal A0's except for the history partition's threshold-implant covers. Neither revision has an open miss.
+
+The 1 GHz grade
+---------------
+
+The grade is A0's RTL closed at a 1,000 ps ``core_clk``; ``scan_clk`` stays at 10 ns in ``shift``. Its constraints are ``constraints/LEVEL.1ghz.func.sdc`` and ``constraints/LEVEL.1ghz.shift.sdc``, and ``make release-1ghz`` builds it into ``build/1ghz``. For chip integration it differs from A0 as follows.
+
+- Port budgets stand at the same fractions of the cycle: the top's 445, 500, 555 and 610 ps become 401, 450, 500 and 549 ps, and the partitions' 650 ps outside becomes 585 ps. Input and output delays are counted from the top's mean register arrival, as in A0.
+- Outline, macro placement, pins, pin order, power grid, bump sites, scan chains, modes and clock names are A0's. ``make compare-1ghz`` holds the grade's pin order at every level, the partitions' placed abstracts and the top's outline and partition placements to A0's. On the grade's floorplans it passed with 379, 583 and 1,141 pins equal, and the abstracts differ only by covers on ``SLVTN`` and ``SLVTP``, which no router reads.
+- The top's input registers hang on clock trees of their own, fed from ``clk`` ahead of the top's delay stages, and land about 22 ps before the top's mean arrival, so the clock arrivals of the table above do not hold for the grade; its hand-off will carry its own ``longbill_btb_clock_CORNER.txt``.
+- The bank's clock port net routes with the default rule, and the row under each bank way's halo holds no cell.
+- Power on the workload rises with the clock: the history partition takes 31.161 mW against A0's 28.068 mW (run rel-12), with the same leakage (0.534 mW at TT).
+
+The grade's hand-off views are not yet built: ``make handoff`` takes the grade once every level has its final database, and ``make handoff-1ghz`` builds them into ``build/1ghz/handoff/a0``. Until the grade is signed off at every level (runs record 1 GHz grade: build and release 1.1), only A0 and B0 are handed off.
