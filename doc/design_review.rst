@@ -136,7 +136,7 @@ The plan for the 1 GHz grade (A0's frozen RTL at a 1,000 ps core clock, with A0'
      - A0's routed bank meets 1,111 ps by +11.0 ps, so it misses 1,000 ps by about 100 ps on every write-queue entry word, and routing took 34 to 37 ps of its global-route slack. SLVT is 16 to 18% faster than LVT at SS, so threshold swaps alone recover 100 ps only if most cells on every failing path swap.
      - high
      - A feasibility step before the first full build: A0's routed bank timed at 1,000 ps, then a trial of the grade's bank with SLVT in setup repair from placement on and useful skew on the entries' clock gates, judged at global route against the 35 ps that routing takes. A same-cycle restructure of the enqueue was held ready if the trial fell short.
-     - `1 GHz grade: feasibility of the bank <../runs/grade_feasibility.rst>`_ (-100.0 ps on A0's routed bank, +41.9 ps at global route in the trial), and the sign-off of ``btb_bank_1ghz``
+     - `1 GHz grade: feasibility of the bank <../runs/grade_feasibility.rst>`_ (-100.0 ps on A0's routed bank, +41.9 ps at global route in the trial); the grade's routed bank met setup at +19.8 ps in run rel-12 (`1 GHz grade: build and release 1.1 <../runs/grade_build.rst>`_), whose sign-off failed on IR drop and slew, so the sign-off of ``btb_bank_1ghz`` is still open
    * - GR-2
      - An enqueue stage added to the path from ``alloc_lane[1].tag_q[7]`` to ``entry_word[1023]`` lets a duplicate in the next group enqueue a second time and moves the SRAM write a cycle later, so a lookup that hits in A0 misses and ``test=dup`` and ``test=replace`` fail.
      - medium
