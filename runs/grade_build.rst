@@ -119,7 +119,49 @@ Fix: patch 75. When the ECO route stops on DRT-1231, every signal net's wires ar
 Bank rebuild (rel-12-b)
 -----------------------
 
-The bank was built again from its floorplan on rel-12's build folder with patch 70 (commits 31ed9a1 to d08ba88), by ``make`` on the grade's work area with target ``build/signoff/btb_bank.recorded``. Its placement left no cell in the two blocked rows (checked on the placed and tree databases), and global route found 224 and then 20 slews to repair with the larger margin, with no overflow.
+The bank was built again from its floorplan on rel-12's build folder with patch 70 (commits 31ed9a1 to d08ba88), by ``make`` on the grade's work area with target ``build/signoff/btb_bank.recorded``. Its placement left no cell in the two blocked rows (checked on the placed and tree databases), and global route found 224 and then 20 slews to repair with the larger margin, with no overflow. Detailed routing ended clean after 84 minutes; the routed ECO swapped 19 cells to SLVT for setup and 2 drivers for transition, and left no slew over the limit. The recorded sign-off run (``build/signoff/btb_bank.log`` of the work area) then passed IR drop and electrical and failed on hold alone:
+
+.. code-block:: text
+
+   FAIL  slack        32 of 36 items passed
+     fail hold/func/TT: -0.002281 ns (at least 0), queue_tag[161]$_DFF_P_/QN to queue_tag[13]$_DFF_P_/SI; 1 of 6247 endpoints miss
+     fail hold/func/FF: -0.004885 ns (at least 0), queue_tag[161]$_DFF_P_/QN to queue_tag[13]$_DFF_P_/SI; 2 of 6247 endpoints miss
+   SIGNOFF FAIL btb_bank_1ghz (not signed off): 27 passed; failed: slack
+
+IR drop fell from 1.416% to 0.444% on VDD (0.414% on VSS), now at ``clkbuf_3_0__f_clk_regs`` (20.142, 31.32) in the core, and the worst data transition is 146.3 ps. Setup at SS is +10.1 ps. The hold miss is a scan-chain hop between two write-queue tag registers, which global route's hold repair had left above its margin and which the routed wires brought to -4.9 ps at FF (the flow's own reading after the route: -4.9 ps). The routed ECO repairs setup and transition by threshold swaps only, which leave the wires in place, and has no hold step, so a hold miss that appears in routing stays. The next attempt needs either a larger hold margin at the bank's global route or a hold step in the routed ECO with an incremental route, as B0's rounds have; neither was run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``btb_bank`` grade, rel-12
+     - ``btb_bank`` grade, rel-12-b
+   * - Setup at SS (ps)
+     - +19.8
+     - +10.1
+   * - Hold at SS / TT / FF (ps)
+     - +14.9 / +7.2 / +2.2
+     - +3.1 / -2.3 / -4.9 (FAIL)
+   * - Static IR drop, VDD
+     - 1.416% (FAIL)
+     - 0.444%
+   * - Data transition, worst
+     - 163.5 ps, 6 pins over (FAIL)
+     - 146.3 ps
+   * - SLVT share / hold-cell share (own script)
+     - 0.66% / 4.06%
+     - 0.53% / 4.07%
+   * - Clock transition (own script)
+     - 46.8 ps
+     - 56.5 ps
+   * - Placed cells / cell area (um2)
+     - 18,721 / 2,795.2
+     - 19,175 / 2,836.6
+   * - Power on the workload / leakage at TT (mW)
+     - 15.021 / 0.287
+     - 15.056 / 0.288
+
+The top was started again from its floorplan on the same folder after the bank's run, since the bank's placed views had changed; it had not reached its ECO when this record was written.
 
 Against A0
 ----------

@@ -874,6 +874,17 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0 before the ECO
      - not read
      - not read
+   * - rel-12-b
+     - 31ed9a1 to d08ba88, on rel-12's build folder
+     - ``btb_bank`` grade
+     - final, SIGNOFF FAIL (hold -4.9 ps at FF on one scan hop)
+     - +10.1
+     - 0
+     - +3.1 / -4.9
+     - 0
+     - 0
+     - 2,836.6
+     - 19,175
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
