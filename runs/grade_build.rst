@@ -39,7 +39,7 @@ History partition. Its first route left 10 data pins over the 150 ps limit, the 
 
 Bank. Its detailed route went from 14,318 violations in the first pass down to one, which the remaining passes never reached: an M5 spacing fault between the wire on ``clk`` and the pin ``lkp_set[1]`` at x = 48.55 um, y = 58.07 to 58.32 um, on the north edge next to the clock pin. That led to the reroute step above.
 
-Top. The input trees of patch 50 were tried at global route on the grade's top against the same top without them: setup +74.5 ps against +42.7 ps, hold cells 4.33% of the cell area against 4.59%, and the input registers 27.5 and 25.6 ps before the top's mean arrival on the two spines.
+Top. The input trees of patch 50 were tried at global route on the grade's top against the same top without them: setup +74.5 ps against +42.7 ps, hold cells 4.33% of the cell area against 4.59%, and the input registers 27.5 and 25.6 ps before the top's mean arrival on the two spines. The same reading gave a port-register spread of 32.6 ps against 8.2 ps without the trees; the flat check of the port registers (within 30 ps of the top's mean) has not yet run on a final grade top, so this stays a risk to that check.
 
 Release attempt rel-11
 ----------------------
