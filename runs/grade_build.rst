@@ -284,3 +284,12 @@ From the sign-off command's reports of each level's recorded run in rel-12 (``ti
      - +0.0022
 
 The history partition's worst setup path is A0's: the outgoing-bit selection behind a checkpoint register file. The bank's is the enqueue match into the write queue's tail, which the feasibility step predicted; the entries' useful skew moved the worst path from the entry words to the tail pointer.
+
+Pictures
+--------
+
+Rendered by ``flow/picture.tcl`` from the final databases, as ``make pictures PICTURE_STAGE=6_final`` does in the grade's work area, and scaled to 600 pixels: the history partition of run rel-12 (signed off) and the bank of run rel-12-b (failed on hold). The bank shows the two ways at its west and east edges and the blocked row under each way's halo. The grade's top has no final database yet.
+
+.. image:: pictures/1ghz_btb_hist_6_final.png
+
+.. image:: pictures/1ghz_btb_bank_6_final.png
