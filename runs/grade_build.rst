@@ -288,7 +288,7 @@ The history partition's worst setup path is A0's: the outgoing-bit selection beh
 Pictures
 --------
 
-Rendered by ``flow/picture.tcl`` from the final databases, as ``make pictures PICTURE_STAGE=6_final`` does in the grade's work area, and scaled to 600 pixels: the history partition of run rel-12 (signed off) and the bank of run rel-12-b (failed on hold). The bank shows the two ways at its west and east edges and the blocked row under each way's halo. The grade's top has no final database yet.
+Rendered by ``flow/picture.tcl`` from the final databases, as ``make pictures PICTURE_STAGE=6_final`` does in the grade's work area, and scaled to 600 pixels: the history partition of run rel-12 (signed off) and the bank of run rel-12-b (failed on hold). The bank shows its two ways at the west and east edges. The grade's top has no final database yet.
 
 .. image:: pictures/1ghz_btb_hist_6_final.png
 
