@@ -161,7 +161,14 @@ IR drop fell from 1.416% to 0.444% on VDD (0.414% on VSS), now at ``clkbuf_3_0__
      - 15.021 / 0.287
      - 15.056 / 0.288
 
-The top was started again from its floorplan on the same folder after the bank's run, since the bank's placed views had changed; it had not reached its ECO when this record was written.
+The top was started again from its floorplan on the same folder after the bank's run, since the bank's placed views had changed. That clone's work area had been synchronised before patch 75 landed, so the top ran without it. Its detailed route ended with one violation (M4 metal spacing between ``u_bank2`` and ``alloc_target[55]`` at x = 308.82 um, y = 21.31 um), and its ECO route stopped again on DRT-1231, this time on another untouched pin:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin head_fold\[36\]$_DFF_P_/SE does not have access point
+   Error: top_eco.tcl, 574 DRT-1231
+
+So the stop recurs on different pins, and patch 75 has not yet been run. The grade's top has no final database.
 
 Against A0
 ----------
