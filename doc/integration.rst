@@ -186,7 +186,7 @@ The block is in reset from the third cycle after ``rst_n`` is sampled low until 
 Fetch and decode
 ----------------
 
-Fetch must restart after every history that the unit returns, and after every back-end flush, and must mark the first checkpoint write after the restart with ``ckpt_wr_restart``. Until that write arrives, the unit drops every group of another block and every unmarked checkpoint write, so a block fetched before the restart can never write the global history buffer. Configuration packets return no history, so fetch does not restart after them. Decode reports, in program order, the predicted branches that come before each missed one in the block (``dec_pred`` set), because the checkpoint holds the history from before the block's first branch. A back-end flush that corrects a direction carries the branch's buffer position and its resolved direction (``be_flush_fix``, ``be_flush_pos``, ``be_flush_dir``).
+Fetch must restart after every history that the unit returns, except a history returned in the seven cycles after the unit accepts a back-end flush, and after every back-end flush. A history in those seven cycles is of a group that decode sent before the flush, whose block the back end has squashed, so restarting after it would fetch from a squashed block. Fetch must take the back end's redirect in the cycle in which the unit accepts the flush, so that no checkpoint write made before the redirect reaches the unit after the flush. Fetch marks the first checkpoint write after each restart with ``ckpt_wr_restart``, and that write carries the history that fetch restarted from (the history's ``hist_data``, pointer included). A block reported in several groups returns a history for each group, and fetch restarts after each of them. Only the marked write that answers the block's newest history clears the restart-pending flag: the unit drops whole a marked write accepted within seven cycles of a rebuilt group, or whose pointer is not the pointer of the newest history of the held block, because that write answers a history that a later group has superseded. Until the flag clears, the unit drops every group of another block and every unmarked checkpoint write, so a block fetched before the restart can never write the global history buffer. Configuration packets return no history, so fetch does not restart after them. Decode reports, in program order, the predicted branches that come before each missed one in the block (``dec_pred`` set), because the checkpoint holds the history from before the block's first branch. A back-end flush that corrects a direction carries the branch's buffer position and its resolved direction (``be_flush_fix``, ``be_flush_pos``, ``be_flush_dir``).
 
 Test
 ----

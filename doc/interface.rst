@@ -3,7 +3,7 @@ Interface
 
 longbill-btb has one clock port (``clk``) and one synchronous, active-low reset (``rst_n``). The fetch unit uses the north edge for lookups, checkpoint writes and rebuilt history. Decode uses the south edge for branch reports, configuration packets and the back-end flush. Every top port is registered in the top next to its pin, and every output is driven by a register ANDed with the top's out-of-reset flop.
 
-Cycles are counted at the ports. A transfer is accepted in cycle *t* when its valid and ready are both 1 at the rising edge that ends cycle *t*. An output "in cycle *t*" is its value between the edges that begin and end cycle *t*.
+Cycles are counted at the ports. A transfer is accepted in cycle *t* when its valid and ready are both 1 at the rising edge that ends cycle *t*. An offer on ``lkp_req``, ``ckpt_wr`` or ``dec`` may be withdrawn or changed in any cycle before it is accepted. An output "in cycle *t*" is its value between the edges that begin and end cycle *t*.
 
 Ports
 -----
@@ -101,7 +101,7 @@ Addresses are 48 bits and halfword aligned, so PC and target ports carry bits 47
    * - ``hist_bits``
      - out
      - [3:0]
-     - Corrected history bits inserted by the group, oldest in bit 0
+     - Corrected history bits inserted by the group, oldest in bit 0. The bits at and above ``hist_count`` are 0
    * - ``hist_count``
      - out
      - [2:0]
@@ -235,7 +235,7 @@ An accepted group enters the intake port register in cycle *t* and the intake bu
 
 The group at the head of the buffer in cycle *H* is hashed with the key in force in *H*. An allocation lane is dropped as a duplicate when an earlier allocation lane of the same group has the same set index and tag, or when the group that left the head in *H-1* sent a lane with the same set index and tag on to its bank. It is also compared with the lanes that the group that left in *H-2* sent on, unless a flush left the head in *H-1* between them. Whether the unit is enabled is decided by the enable bit in force in *H*. The lanes that survive are counted per bank. The group leaves the head at the end of *H* only if every bank has a credit for each of its lanes. Otherwise it stays and is filtered again in the next cycle. Each bank has ``WQ_DEPTH`` credits after reset, one for each write-queue entry.
 
-The surviving lanes reach their bank's allocation input register in cycle *H+3* and are enqueued at its end, in lane order. The bank drops a lane as a duplicate when its set and tag match an entry in the queue that is not stale, or one of the bank's last four writes since the last flush. A dropped lane returns its credit.
+The surviving lanes reach their bank's allocation input register in cycle *H+3* and are enqueued at its end, in lane order. The bank drops a lane as a duplicate when its set and tag match an entry in the queue that is not stale, or an entry of the bank's record of writes. An entry written in the enqueue cycle is still in the queue, so it counts as queued. The record holds the bank's last four writes of earlier cycles since the last flush, each for the 32 cycles after its write: a write in cycle *W* counts for the lanes enqueued in cycles *W+1* to *W+32*. The record is there for a report made from a lookup that missed before the write. Such a lookup, accepted in *u*, compared in *u+3* ≤ *W* and answered in *u+5* ≤ *W+2*, so the record covers a report that reaches the enqueue up to 30 cycles after that response: a decode group accepted up to 25 cycles after it, with no wait at the intake. A later report is allocated. A dropped lane returns its credit.
 
 Write draining
 --------------
@@ -290,7 +290,7 @@ A group whose lane 0 is valid with type 3'b111 is a configuration packet. Lanes 
    * - ``enable``
      - 1
      - 1
-     - 0 makes every lookup miss and allocates nothing. Rebuilds go on
+     - 0 makes every lookup miss and allocates nothing. Entries queued before a disable are still written. Rebuilds go on
 
 A flush travels from the intake head to every bank behind the allocations that left the head before it. When it reaches a bank (in cycle *H+3*) it clears every valid bit, and the clear wins over a write in that cycle. Every entry then in the bank's queue becomes stale, and the bank's record of its last writes empties, a write in that same cycle included. Stale entries are discarded one a cycle from the head, each returning its credit, so nothing hashed before a flush or key change is written after it, however close together the flushes come. Replacement bits are kept. A configuration packet never touches the history rebuild, because it does not change the program's branch history.
 
@@ -333,7 +333,16 @@ A group of tag *T* starts from the held result if the chain is valid and holds *
 
 The result is held with tag *T* and the chain becomes valid. In cycle *t+7* the unit outputs ``hist_valid`` with the tag, the result, the inserted bits and their count. A group with no history lane is rebuilt in the same way. The checkpoint store has no reset, so a rebuild of a tag not written since reset returns an undefined result.
 
-Fetch restarts after every rebuilt history. Until the predictor has seen the result, its groups and checkpoint writes for other blocks rest on history that the rebuild has just changed, and would overwrite the rebuilt bits. The unit therefore keeps a *restart pending* flag, which every rebuilt group and every back-end flush set, and which a checkpoint write with ``ckpt_wr_restart`` = 1 clears. Reset clears it.
+Fetch restarts after every history that the unit returns, except one returned in the seven cycles after a back-end flush (cycles *f+1* to *f+7* for a flush accepted in cycle *f*): such a history is of a group accepted in or before cycle *f*, whose block the flush has squashed. Fetch also restarts after every back-end flush, and takes the flush's redirect in cycle *f*, so that every checkpoint write accepted after *f* was made after the redirect. The first checkpoint write after each restart is marked with ``ckpt_wr_restart`` and carries as its checkpoint the history that fetch restarted from: after a history, that history's ``hist_data``, pointer included.
+
+Until the predictor has seen the newest rebuilt history, its groups and checkpoint writes for other blocks rest on history that the rebuild has since changed, and would overwrite the rebuilt bits. The unit therefore keeps a *restart pending* flag, which every rebuilt group and every back-end flush set, and which the marked checkpoint write that answers the newest history clears. Reset clears it. A block reported in several groups returns a history for each, and fetch restarts after each of them, so only the last of those restarts may clear the flag.
+
+A marked checkpoint write accepted in cycle *w* answers a history returned before *w*. While a restart is pending it *answers a superseded history*, and is dropped whole, in either of two cases:
+
+- a group was rebuilt in one of the cycles *w-7* to *w*, with no back-end flush accepted from that group's cycle to *w-1*. That group's history had not reached fetch before *w*.
+- the chain is valid, and the write's pointer (``ckpt_wr_data[255:247]``) is not the held result's pointer. A group of the held block has been rebuilt after the history that the write answers.
+
+Every other marked write is stored and clears the flag. A group with no history lane leaves the held result as it was, so a write that answers the history before it carries that same result. Pointers repeat every 512 bits, so the rule tells histories apart while the groups between them insert fewer than 512 bits.
 
 .. list-table::
    :header-rows: 1
@@ -350,7 +359,7 @@ Fetch restarts after every rebuilt history. Until the predictor has seen the res
      - Dropped: no buffer write, no ``hist_valid``, chain unchanged. Its allocation lanes are not affected
    * - Checkpoint write with ``ckpt_wr_restart`` = 1
      - Stored
-     - Stored, and the flag clears
+     - Stored, and the flag clears, unless it answers a superseded history. Then dropped whole, and the flag stays set
    * - Checkpoint write with ``ckpt_wr_restart`` = 0
      - Stored
      - Dropped whole: no checkpoint store, no buffer bits, chain unchanged
@@ -377,21 +386,25 @@ Where requests meet
    * - Lookup that hits both ways
      - The way not named by the replacement bit (the newer copy) is returned, and the replacement bit keeps naming the older copy. A flush in *u+3* forces a miss and clears both ways
    * - Lookup that loses the port to a forced write, then a report of the same branch
-     - The report is allocated unless the branch is still queued or among the bank's last four writes. The next lookup hits both ways if the first copy is still valid, and returns the new entry
+     - The report is allocated unless the branch is still queued or in the bank's record of writes (its last four writes since the last flush, each for 32 cycles). The next lookup hits both ways if the first copy is still valid, and returns the new entry
    * - Duplicate reports in one group
      - The lowest lane is allocated, the others are dropped
    * - Report duplicating an allocation in flight
-     - Dropped at the intake head (the two groups behind it, back to the last flush) or at the bank's enqueue (its queue and last four writes since the last flush)
+     - Dropped at the intake head (the two groups behind it, back to the last flush) or at the bank's enqueue (its queue, and its last four writes since the last flush for 32 cycles after each)
+   * - Report of a branch written more than 32 cycles before its enqueue, or before four later writes to the bank
+     - Allocated, even if the branch was since replaced in its set and the bank took no other write
    * - Checkpoint write and rebuild of one tag in one cycle
-     - The group uses the old checkpoint, then the write ends the chain
+     - The group is rebuilt from the old checkpoint. The write answers a history from before the group, so it is dropped whole, marked or not
    * - Marked checkpoint write beside a group of another block while a restart is pending
-     - The group is dropped, then the write clears the flag
+     - The group is dropped, then the write clears the flag unless it answers a superseded history
    * - Marked checkpoint write beside a back-end flush
-     - The write clears the flag, then the flush sets it again
+     - The write is taken as in any other cycle, then the flush sets the flag again
+   * - Marked checkpoint write that answers the history of an earlier group of the held block, or of a group whose history is still on its way
+     - Dropped whole: no checkpoint store, no buffer bits, chain unchanged, and the flag stays set until the write that answers the block's newest history
    * - Group, checkpoint write and back-end correction on one buffer bit in one cycle
      - The correction is kept, then the checkpoint write's bit, then the group's
    * - Back-to-back or separated groups of one fetch block
-     - Each continues from the held result while the chain holds its tag, however far apart, and whether or not a restart is pending
+     - Each continues from the held result while the chain holds its tag, however far apart, and whether or not a restart is pending. Each returns a history, and only the restart after the newest one clears the flag
    * - Reused checkpoint tag
      - The checkpoint write to that tag ends the chain, so the new block starts from its checkpoint
    * - Configuration packet with other lanes valid
@@ -399,7 +412,7 @@ Where requests meet
    * - Flush or key change with allocations queued
      - Queued entries become stale and are discarded with their credits returned. Valid bits clear
    * - Back-end flush in the cycle a group arrives
-     - The group is rebuilt first (it may continue the chain), then the chain ends and a restart is pending. The banks and the intake are not affected
+     - The group is rebuilt first (it may continue the chain), then the chain ends and a restart is pending. Its history reaches the ports in cycle *f+7*, and fetch does not restart after it. The banks and the intake are not affected
    * - Configuration flush or key write between groups of one fetch block
      - The chain goes on, and no restart becomes pending
    * - Lookup compared in the cycle a flush reaches its bank

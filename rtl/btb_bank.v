@@ -27,6 +27,7 @@ module btb_bank #(
 localparam HIGH_WATER    = WQ_DEPTH - 4;
 localparam WAIT_LIMIT    = 8;
 localparam RECENT_WRITES = 4;
+localparam RECENT_CYCLES = 32;
 
 // local reset register
 reg  rst_n_r3;
@@ -188,7 +189,8 @@ bank_port_arbiter #(
 );
 
 bank_recent_writes #(
-    .ENTRIES(RECENT_WRITES)
+    .ENTRIES (RECENT_WRITES),
+    .LIFETIME(RECENT_CYCLES)
 ) u_recent_writes (
     .clk         (clk),
     .reset       (reset),

@@ -210,6 +210,7 @@ hist_chain u_chain (
     .next_tag          (dec_tag_q),
     .next_write_valid  (ckpt_valid_q),
     .next_write_restart(ckpt_restart_q),
+    .next_write_pointer(ckpt_data_q[255:247]),
     .group_valid       (s3_valid),
     .group_tag         (s3_tag),
     .group_count       (s3_count),
