@@ -16,5 +16,8 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 # scan flops
 source flow/scan_swap.tcl
 
+# starting utilization counts the netlist that placement starts from, scan flops included
+odb::dbDoubleProperty_create [ord::get_db_block] start_cell_area [standard_cell_area]
+
 report_design_area
 write_stage 2_floorplan

@@ -104,9 +104,9 @@ foreach inst $placed_macros {
 }
 set free_area [expr {[um [$core dx]] * [um [$core dy]] - $macro_area}]
 if {[info exists utilization]} {
-  set property [odb::dbDoubleProperty_find $block synth_cell_area]
+  set property [odb::dbDoubleProperty_find $block start_cell_area]
   if {$property eq "NULL"} {
-    fail "the database has no synthesized cell area"
+    fail "the database has no starting cell area"
   } else {
     set start [expr {[$property getValue] / $free_area}]
     puts [format "starting utilization: %.3f (setting %.2f)" $start $utilization]

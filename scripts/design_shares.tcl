@@ -75,11 +75,11 @@ set block [open_database $floorplan]
 set unit [$block getDbUnitsPerMicron]
 puts "floorplan $floorplan"
 if {[dict exists $starting_utilization $level]} {
-  set property [odb::dbDoubleProperty_find $block synth_cell_area]
+  set property [odb::dbDoubleProperty_find $block start_cell_area]
   if {$property eq "NULL" || $property eq ""} {
-    error "$floorplan has no synth_cell_area property"
+    error "$floorplan has no start_cell_area property"
   }
-  set synth_area [$property getValue]
+  set start_area [$property getValue]
   set core [$block getCoreArea]
   set core_area [expr {double([$core dx]) * [$core dy] / $unit / $unit}]
   set macro_area 0.0
@@ -89,8 +89,8 @@ if {[dict exists $starting_utilization $level]} {
     }
   }
   set target [dict get $starting_utilization $level]
-  set utilization [expr {$synth_area / ($core_area - $macro_area)}]
-  puts [format "synth_cell_area_um2 %.1f" $synth_area]
+  set utilization [expr {$start_area / ($core_area - $macro_area)}]
+  puts [format "start_cell_area_um2 %.1f" $start_area]
   puts [format "core_area_um2 %.1f" $core_area]
   puts [format "macro_area_um2 %.1f" $macro_area]
   verdict starting_utilization $utilization "$target +- $utilization_tolerance" [expr {abs($utilization - $target) > $utilization_tolerance + 1e-9}]

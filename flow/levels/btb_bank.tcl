@@ -1,7 +1,8 @@
 # outline
 set depth 58.32
 set utilization 0.52
-set frozen_width ""
+# the A0 outline
+set frozen_width 97.20
 set max_utilization 0.70
 
 # macros
