@@ -254,47 +254,49 @@ Partitions route on M1 to M6, and M7 runs vertically, so no top-level wire can r
 
 Each bank takes its lookup ports and clock on its north face and its allocation and credit ports on its south face. Its two SRAMs stand at its west and east edges with their pins facing inward (way 0 mirrored), so both ways' read data meet at the compare in the middle. The history partition takes checkpoint writes and sends history from its north face, and takes the decode group on its south face. Its four checkpoint SRAMs stand in mirrored pairs across its north half.
 
-Each partition's width follows from its synthesized standard-cell area, its fixed depth and its starting utilization (52% for the bank and 46% for the history partition, counted as standard-cell area over core area less macro area):
+Each partition's width was derived at RTL freeze from its synthesized standard-cell area, its fixed depth and its starting utilization (52% for the bank and 46% for the history partition, counted as standard-cell area over core area less macro area), and rounded up to the outline grid:
 
 .. code-block:: none
 
    width = (cell_area / utilization + macro_area) / depth
 
+The synthesized area has no scan flops. The floorplan step swaps every ``DFFHQNx*`` for an ``SDFHx*``, which is 0.27 um wider (0.0729 um2 a flop), so the netlist that placement starts from is larger. Both partitions keep the widths derived at RTL freeze, so their pins, their views and the top are unchanged, and the starting utilization is measured on the scanned netlist (``start_cell_area`` of the floorplan database). Both figures miss their targets and are listed in the pending list:
+
 .. list-table::
    :header-rows: 1
 
    * - Partition
-     - Cell area at synthesis (um2)
+     - Cell area at start (um2)
      - Macro area (um2)
-     - Depth (um)
      - Outline (um)
      - Starting utilization
+     - Target
    * - ``btb_bank``
-     - 2,170
-     - 1,404
-     - 58.32
+     - 2,414.6
+     - 1,404.5
      - 97.20 x 58.32
-     - 51.9%
+     - 57.8%
+     - 52%
    * - ``btb_hist``
-     - 1,641
-     - 936
-     - 47.52
+     - 1,780.6
+     - 936.3
      - 97.20 x 47.52
-     - 45.5%
+     - 49.4%
+     - 46%
 
-The derived width is rounded up to the outline grid. At global route the bank's cells fill 65.8% of its core less macros (fourth full pass) and the history partition's 55.8% (first full pass).
+The figures are from run rel-13's floorplan databases, read by the shares script. Meeting both targets would widen the bank to about 105.8 um and the history partition to about 103.7 um, and the top's strip by about 40 um.
 
 RTL freeze
 ----------
 
-The RTL of every level is frozen at commit e3aa936, the last change being the fixes of Design review DR-16 to DR-20. The first full pass ran on it. A later RTL change needs a reason from a report, a review or a failing test. Two have been made since, each for a reason that the runs give. First (runs Detailed routing of the partitions and First full pass), the bank's write-queue clock gates, clocked about 120 ps ahead of the registers that launch their enables, missed setup at global route by 49.3 ps because each enable waited for the enqueue duplicate match. Each entry's gate now opens for every arriving lane from the tail on, counted from the registered lane mask, while the valid and stale bits still follow the survivors (Allocation). Second (run Third full pass), the bank missed setup by 132.1 ps after detailed routing on the path from the duplicate match into the queue's words and was left with 2,978 routing violations, because every one of the 24 entries picked its word from four 70-bit offset words. The entries now fall in four groups by index modulo 4. The four entries from the tail on always lie in four different groups, so each group takes one word, steered from the surviving lanes by the tail's group, and each entry reads only its own group's word. The behaviour at the ports is unchanged. The bank's standard-cell area fell by 20%, and its global route needed a third less wire. The outlines that the starting utilizations give at this RTL, to join the limits:
+The RTL of every level is frozen at commit e3aa936, the last change being the fixes of Design review DR-16 to DR-20. The first full pass ran on it. A later RTL change needs a reason from a report, a review or a failing test. Three have been made since, the first two for reasons that the runs give and the third for two faults of the function. First (runs Detailed routing of the partitions and First full pass), the bank's write-queue clock gates, clocked about 120 ps ahead of the registers that launch their enables, missed setup at global route by 49.3 ps because each enable waited for the enqueue duplicate match. Each entry's gate now opens for every arriving lane from the tail on, counted from the registered lane mask, while the valid and stale bits still follow the survivors (Allocation). Second (run Third full pass), the bank missed setup by 132.1 ps after detailed routing on the path from the duplicate match into the queue's words and was left with 2,978 routing violations, because every one of the 24 entries picked its word from four 70-bit offset words. The entries now fall in four groups by index modulo 4. The four entries from the tail on always lie in four different groups, so each group takes one word, steered from the surviving lanes by the tail's group, and each entry reads only its own group's word. The behaviour at the ports is unchanged. The bank's standard-cell area fell by 20%, and its global route needed a third less wire. Third, a block reported in two groups let the marked checkpoint write that answered its first history write its appended bits over the second group's, and a branch replaced in its set was never allocated again while its bank took no other write. ``hist_chain`` now drops a marked write that answers a superseded history, and the bank's record of writes holds each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). The outlines derived from the synthesized area at the second change, which the partitions keep (Floorplan):
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Die width x height (um)
-     - Starting utilization
+     - Utilization of the synthesized area
    * - ``btb_bank``
      - 97.20 x 58.32
      - 51.9%
