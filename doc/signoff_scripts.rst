@@ -29,7 +29,7 @@ Checks
      - SLVT at most 32%, hold buffers under 8% of standard-cell area
      - requirements, Targets
    * -
-     - Starting utilization of each partition: synthesized cell area over core area less macro area, from its floorplan
+     - Starting utilization of each partition: the standard-cell area of the netlist that placement starts from (after the scan swap) over core area less macro area, from its floorplan
      - bank 52%, history partition 46%, within 1 point
      - specification, Floorplan
    * -
@@ -81,7 +81,7 @@ Each script has a ``-demo`` target that feeds it a bad input and succeeds only w
      - ``dec_ready`` is X from cycle 11
    * - ``design-shares-demo``
      - the bank measured against the history partition's floorplan
-     - starting utilization 45.5% against 52%
+     - starting utilization 49.4% against 52% (run rel-13's floorplans)
    * - ``clock-transition-demo``
      - a truncated parasitics file
      - the parasitics cannot be read
@@ -120,10 +120,10 @@ From the first full pass (runs record First full pass). Only the history partiti
      - 8.48% (2,064 of 16,263 cells): FAIL against 8%
    * - starting utilization
      - 2_floorplan of ``btb_bank``
-     - 52.05%
+     - 52.05% of the synthesized area (57.76% of the scanned netlist, run rel-13)
    * -
      - 2_floorplan of ``btb_hist``
-     - 45.52%
+     - 45.52% of the synthesized area (49.40% of the scanned netlist, run rel-13)
    * - channels
      - 2_floorplan of ``longbill_btb`` (first full pass)
      - 4.32 um between each pair of neighbours
