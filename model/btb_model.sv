@@ -47,6 +47,7 @@ module btb_model #(
     localparam int HIGH_WATER = WQ_DEPTH - 4;
     localparam int WAIT_LIMIT = 8;
     localparam int RECENT_WRITES = 4;
+    localparam int RECORD_CYCLES = 32;
     localparam int INTAKE_DEPTH = 4;
     localparam int HISTORY_LATENCY = 7;
     localparam int HISTORY_LENGTH [8] = '{5, 9, 15, 26, 44, 76, 130, 223};
@@ -80,8 +81,10 @@ module btb_model #(
         logic        stale;
     } entry_t;
 
+    // life counts the enqueue cycles for which the write still counts
     typedef struct packed {
         logic        valid;
+        logic [5:0]  life;
         logic [7:0]  set;
         logic [11:0] tag;
     } recent_t;
@@ -160,6 +163,7 @@ module btb_model #(
     logic [511:0] ghb;
     logic         chain_valid;
     logic         restart_pending;
+    int           rebuild_window;
     logic [5:0]   chain_tag;
     logic [255:0] chain_state;
     history_t     history_pipe [1:HISTORY_LATENCY];
@@ -268,6 +272,7 @@ module btb_model #(
         ghb = '0;
         chain_valid = 1'b0;
         restart_pending = 1'b0;
+        rebuild_window = 0;
         chain_tag = '0;
         chain_state = '0;
         for (int stage = 1; stage <= HISTORY_LATENCY; stage++)
@@ -279,10 +284,12 @@ module btb_model #(
     endtask
 
     // history rebuild, in acceptance order: group, checkpoint write, back-end flush. While a
-    // restart is pending, only the held block goes on and unmarked checkpoint writes are dropped
+    // restart is pending, only the held block goes on, unmarked checkpoint writes are dropped, and
+    // so is a marked one that answers a superseded history
     task automatic history_step(logic group_taken, group_t group, logic ckpt_taken, logic flush);
         history_t result;
         logic     held;
+        logic     superseded;
         result = '0;
         held = chain_valid && chain_tag == group.tag;
 
@@ -336,6 +343,7 @@ module btb_model #(
             chain_tag = group.tag;
             chain_valid = 1'b1;
             restart_pending = 1'b1;
+            rebuild_window = HISTORY_LATENCY + 1;
 
             result.valid = 1'b1;
             result.tag = group.tag;
@@ -343,7 +351,11 @@ module btb_model #(
             result.count = 3'(count);
         end
 
-        if (ckpt_taken && (ckpt_wr_restart || !restart_pending)) begin
+        // a group rebuilt in this cycle or the seven before has not reached fetch yet, and a
+        // pointer other than the held one answers an earlier group of the held block
+        superseded = restart_pending &&
+                     (rebuild_window > 0 || (chain_valid && ckpt_wr_data[255:247] != chain_state[255:247]));
+        if (ckpt_taken && (ckpt_wr_restart ? !superseded : !restart_pending)) begin
             int appended;
             restart_pending = 1'b0;
             checkpoint[ckpt_wr_tag] = ckpt_wr_data;
@@ -355,12 +367,17 @@ module btb_model #(
                 chain_valid = 1'b0;
         end
 
+        // fetch takes the flush's redirect in this cycle, so no later write answers a history from before it
         if (flush) begin
             chain_valid = 1'b0;
             restart_pending = 1'b1;
+            rebuild_window = 0;
             if (be_flush_fix)
                 ghb[be_flush_pos] = be_flush_dir;
         end
+
+        if (rebuild_window > 0)
+            rebuild_window--;
 
         for (int stage = HISTORY_LATENCY; stage > 1; stage--)
             history_pipe[stage] = history_pipe[stage-1];
@@ -463,7 +480,8 @@ module btb_model #(
                         if (!old_queue[slot].stale && old_queue[slot].set == set && old_queue[slot].tag == tag)
                             duplicate = 1'b1;
                     for (int slot = 0; slot < RECENT_WRITES; slot++)
-                        if (recent[bank][slot].valid && recent[bank][slot].set == set && recent[bank][slot].tag == tag)
+                        if (recent[bank][slot].valid && recent[bank][slot].life > 0 &&
+                            recent[bank][slot].set == set && recent[bank][slot].tag == tag)
                             duplicate = 1'b1;
                     if (duplicate) begin
                         dropped++;
@@ -489,12 +507,18 @@ module btb_model #(
         if (hit_update)
             replace[bank][hit_set] = !hit_way;
 
+        // record ageing
+        for (int slot = 0; slot < RECENT_WRITES; slot++)
+            if (recent[bank][slot].life > 0)
+                recent[bank][slot].life--;
+
         if (wrote) begin
             way_valid[bank][victim][head.set] = 1'b1;
             replace[bank][head.set] = !victim;
             for (int slot = RECENT_WRITES - 1; slot > 0; slot--)
                 recent[bank][slot] = recent[bank][slot-1];
             recent[bank][0].valid = 1'b1;
+            recent[bank][0].life = 6'(RECORD_CYCLES);
             recent[bank][0].set = head.set;
             recent[bank][0].tag = head.tag;
         end

@@ -50,6 +50,7 @@ module longbill_btb_tb;
         logic [3:0]   bits;
         logic [2:0]   count;
         logic         restart;
+        logic         answer;
     } ckpt_item_t;
 
     typedef struct packed {
@@ -265,10 +266,15 @@ module longbill_btb_tb;
     int               ckpt_accept_cycle [int];
     lookup_result_t   lookup_result [int];
     logic [255:0]     history_result [int];
+    int               history_cycle [int];
     bit               tag_defined [64];
     bit               restart_pending;
     bit               chain_valid;
     logic [5:0]       chain_tag;
+    logic [8:0]       chain_pointer;
+    logic [8:0]       checkpoint_pointer [64];
+    int               rebuild_cycle;
+    int               flush_cycle;
     logic [21:0]      bench_key;
 
     // statistics
@@ -293,6 +299,9 @@ module longbill_btb_tb;
     int          lookup_rate;
     int          group_rate;
     int          ckpt_rate;
+    int          answer_pct;
+    int          switch_pct;
+    int          answer_latency;
     int          lane_pct;
     int          taken_pct;
     int          config_pct;
@@ -464,6 +473,7 @@ module longbill_btb_tb;
             item.bits = bits;
             item.count = count;
             item.restart = restart;
+            item.answer = 1'b0;
             next_id++;
             ckpt_queue.push_back(item);
             return int'(item.id);
@@ -584,6 +594,8 @@ module longbill_btb_tb;
                 bench_key = '0;
                 restart_pending = 1'b0;
                 chain_valid = 1'b0;
+                rebuild_cycle = -HISTORY_LATENCY - 2;
+                flush_cycle = -HISTORY_LATENCY - 2;
                 foreach (tag_defined[tag])
                     tag_defined[tag] = 1'b0;
             end
@@ -630,6 +642,7 @@ module longbill_btb_tb;
                         fail($sformatf("history of group %0d: tag %0d count %0d bits %b, expected %0d %0d %b", expected.id,
                                        hist_tag, hist_count, hist_bits, expected.tag, expected.count, expected.bits));
                     history_result[int'(expected.id)] = hist_data;
+                    history_cycle[int'(expected.id)] = cycle;
                 end
             end else if (histories_pending.size() > 0 && int'(histories_pending[0].cycle) == cycle - HISTORY_LATENCY) begin
                 fail($sformatf("group accepted in cycle %0d got no history", histories_pending[0].cycle));
@@ -735,7 +748,7 @@ module longbill_btb_tb;
                 return group;
             end
             // a new block mostly follows a marked checkpoint write, as after a fetch restart
-            if (!chance(50)) begin
+            if (chance(switch_pct)) begin
                 block_tag = defined_tag();
                 if (ckpt_queue.size() < 2 && chance(60))
                     void'(push_ckpt(block_tag, random256(), 4'($urandom), 3'($urandom), 0));
@@ -767,6 +780,22 @@ module longbill_btb_tb;
                 void'(push_group(random_group(), 0));
             if (ckpt_queue.size() < 2 && chance(ckpt_rate))
                 void'(push_ckpt(6'($urandom), random256(), 4'($urandom), 3'($urandom), 0, chance(60)));
+        endfunction
+
+        // fetch restarts from a history or from a back-end redirect, and the next groups are of a new block
+        function automatic void restart_fetch(logic [255:0] data);
+            ckpt_item_t item;
+            block_tag = defined_tag();
+            item.not_before = cycle + 1 + ($urandom % answer_latency);
+            item.id = next_id;
+            item.tag = block_tag;
+            item.data = data;
+            item.bits = 4'($urandom);
+            item.count = 3'($urandom);
+            item.restart = 1'b1;
+            item.answer = 1'b1;
+            next_id++;
+            ckpt_queue.push_back(item);
         endfunction
 
         // drive one cycle, and record what the design accepts
@@ -860,9 +889,13 @@ module longbill_btb_tb;
                     // while a restart is pending only the held block is rebuilt
                     if (!restart_pending || (chain_valid && chain_tag == group.tag)) begin
                         histories_pending.push_back(pending);
+                        if (!(chain_valid && chain_tag == group.tag))
+                            chain_pointer = checkpoint_pointer[group.tag];
+                        chain_pointer += 9'(count);
                         restart_pending = 1'b1;
                         chain_valid = 1'b1;
                         chain_tag = group.tag;
+                        rebuild_cycle = cycle;
                     end
                 end
             end
@@ -885,10 +918,14 @@ module longbill_btb_tb;
             end
             if (offer && ckpt_wr_ready) begin
                 ckpt_item_t item;
+                logic       superseded;
                 item = ckpt_queue.pop_front();
                 ckpt_accept_cycle[int'(item.id)] = cycle;
-                if (item.restart || !restart_pending) begin
+                superseded = restart_pending && (rebuild_cycle >= cycle - HISTORY_LATENCY ||
+                                                 (chain_valid && item.data[255:247] != chain_pointer));
+                if (item.restart ? !superseded : !restart_pending) begin
                     tag_defined[item.tag] = 1'b1;
+                    checkpoint_pointer[item.tag] = item.data[255:247];
                     restart_pending = 1'b0;
                     if (chain_valid && chain_tag == item.tag)
                         chain_valid = 1'b0;
@@ -911,7 +948,19 @@ module longbill_btb_tb;
             if (be_flush_valid && !unit_in_reset(cycle)) begin
                 restart_pending = 1'b1;
                 chain_valid = 1'b0;
+                rebuild_cycle = -HISTORY_LATENCY - 2;
+                flush_cycle = cycle;
             end
+
+            // fetch drops its answers at the flush's redirect, and ignores the histories of squashed groups
+            if (flush_cycle == cycle)
+                for (int slot = ckpt_queue.size() - 1; slot >= 0; slot--)
+                    if (ckpt_queue[slot].answer)
+                        ckpt_queue.delete(slot);
+            if (random_mode && flush_cycle == cycle && chance(answer_pct))
+                restart_fetch(random256());
+            else if (random_mode && hist_valid && flush_cycle < cycle - HISTORY_LATENCY && chance(answer_pct))
+                restart_fetch(hist_data);
         endfunction
 
         task automatic tick();
@@ -938,9 +987,12 @@ module longbill_btb_tb;
             run_to(START_RESET_CYCLES + 4);
         endtask
 
+        // a pending restart would drop every write, so fetch is redirected first
         task automatic write_all_checkpoints();
+            if (restart_pending)
+                push_flush(cycle + 1, 1'b0, 9'd0, 1'b0);
             for (int tag = 0; tag < 64; tag++)
-                void'(push_ckpt(6'(tag), random256(), 4'($urandom), 3'($urandom), 0));
+                void'(push_ckpt(6'(tag), random256(), 4'($urandom), 3'($urandom), cycle + 2));
             while (ckpt_queue.size() > 0)
                 tick();
         endtask
@@ -963,6 +1015,38 @@ module longbill_btb_tb;
                 return '0;
             return history_result[id][246:232];
         endfunction
+
+        // table 0 (length 5) folds the five newest buffer bits, newest in bit 0, into each of its folds
+        function automatic void expect_table0(int id, logic [4:0] newest, string what);
+            logic [255:0] data;
+            if (!history_result.exists(id)) begin
+                fail($sformatf("%s: group %0d has no history", what, id));
+                return;
+            end
+            data = history_result[id];
+            if (data[9:0] != 10'(newest) || data[19:10] != 10'(newest) || data[28:20] != 9'(newest))
+                fail($sformatf("%s: group %0d, history in cycle %0d, table 0 folds %03h %03h %03h, expected %03h each", what, id,
+                               history_cycle[id], data[9:0], data[19:10], data[28:20], 10'(newest)));
+        endfunction
+
+        // fetch redirected by a back-end flush restarts from a checkpoint of its own
+        function automatic int redirect(logic [5:0] tag, logic [255:0] data, logic [3:0] bits, logic [2:0] count, int at);
+            push_flush(at, 1'b0, 9'd0, 1'b0);
+            return push_ckpt(tag, data, bits, count, at + 1);
+        endfunction
+
+        task automatic wait_history(int id);
+            while (!history_result.exists(id) && cycle < watchdog_cycles)
+                tick();
+        endtask
+
+        // fetch restarts from a group's history, the given number of cycles after it reaches the ports
+        task automatic restart_after(int id, logic [5:0] tag, logic [3:0] bits, logic [2:0] count, int latency, output int ckpt_id);
+            wait_history(id);
+            if (history_cycle[id] + latency <= cycle)
+                fail($sformatf("restart after group %0d planned for cycle %0d, already past", id, history_cycle[id] + latency));
+            ckpt_id = push_ckpt(tag, history_result[id], bits, count, history_cycle[id] + latency);
+        endtask
 
         function automatic void expect_pointer(int id, logic [8:0] expected, string what);
             logic [8:0] pointer;
@@ -1061,7 +1145,7 @@ module longbill_btb_tb;
             run_until_idle(40);
 
             // one lookup a cycle, three in four of them hits
-            steady_start = cycle + 1;
+            steady_start = cycle + 3;
             for (int n = 0; n < STEADY + BURST + 200; n++) begin
                 int slot;
                 slot = int'($urandom % 128);
@@ -1071,11 +1155,13 @@ module longbill_btb_tb;
                     void'(push_lookup(lookup_miss(pc_for(bench_key, 2, int'($urandom % 256), {4'hf, 8'($urandom)})), steady_start + n));
             end
 
-            // one group a cycle: distinct taken branches to banks 0, 1 and 3, one not-taken branch on bank 2,
-            // two groups a fetch block, and a checkpoint write every fourth cycle for a block further ahead
+            // one group a cycle: distinct taken branches to banks 0, 1 and 3, one not-taken branch on bank 2.
+            // a restart can only be taken in a gap of eight cycles between rebuilt groups, so the stream is
+            // one block after a redirect, and the unmarked checkpoint writes every fourth cycle are dropped
+            void'(redirect(6'd48, random256(), 4'($urandom), 3'($urandom), steady_start - 2));
             for (int n = 0; n < STEADY; n++) begin
                 group_item_t group;
-                group = new_group(6'((n / 2) % 64));
+                group = new_group(6'd48);
                 for (int lane = 0; lane < 3; lane++) begin
                     int bank;
                     bank = lane == 2 ? 3 : lane;
@@ -1087,7 +1173,7 @@ module longbill_btb_tb;
                 group = with_lane(group, 3, pc_for(bench_key, 2, int'($urandom % 256), 12'hfff), random47(), 3'($urandom % 7), 1'b0);
                 void'(push_group(group, steady_start + n));
                 if (n % 4 == 0)
-                    void'(push_ckpt(6'((n / 2 + 32) % 64), random256(), 4'($urandom), 3'($urandom), steady_start + n));
+                    void'(push_ckpt(6'((n / 2 + 32) % 64), random256(), 4'($urandom), 3'($urandom), steady_start + n, 1'b0));
             end
 
             // steady state: the window starts 200 cycles into the traffic and lasts 2000 cycles
@@ -1101,15 +1187,12 @@ module longbill_btb_tb;
             while (group_queue.size() > 0)
                 tick();
 
-            // burst of full groups: the window starts 50 cycles after the first burst group's history
-            // is due and lasts 500 cycles, all of it history of burst groups. each block's marked
-            // checkpoint write goes beside the last group of the block ahead
-            burst_start = cycle + 2;
-            for (int n = 0; n < BURST; n++) begin
-                if (n % 2 == 0)
-                    void'(push_ckpt(6'((n / 2) % 64), random256(), 4'($urandom), 3'($urandom), burst_start + n - 1));
-                void'(push_group(not_taken(6'((n / 2) % 64), 4), burst_start + n));
-            end
+            // burst of full groups of one block after a redirect: the window starts 50 cycles after the
+            // first burst group's history is due and lasts 500 cycles, all of it history of burst groups
+            burst_start = cycle + 3;
+            void'(redirect(6'd49, random256(), 4'($urandom), 3'($urandom), burst_start - 2));
+            for (int n = 0; n < BURST; n++)
+                void'(push_group(not_taken(6'd49, 4), burst_start + n));
             run_to(burst_start + HISTORY_LATENCY + 50);
             branches_before = total_hist_branches;
             run(BURST_WINDOW);
@@ -1134,6 +1217,9 @@ module longbill_btb_tb;
             lookup_rate = 30 + int'($urandom % 71);
             group_rate = 30 + int'($urandom % 71);
             ckpt_rate = int'($urandom % 31);
+            answer_pct = chance(20) ? 0 : 40 + int'($urandom % 61);
+            switch_pct = answer_pct > 0 ? 5 + int'($urandom % 30) : 50;
+            answer_latency = chance(70) ? 3 : 12;
             lane_pct = 40 + int'($urandom % 61);
             taken_pct = 20 + int'($urandom % 71);
             reuse_pct = 30 + int'($urandom % 60);
@@ -1298,7 +1384,7 @@ module longbill_btb_tb;
             pointer = 9'($urandom);
             start = cycle + 2;
             pulse_reset(start, 1);
-            void'(push_ckpt(6'd36, checkpoint_with(pointer, 15'($urandom)), 4'b1111, 3'd4, start + 1));
+            void'(redirect(6'd36, checkpoint_with(pointer, 15'($urandom)), 4'b1111, 3'd4, start));
             run_to(start + 5);
             for (int step = 1; step <= 4; step++)
                 probe_bit(pointer + 9'(step), 1'b0, "appended bits of a checkpoint write ahead of a reset");
@@ -1311,8 +1397,9 @@ module longbill_btb_tb;
             int first_after;
             logic [255:0] checkpoints [4];
 
+            push_flush(cycle + 1, 1'b0, 9'd0, 1'b0);
             for (int word = 0; word < 128; word++)
-                void'(push_ckpt(6'd30, checkpoint_with(9'(4 * word + 3), 15'($urandom)), 4'b1111, 3'd4, 0));
+                void'(push_ckpt(6'd30, checkpoint_with(9'(4 * word + 3), 15'($urandom)), 4'b1111, 3'd4, cycle + 2));
             run_until_idle(4);
 
             start = cycle + 2;
@@ -1323,10 +1410,10 @@ module longbill_btb_tb;
             for (int block = 0; block < 4; block++)
                 void'(push_ckpt(6'(31 + block), checkpoints[block], 4'($urandom), 3'd0, first_after));
 
-            // two groups a block, each block behind a marked write of its own checkpoint
+            // two groups a block, each block behind a redirect to its own checkpoint
             for (int block = 0; block < 4; block++) begin
                 if (block > 0)
-                    void'(push_ckpt(6'(31 + block), checkpoints[block], 4'($urandom), 3'd0, first_after + 5 + 3 * block));
+                    void'(redirect(6'(31 + block), checkpoints[block], 4'($urandom), 3'd0, first_after + 4 + 3 * block));
                 void'(push_group(branches(6'(31 + block), 4), first_after + 6 + 3 * block));
                 void'(push_group(branches(6'(31 + block), 4), first_after + 7 + 3 * block));
             end
@@ -1517,6 +1604,7 @@ module longbill_btb_tb;
         // checkpoint write and a flush in one cycle
         task automatic test_chain();
             int ids [64];
+            int answer;
             int t;
             int first;
             int gaps;
@@ -1535,44 +1623,49 @@ module longbill_btb_tb;
             void'(push_ckpt(6'd9, checkpoint_with(9'd0, 15'($urandom)), 4'($urandom), 3'd4, 0));
             run_until_idle(5);
 
-            // chained across one idle cycle and across ten, restarted after another block. each new
-            // block follows a marked write of its checkpoint, as fetch sends after a restart
+            // chained across one idle cycle and across ten. fetch then restarts from the history of the
+            // last group into block 6, and a redirect takes it back to block 5's checkpoint
             t = cycle + 2;
             ids[0] = push_group(branches(6'd5, 2), t);
             ids[1] = push_group(branches(6'd5, 3), t + 2);
             ids[2] = push_group(branches(6'd5, 1), t + 12);
-            void'(push_ckpt(6'd6, block6, 4'($urandom), 3'd0, t + 13));
-            ids[3] = push_group(branches(6'd6, 2), t + 14);
-            void'(push_ckpt(6'd5, block5, 4'($urandom), 3'd0, t + 14));
-            ids[4] = push_group(branches(6'd5, 2), t + 15);
-            ids[5] = push_group(branches(6'd5, 0), t + 16);
-            ids[6] = push_group(branches(6'd5, 4), t + 17);
+            ids[3] = push_group(branches(6'd6, 2), t + 21);
+            ids[4] = push_group(branches(6'd5, 2), t + 24);
+            ids[5] = push_group(branches(6'd5, 0), t + 25);
+            ids[6] = push_group(branches(6'd5, 4), t + 26);
+            restart_after(ids[2], 6'd6, 4'($urandom), 3'd0, 1, ids[56]);
+            void'(redirect(6'd5, block5, 4'($urandom), 3'd0, t + 22));
+            restart_after(ids[6], 6'd12, 4'($urandom), 3'd0, 2, answer);
             run_until_idle(12);
+            expect_accept(ckpt_cycle(ids[56]), t + 20, "restart from block 5's history");
             expect_pointer(ids[0], 9'd102, "first group of block 5");
             expect_pointer(ids[1], 9'd105, "block 5 after one idle cycle");
             expect_pointer(ids[2], 9'd106, "block 5 after ten idle cycles");
-            expect_pointer(ids[3], 9'd202, "block 6");
+            expect_pointer(ids[3], 9'd108, "block 6 from block 5's history");
             expect_pointer(ids[4], 9'd102, "block 5 after block 6");
             expect_pointer(ids[5], 9'd102, "group with no branch");
             expect_pointer(ids[6], 9'd106, "block 5 after a group with no branch");
 
-            // reused tag: a new checkpoint for tag 5 ends the chain, one for another tag does not
+            // reused tag: a new checkpoint for tag 5 ends the chain, one for another tag does not. the
+            // unmarked write goes in once fetch has restarted from the last history
             t = cycle + 2;
-            void'(push_ckpt(6'd5, checkpoint_with(9'd300, 15'($urandom)), 4'b1010, 3'd2, t));
+            void'(push_ckpt(6'd5, checkpoint_with(9'd300, 15'($urandom)), 4'b1010, 3'd2, t, 1'b0));
             ids[7] = push_group(branches(6'd5, 3), t + 1);
-            void'(push_ckpt(6'd6, checkpoint_with(9'd210, 15'($urandom)), 4'b0110, 3'd7, t + 2));
-            ids[8] = push_group(branches(6'd5, 1), t + 3);
+            restart_after(ids[7], 6'd6, 4'b0110, 3'd7, 1, answer);
+            ids[8] = push_group(branches(6'd5, 1), cycle + 2);
             run_until_idle(12);
             expect_pointer(ids[7], 9'd303, "reused tag 5 after its checkpoint was rewritten");
             expect_pointer(ids[8], 9'd304, "block 5 after a checkpoint write to tag 6");
 
-            // checkpoint write and group of one tag in one cycle: the group goes first
+            // checkpoint write and group of one tag in one cycle: the group goes first, and the write
+            // answers a history from before it, so it is dropped and the chain goes on. after a
+            // redirect the group of the write's cycle starts from the checkpoint stored before
             t = cycle + 2;
             ids[9] = push_group(branches(6'd5, 2), t);
             ids[10] = push_ckpt(6'd5, checkpoint_with(9'd400, 15'($urandom)), 4'($urandom), 3'd0, t + 1);
             ids[11] = push_group(branches(6'd5, 2), t + 1);
             ids[12] = push_group(branches(6'd5, 1), t + 2);
-            ids[13] = push_ckpt(6'd5, checkpoint_with(9'd450, 15'($urandom)), 4'($urandom), 3'd0, t + 5);
+            ids[13] = redirect(6'd5, checkpoint_with(9'd450, 15'($urandom)), 4'($urandom), 3'd0, t + 4);
             ids[14] = push_ckpt(6'd5, checkpoint_with(9'd500, 15'($urandom)), 4'($urandom), 3'd0, t + 6);
             ids[15] = push_group(branches(6'd5, 2), t + 6);
             ids[16] = push_group(branches(6'd5, 1), t + 7);
@@ -1581,9 +1674,9 @@ module longbill_btb_tb;
             expect_accept(ckpt_cycle(ids[14]), group_cycle(ids[15]), "checkpoint write beside a group of its tag");
             expect_pointer(ids[9], 9'd306, "block 5 continued");
             expect_pointer(ids[11], 9'd308, "group beside a checkpoint write of its tag, chained");
-            expect_pointer(ids[12], 9'd401, "group after a checkpoint write in the cycle of the previous group");
+            expect_pointer(ids[12], 9'd309, "group after a checkpoint write dropped beside the previous group");
             expect_pointer(ids[15], 9'd452, "group beside a checkpoint write of its tag, from the old checkpoint");
-            expect_pointer(ids[16], 9'd501, "group after that checkpoint write");
+            expect_pointer(ids[16], 9'd453, "group after that checkpoint write, chained");
 
             // back-end flush in the cycle a group arrives, and between groups. the flush leaves a
             // restart pending, and a marked write in its own cycle does not clear it
@@ -1601,7 +1694,7 @@ module longbill_btb_tb;
             void'(push_ckpt(6'd5, checkpoint_with(9'd500, 15'($urandom)), 4'($urandom), 3'd0, t + 9));
             ids[22] = push_group(branches(6'd5, 1), t + 10);
             run_until_idle(12);
-            expect_pointer(ids[17], 9'd503, "group in the cycle of a back-end flush");
+            expect_pointer(ids[17], 9'd455, "group in the cycle of a back-end flush");
             expect_pointer(ids[18], 9'd501, "group after a back-end flush and a marked write");
             expect_pointer(ids[19], 9'd503, "block 5 continued");
             expect_dropped(ids[20], "group after a back-end flush with no marked write");
@@ -1609,7 +1702,8 @@ module longbill_btb_tb;
             expect_pointer(ids[22], 9'd501, "group after a marked write");
 
             // configuration packets neither end the chain nor set the restart flag, whatever they
-            // carry, so block 5 goes on across a flush and a key write
+            // carry, so block 5 goes on across a flush and a key write. fetch restarts from its last
+            // history into block 6, which is rebuilt behind a flush packet
             t = cycle + 2;
             ids[23] = push_group(branches(6'd5, 1), t);
             void'(push_group(config_packet(1'b0, 22'd0, 1'b1, 1'b1, 1'b0), t + 1));
@@ -1619,20 +1713,20 @@ module longbill_btb_tb;
             ids[26] = push_group(branches(6'd5, 1), t + 5);
             void'(push_group(config_packet(1'b1, 22'd0, 1'b0, 1'b0, 1'b0), t + 6));
             ids[27] = push_group(branches(6'd5, 1), t + 7);
-            void'(push_ckpt(6'd6, checkpoint_with(9'd200, 15'($urandom)), 4'($urandom), 3'd0, t + 8));
-            void'(push_group(config_packet(1'b0, 22'd0, 1'b0, 1'b0, 1'b1), t + 9));
-            ids[28] = push_group(branches(6'd6, 1), t + 10);
+            void'(push_group(config_packet(1'b0, 22'd0, 1'b0, 1'b0, 1'b1), t + 16));
+            ids[28] = push_group(branches(6'd6, 1), t + 17);
+            restart_after(ids[27], 6'd6, 4'($urandom), 3'd0, 1, answer);
             run_until_idle(12);
             expect_pointer(ids[23], 9'd502, "block 5 continued");
             expect_pointer(ids[24], 9'd503, "block 5 after a packet that does not flush");
             expect_pointer(ids[25], 9'd504, "block 5 after a flush packet");
             expect_pointer(ids[26], 9'd505, "block 5 continued");
             expect_pointer(ids[27], 9'd506, "block 5 after a key write");
-            expect_pointer(ids[28], 9'd201, "block 6 after a marked write and a flush packet");
+            expect_pointer(ids[28], 9'd507, "block 6 after a marked write and a flush packet");
 
             // back-to-back full groups of one block, so outgoing bits come from the group just ahead
-            t = cycle + 2;
-            void'(push_ckpt(6'd9, checkpoint_with(9'd0, 15'($urandom)), 4'($urandom), 3'd4, t - 1));
+            t = cycle + 3;
+            void'(redirect(6'd9, checkpoint_with(9'd0, 15'($urandom)), 4'($urandom), 3'd4, t - 2));
             for (int n = 0; n < 24; n++)
                 ids[30 + n] = push_group(branches(6'd9, 4), t + n);
             run_until_idle(12);
@@ -1643,7 +1737,7 @@ module longbill_btb_tb;
             // group to it
             background_bank = 0;
             background_miss = 1'b0;
-            void'(push_ckpt(6'd7, checkpoint_with(9'd507, 15'($urandom)), 4'($urandom), 3'd3, 0));
+            void'(redirect(6'd7, checkpoint_with(9'd507, 15'($urandom)), 4'($urandom), 3'd3, cycle + 1));
             run(5);
             first = next_id;
             for (int n = 0; n < 30; n++) begin
@@ -1687,9 +1781,10 @@ module longbill_btb_tb;
         endfunction
 
         // checkpoint writes append four bits of one value at pointers four apart, from each pointer
-        // alignment. a group starting 5 past each pointer reads the four bits through table 0, and
-        // its own branches of the other value land where the next write appends, so that every
-        // appended bit changes its position before it is read
+        // alignment, each behind a redirect since the group ahead leaves a restart pending. a group
+        // starting 5 past each pointer reads the four bits through table 0, and its own branches of
+        // the other value land where the next write appends, so that every appended bit changes its
+        // position before it is read
         task automatic sweep_checkpoint_bits(logic value);
             for (int alignment = 0; alignment < 4; alignment++) begin
                 int t;
@@ -1697,9 +1792,9 @@ module longbill_btb_tb;
                 for (int step = 0; step < 130; step++) begin
                     logic [8:0] pointer;
                     pointer = 9'(4 * step + alignment);
-                    void'(push_ckpt(6'd40, checkpoint_with(pointer, 15'($urandom)), {4{value}}, 3'd4, t + 2 * step));
-                    void'(push_ckpt(6'd42, checkpoint_with(pointer + 9'd5, 15'($urandom)), 4'($urandom), 3'd0, t + 2 * step + 1));
-                    void'(push_group(uniform(6'd42, !value), t + 2 * step + 2));
+                    void'(redirect(6'd40, checkpoint_with(pointer, 15'($urandom)), {4{value}}, 3'd4, t + 4 * step));
+                    void'(push_ckpt(6'd42, checkpoint_with(pointer + 9'd5, 15'($urandom)), 4'($urandom), 3'd0, t + 4 * step + 2));
+                    void'(push_group(uniform(6'd42, !value), t + 4 * step + 3));
                 end
                 run_until_idle(12);
             end
@@ -1711,16 +1806,16 @@ module longbill_btb_tb;
         task automatic sweep_group_bits();
             for (int lap = 0; lap < 5; lap++) begin
                 int t;
-                t = cycle + 2;
-                void'(push_ckpt(6'd43, checkpoint_with(9'(4 * $urandom + lap % 4), 15'($urandom)), 4'($urandom), 3'd0, t));
+                t = cycle + 3;
+                void'(redirect(6'd43, checkpoint_with(9'(4 * $urandom + lap % 4), 15'($urandom)), 4'($urandom), 3'd0, t - 1));
                 for (int n = 0; n < 130; n++)
                     void'(push_group(uniform(6'd43, lap % 2 == 0), t + 1 + n));
                 run_until_idle(12);
             end
         endtask
 
-        // one not-taken branch from a marked checkpoint with cleared folds, 4 past the position.
-        // table 0 (length 5) then folds the buffer bit at the position into bit 5 of its index fold
+        // one not-taken branch from a marked checkpoint with cleared folds, 4 past the position, after a
+        // redirect. table 0 (length 5) then folds the buffer bit at the position into bit 5 of its index fold
         task automatic probe_bit(logic [8:0] position, logic expected, string what);
             logic [255:0] data;
             int t;
@@ -1728,8 +1823,8 @@ module longbill_btb_tb;
             data = '0;
             data[255:247] = position + 9'd4;
             data[246:232] = 15'($urandom);
-            t = cycle + 2;
-            void'(push_ckpt(6'd60, data, 4'($urandom), 3'd0, t));
+            t = cycle + 3;
+            void'(redirect(6'd60, data, 4'($urandom), 3'd0, t - 1));
             id = push_group(with_lane(new_group(6'd60), 0, random47(), random47(), 3'd0, 1'b0), t + 1);
             run_until_idle(12);
             if (!history_result.exists(id))
@@ -1745,6 +1840,7 @@ module longbill_btb_tb;
         // restart ordering, checkpoint contents and back-end corrections of the history buffer
         task automatic test_rebuild();
             int ids [16];
+            int answer;
             int t;
             logic [46:0] pc [4];
             logic [46:0] target [4];
@@ -1774,36 +1870,40 @@ module longbill_btb_tb;
             probe_bit(9'd102, 1'b1, "block 11's branch");
 
             // the unmarked write stored no checkpoint, so block 12 starts from its first one
-            t = cycle + 2;
-            void'(push_ckpt(6'd13, checkpoint_with(9'd0, 15'($urandom)), 4'($urandom), 3'd0, t));
+            t = cycle + 3;
+            void'(redirect(6'd13, checkpoint_with(9'd0, 15'($urandom)), 4'($urandom), 3'd0, t - 1));
             ids[3] = push_group(missed(6'd12, 1'b0), t + 1);
             run_until_idle(12);
             expect_pointer(ids[3], 9'd301, "block 12 after its unmarked checkpoint write");
 
             // the held block goes on while a restart is pending, a group with no branch sets the flag,
-            // a group goes before the marked write of its cycle, and an unmarked write counts only
-            // when no restart is pending
-            t = cycle + 2;
-            void'(push_ckpt(6'd15, checkpoint_with(9'd150, 15'($urandom)), 4'($urandom), 3'd0, t));
+            // a group goes before the marked write of its cycle, a marked write in the window of a
+            // rebuilt group is dropped, and an unmarked write counts only when no restart is pending.
+            // fetch restarts from the histories of groups 6, 8 and 9
+            t = cycle + 3;
+            void'(redirect(6'd15, checkpoint_with(9'd150, 15'($urandom)), 4'($urandom), 3'd0, t - 1));
             ids[4] = push_group(branches(6'd15, 0), t + 1);
             ids[5] = push_group(branches(6'd16, 2), t + 2);
             ids[6] = push_group(branches(6'd15, 2), t + 3);
-            void'(push_ckpt(6'd16, checkpoint_with(9'd160, 15'($urandom)), 4'($urandom), 3'd0, t + 4));
-            ids[7] = push_group(branches(6'd16, 1), t + 4);
-            ids[8] = push_group(branches(6'd16, 1), t + 5);
-            void'(push_ckpt(6'd15, checkpoint_with(9'd170, 15'($urandom)), 4'($urandom), 3'd0, t + 6, 1'b0));
-            void'(push_ckpt(6'd17, checkpoint_with(9'd180, 15'($urandom)), 4'($urandom), 3'd0, t + 7));
-            void'(push_ckpt(6'd18, checkpoint_with(9'd190, 15'($urandom)), 4'($urandom), 3'd0, t + 8, 1'b0));
-            ids[9] = push_group(branches(6'd15, 1), t + 9);
-            void'(push_ckpt(6'd19, checkpoint_with(9'd0, 15'($urandom)), 4'($urandom), 3'd0, t + 10));
-            ids[10] = push_group(branches(6'd18, 1), t + 11);
+            ids[7] = push_group(branches(6'd16, 1), t + 11);
+            ids[8] = push_group(branches(6'd16, 1), t + 12);
+            ids[9] = push_group(branches(6'd15, 1), t + 22);
+            ids[13] = push_group(branches(6'd19, 1), t + 24);
+            ids[10] = push_group(branches(6'd18, 1), t + 31);
+            restart_after(ids[6], 6'd16, 4'($urandom), 3'd0, 1, answer);
+            void'(push_ckpt(6'd15, checkpoint_with(9'd170, 15'($urandom)), 4'($urandom), 3'd0, t + 13, 1'b0));
+            restart_after(ids[8], 6'd17, 4'($urandom), 3'd0, 1, answer);
+            void'(push_ckpt(6'd18, checkpoint_with(9'd190, 15'($urandom)), 4'($urandom), 3'd0, t + 21, 1'b0));
+            void'(push_ckpt(6'd19, checkpoint_with(9'd0, 15'($urandom)), 4'($urandom), 3'd0, t + 23));
+            restart_after(ids[9], 6'd20, 4'($urandom), 3'd0, 1, answer);
             run_until_idle(12);
             expect_pointer(ids[4], 9'd150, "group with no branch");
             expect_dropped(ids[5], "block 16 behind a group with no branch");
             expect_pointer(ids[6], 9'd152, "held block 15 while a restart is pending");
             expect_dropped(ids[7], "block 16 beside its marked checkpoint write");
-            expect_pointer(ids[8], 9'd161, "block 16 after its marked checkpoint write");
+            expect_pointer(ids[8], 9'd153, "block 16 after its marked checkpoint write");
             expect_pointer(ids[9], 9'd151, "block 15 after its unmarked write was dropped");
+            expect_dropped(ids[13], "block 19 after a marked write one cycle after a rebuilt group");
             expect_pointer(ids[10], 9'd191, "block 18 from an unmarked write made with no restart pending");
 
             // block 20 holds a predicted not-taken branch, a configuration type, the missed taken branch
@@ -1812,8 +1912,8 @@ module longbill_btb_tb;
                 pc[lane] = pc_for(bench_key, lane, 20 + lane, 12'ha20);
                 target[lane] = random47();
             end
-            t = cycle + 2;
-            void'(push_ckpt(6'd20, checkpoint_with(9'd220, 15'($urandom)), 4'b0000, 3'd1, t));
+            t = cycle + 3;
+            void'(redirect(6'd20, checkpoint_with(9'd220, 15'($urandom)), 4'b0000, 3'd1, t - 1));
             begin
                 group_item_t group;
                 group = new_group(6'd20);
@@ -1836,16 +1936,16 @@ module longbill_btb_tb;
             probe_bit(9'd223, 1'b1, "predicted taken branch");
 
             // the predictor appended taken at 301, and the back end finds the branch not taken
-            t = cycle + 2;
-            void'(push_ckpt(6'd21, checkpoint_with(9'd300, 15'($urandom)), 4'b0001, 3'd1, t));
+            t = cycle + 3;
+            void'(redirect(6'd21, checkpoint_with(9'd300, 15'($urandom)), 4'b0001, 3'd1, t - 1));
             push_flush(t + 2, 1'b1, 9'd301, 1'b0);
             run_until_idle(8);
             probe_bit(9'd301, 1'b0, "bit corrected by a back-end flush");
 
             // a correction goes after the group and the checkpoint write of its own cycle, and a
             // flush without one leaves the buffer alone
-            t = cycle + 2;
-            void'(push_ckpt(6'd22, checkpoint_with(9'd310, 15'($urandom)), 4'($urandom), 3'd0, t));
+            t = cycle + 3;
+            void'(redirect(6'd22, checkpoint_with(9'd310, 15'($urandom)), 4'($urandom), 3'd0, t - 1));
             ids[12] = push_group(missed(6'd22, 1'b1), t + 1);
             push_flush(t + 1, 1'b1, 9'd311, 1'b0);
             void'(push_ckpt(6'd23, checkpoint_with(9'd320, 15'($urandom)), 4'b0001, 3'd1, t + 3));
@@ -1857,6 +1957,167 @@ module longbill_btb_tb;
             probe_bit(9'd311, 1'b0, "correction after a group of its cycle");
             probe_bit(9'd321, 1'b0, "correction after a checkpoint write of its cycle");
             probe_bit(9'd331, 1'b1, "flush with no correction");
+
+            superseded_restarts();
+        endtask
+
+        // a checkpoint at the pointer with cleared folds and path, written in the returned cycle after
+        // a redirect that clears the five buffer positions up to the pointer, so that table 0's folds
+        // match the buffer
+        function automatic int cleared_checkpoint(logic [5:0] tag, logic [8:0] pointer, int at);
+            logic [255:0] data;
+            data = '0;
+            data[255:247] = pointer;
+            void'(redirect(6'd63, checkpoint_with(pointer - 9'd5, 15'($urandom)), 4'b0000, 3'd4, at));
+            void'(push_ckpt(6'd63, checkpoint_with(pointer - 9'd1, 15'($urandom)), 4'b0000, 3'd1, at + 2, 1'b0));
+            void'(push_ckpt(tag, data, 4'($urandom), 3'd0, at + 3));
+            return at + 3;
+        endfunction
+
+        function automatic group_item_t predicted(logic [5:0] tag, int count, logic taken);
+            group_item_t group;
+            group = new_group(tag);
+            for (int lane = 0; lane < count; lane++)
+                group = with_lane(group, lane, random47(), random47(), 3'd1, taken);
+            group.pred = 4'b1111;
+            return group;
+        endfunction
+
+        // a predicted taken branch, then the block's missed taken branch
+        function automatic group_item_t missed_behind(logic [5:0] tag);
+            group_item_t group;
+            group = predicted(tag, 2, 1'b1);
+            group.kind[5:3] = 3'd2;
+            group.pred = 4'b0001;
+            return group;
+        endfunction
+
+        // block 10 from a cleared checkpoint at the pointer, in one group of four predicted taken
+        // branches and then, the given gaps apart, groups of a predicted and a missed taken branch (or
+        // of no branch at all). fetch restarts from each history, the given latency after it reaches
+        // the ports, with a marked write to tag 20 that appends count not-taken bits, and from the last
+        // history with a write to tag 30. only that last write may be stored: a group of block 41 one
+        // cycle after the first write is dropped, and four not-taken branches of block 30 must find
+        // the last group's taken branch fifth newest in table 0. an earlier restart that was stored
+        // would have put a not-taken bit there
+        task automatic restart_per_group(int gaps [$], int latencies [$], bit empty, logic [2:0] count, logic [8:0] pointer,
+                                         bit other_block, string what);
+            int ids [$];
+            int starts [$];
+            int planned [$];
+            int answers [$];
+            int other;
+            int probe;
+            int t;
+            logic [8:0] expected;
+
+            t = cleared_checkpoint(6'd10, pointer, cycle + 2) + 1;
+            starts.push_back(t);
+            ids.push_back(push_group(predicted(6'd10, 4, 1'b1), t));
+            foreach (gaps[n]) begin
+                t += gaps[n];
+                starts.push_back(t);
+                ids.push_back(push_group(empty ? new_group(6'd10) : missed_behind(6'd10), t));
+            end
+
+            // one write a cycle, so a restart due beside the one ahead follows it
+            foreach (ids[n]) begin
+                int due;
+                wait_history(ids[n]);
+                due = history_cycle[ids[n]] + latencies[n];
+                if (n > 0 && due <= planned[n - 1])
+                    due = planned[n - 1] + 1;
+                planned.push_back(due);
+                if (n == ids.size() - 1) begin
+                    answers.push_back(push_ckpt(6'd30, history_result[ids[n]], 4'($urandom), 3'd0, due));
+                end else begin
+                    answers.push_back(push_ckpt(6'd20, history_result[ids[n]], 4'b0000, count, due));
+                    if (n == 0 && other_block)
+                        other = push_group(missed(6'd41, 1'b0), due + 1);
+                end
+            end
+            probe = push_group(predicted(6'd30, 4, 1'b0), planned[planned.size() - 1] + 1);
+            run_until_idle(12);
+
+            expected = pointer + 9'd4;
+            foreach (ids[n]) begin
+                expect_accept(group_cycle(ids[n]), starts[n], $sformatf("%s: group %0d", what, n));
+                expect_accept(ckpt_cycle(answers[n]), planned[n], $sformatf("%s: restart from group %0d", what, n));
+                expect_pointer(ids[n], expected, $sformatf("%s: group %0d", what, n));
+                if (!empty)
+                    expected += 9'd2;
+            end
+            if (!empty)
+                expected -= 9'd2;
+            if (other_block)
+                expect_dropped(other, $sformatf("%s: block 41 after a superseded restart", what));
+            expect_accept(group_cycle(probe), planned[planned.size() - 1] + 1, $sformatf("%s: block 30", what));
+            expect_pointer(probe, expected + 9'd4, $sformatf("%s: block 30 from the last restart", what));
+            expect_table0(probe, 5'b10000, $sformatf("%s: block 30 from the last restart", what));
+        endtask
+
+        // a group of block 10 and a back-end flush offset cycles later, so that the group's history
+        // reaches the ports in the seven cycles after the flush and fetch ignores it. fetch restarts
+        // after the flush from a checkpoint of its own, latency cycles after it, and that write is
+        // stored although the group is within seven cycles of it. a write in the flush's own cycle
+        // (latency 0) is taken before the flush, so it answers a superseded history and is dropped,
+        // and a write in the next cycle restarts fetch
+        task automatic restart_after_flush(int offset, int latency);
+            logic [8:0] old_pointer;
+            logic [8:0] new_pointer;
+            int group_id;
+            int probe;
+            int t;
+
+            old_pointer = 9'($urandom);
+            new_pointer = 9'($urandom);
+            t = cycle + 4;
+            void'(redirect(6'd10, checkpoint_with(9'($urandom), 15'($urandom)), 4'($urandom), 3'd0, t - 3));
+            void'(push_ckpt(6'd30, checkpoint_with(old_pointer, 15'($urandom)), 4'($urandom), 3'd0, t - 1, 1'b0));
+            group_id = push_group(branches(6'd10, 4), t);
+            push_flush(t + offset, 1'b0, 9'd0, 1'b0);
+            void'(push_ckpt(6'd30, checkpoint_with(new_pointer, 15'($urandom)), 4'($urandom), 3'($urandom), t + offset + latency));
+            if (latency == 0)
+                void'(push_ckpt(6'd31, checkpoint_with(9'($urandom), 15'($urandom)), 4'($urandom), 3'($urandom), t + offset + 1));
+            probe = push_group(branches(6'd30, 4), t + offset + (latency == 0 ? 2 : latency + 1));
+            run_until_idle(12);
+            expect_accept(group_cycle(group_id), t, "group ahead of a back-end flush");
+            expect_true(history_result.exists(group_id), $sformatf("group %0d cycles ahead of a back-end flush: no history", offset));
+            expect_pointer(probe, (latency == 0 ? old_pointer : new_pointer) + 9'd4,
+                           $sformatf("restart %0d cycles after a back-end flush %0d cycles behind a group", latency, offset));
+        endtask
+
+        // a block reported in several groups, with fetch restarting after each history: two groups
+        // 3 apart with restarts 1 cycle after each history, every gap of 2 to 6 cycles against every
+        // restart latency of 1 to 3 cycles, latencies long enough that the first restart comes after
+        // the second history, a second group with no branch, three groups, and restarts after a
+        // back-end flush
+        task automatic superseded_restarts();
+            int index;
+
+            restart_per_group('{3}, '{1, 1}, 1'b0, 3'd2, 9'd100, 1'b0, "block in two groups");
+            index = 0;
+            for (int gap = 2; gap <= 6; gap++)
+                for (int first = 1; first <= 3; first++)
+                    for (int second = 1; second <= 3; second++) begin
+                        restart_per_group('{gap}, '{first, second}, 1'b0, 3'd2, 9'(120 + 13 * index), 1'b1,
+                                          $sformatf("gap %0d, restarts after %0d and %0d", gap, first, second));
+                        index++;
+                    end
+            restart_per_group('{2}, '{8, 8}, 1'b0, 3'd2, 9'd40, 1'b1, "restarts 8 cycles after histories 2 apart");
+            restart_per_group('{3}, '{10, 10}, 1'b0, 3'd4, 9'd508, 1'b1, "restarts 10 cycles after histories 3 apart");
+            restart_per_group('{6}, '{12, 12}, 1'b0, 3'd2, 9'd250, 1'b1, "restarts 12 cycles after histories 6 apart");
+            restart_per_group('{3}, '{1, 1}, 1'b1, 3'd2, 9'd300, 1'b1, "second group with no branch, restart after 1");
+            restart_per_group('{2}, '{2, 2}, 1'b1, 3'd2, 9'd310, 1'b1, "second group with no branch, restart after 2");
+            restart_per_group('{6}, '{3, 3}, 1'b1, 3'd2, 9'd320, 1'b1, "second group with no branch, restart after 3");
+            restart_per_group('{2, 2}, '{1, 1, 1}, 1'b0, 3'd2, 9'd330, 1'b1, "three groups 2 apart");
+            restart_per_group('{3, 4}, '{2, 2, 2}, 1'b0, 3'd2, 9'd350, 1'b1, "three groups 3 and 4 apart");
+            restart_per_group('{6, 6}, '{3, 3, 3}, 1'b0, 3'd2, 9'd370, 1'b1, "three groups 6 apart");
+            restart_per_group('{2, 5}, '{3, 1, 2}, 1'b0, 3'd2, 9'd390, 1'b1, "three groups 2 and 5 apart");
+            restart_per_group('{2, 3}, '{9, 9, 9}, 1'b0, 3'd2, 9'd410, 1'b1, "three groups, restarts 9 cycles after");
+            for (int offset = 0; offset <= 6; offset += 3)
+                for (int latency = 0; latency <= 3; latency++)
+                    restart_after_flush(offset, latency);
         endtask
 
         // DR-3: the same branch reported again around its first report's write; exactly one entry
@@ -2486,6 +2747,116 @@ module longbill_btb_tb;
             end
         endtask
 
+        // X, Y and Z of one set in one group are written in three consecutive cycles, Z replacing X
+        function automatic group_item_t three_of_set(logic [46:0] pc [3], logic [46:0] target [3]);
+            group_item_t group;
+            group = new_group(6'd3);
+            for (int lane = 0; lane < 3; lane++)
+                group = with_lane(group, lane, pc[lane], target[lane], 3'd1, 1'b1);
+            return group;
+        endfunction
+
+        // after a flush, X, Y and Z of one set are written in three consecutive cycles, and the bank
+        // takes no other write. 100 cycles later a lookup of X misses and decode reports X again. the
+        // record of writes holds X for the 32 cycles after its write only, so the report is allocated
+        // and X replaces Y, the older of Y and Z. three such rounds run 110 cycles apart on banks 0 to
+        // 2. then the bound on bank 3 and bank 0: a report enqueued 32 cycles after X's write is
+        // dropped and one enqueued 33 cycles after is allocated. X is written 6 cycles after its group
+        // and a report is enqueued 5 cycles after its own
+        task automatic test_record_age();
+            logic [46:0] pc [3][3];
+            logic [46:0] target [3][3];
+            logic [46:0] target_new [3];
+            int ids [12];
+            int t;
+
+            void'(push_group(config_packet(1'b0, 22'd0, 1'b0, 1'b0, 1'b1), 0));
+            run_until_idle(8);
+            t = cycle + 2;
+            for (int round = 0; round < 3; round++) begin
+                for (int lane = 0; lane < 3; lane++) begin
+                    pc[round][lane] = pc_for(bench_key, round, 100 + round, 12'h0a0 + 12'(lane));
+                    target[round][lane] = random47();
+                end
+                target_new[round] = random47();
+                ids[2 * round] = push_group(three_of_set(pc[round], target[round]), t + 110 * round);
+                void'(push_lookup(lookup_miss(pc[round][0]), t + 110 * round + 100));
+                ids[2 * round + 1] = push_group(one_branch(6'd3, pc[round][0], target_new[round], 3'd4), t + 110 * round + 106);
+            end
+            run_until_idle(12);
+            for (int round = 0; round < 3; round++) begin
+                lookup_item_t item;
+                expect_accept(group_cycle(ids[2 * round]), t + 110 * round, $sformatf("round %0d: X, Y and Z", round));
+                expect_accept(group_cycle(ids[2 * round + 1]), t + 110 * round + 106, $sformatf("round %0d: report of X", round));
+                item = lookup_hit(pc[round][0], target_new[round], 3'd4);
+                item.check_way = 1'b1;
+                item.way = 1'b1;
+                void'(push_lookup(item, 0));
+                void'(push_lookup(lookup_miss(pc[round][1]), 0));
+                item = lookup_hit(pc[round][2], target[round][2], 3'd1);
+                item.check_way = 1'b1;
+                item.way = 1'b0;
+                void'(push_lookup(item, 0));
+            end
+            run_until_idle(10);
+
+            // reports enqueued 32 and 33 cycles after X's write
+            for (int late = 0; late < 2; late++) begin
+                int bank;
+                lookup_item_t item;
+                bank = late == 0 ? 3 : 0;
+                for (int lane = 0; lane < 3; lane++) begin
+                    pc[late][lane] = pc_for(bench_key, bank, 110 + late, 12'h0a0 + 12'(lane));
+                    target[late][lane] = random47();
+                end
+                target_new[late] = random47();
+                void'(push_group(config_packet(1'b0, 22'd0, 1'b0, 1'b0, 1'b1), 0));
+                run_until_idle(8);
+                t = cycle + 2;
+                ids[6] = push_group(three_of_set(pc[late], target[late]), t);
+                ids[7] = push_group(one_branch(6'd3, pc[late][0], target_new[late], 3'd4), t + 33 + late);
+                run_until_idle(12);
+                expect_accept(group_cycle(ids[6]), t, "X, Y and Z at the bound");
+                expect_accept(group_cycle(ids[7]), t + 33 + late, $sformatf("report of X enqueued %0d cycles after its write", 32 + late));
+                if (late == 0) begin
+                    void'(push_lookup(lookup_miss(pc[late][0]), 0));
+                    void'(push_lookup(lookup_hit_way(pc[late][1], 1'b1), 0));
+                end else begin
+                    item = lookup_hit(pc[late][0], target_new[late], 3'd4);
+                    item.check_way = 1'b1;
+                    item.way = 1'b1;
+                    void'(push_lookup(item, 0));
+                    void'(push_lookup(lookup_miss(pc[late][1]), 0));
+                end
+                void'(push_lookup(lookup_hit_way(pc[late][2], 1'b0), 0));
+                run_until_idle(10);
+            end
+
+            // lookups every cycle hold bank 1's port, so X waits WAIT_LIMIT cycles and is written 14
+            // cycles after its group, the cycle in which its second report is enqueued. the entry is
+            // still queued then, so the report is dropped and X keeps way 0 and its first target
+            begin
+                logic [46:0] pc_x;
+                logic [46:0] target_x;
+                lookup_item_t item;
+                pc_x = pc_for(bench_key, 1, 120, 12'h0a4);
+                target_x = random47();
+                t = cycle + 2;
+                for (int n = 0; n < 24; n++)
+                    void'(push_lookup(lookup_of(pc_for(bench_key, 1, 130 + n, 12'h0a5)), t + n));
+                ids[8] = push_group(one_branch(6'd3, pc_x, target_x, 3'd1), t);
+                ids[9] = push_group(one_branch(6'd3, pc_x, random47(), 3'd4), t + 6 + WAIT_LIMIT - 5);
+                run_until_idle(12);
+                expect_accept(group_cycle(ids[8]), t, "X behind lookups");
+                expect_accept(group_cycle(ids[9]), t + 6 + WAIT_LIMIT - 5, "report of X enqueued in its write's cycle");
+                item = lookup_hit(pc_x, target_x, 3'd1);
+                item.check_way = 1'b1;
+                item.way = 1'b0;
+                void'(push_lookup(item, 0));
+                run_until_idle(10);
+            end
+        endtask
+
         // every set of every bank, emptied by a flush: A and B fill way 0 and way 1, C evicts way 0
         // with the replacement bit at 0, hits on B then C leave it at 1, and D evicts way 1
         task automatic sweep_sets();
@@ -2682,6 +3053,9 @@ module longbill_btb_tb;
         flush_pct = 0;
         junk = 1'b0;
         random_mode = 1'b0;
+        answer_pct = 0;
+        switch_pct = 50;
+        answer_latency = 3;
         pin_bank = -1;
         background_bank = -1;
         background_miss = 1'b0;
@@ -2706,6 +3080,11 @@ module longbill_btb_tb;
         restart_pending = 1'b0;
         chain_valid = 1'b0;
         chain_tag = '0;
+        chain_pointer = '0;
+        rebuild_cycle = -HISTORY_LATENCY - 2;
+        flush_cycle = -HISTORY_LATENCY - 2;
+        foreach (checkpoint_pointer[tag])
+            checkpoint_pointer[tag] = '0;
         rst_n = 1'b0;
         scan_en = 1'b0;
         scan_in = '0;
@@ -2761,6 +3140,7 @@ module longbill_btb_tb;
             "replace":  begin
                 bench.test_replace();
                 bench.test_both_ways();
+                bench.test_record_age();
             end
             "latency":  bench.test_latency();
             default: bench.fail($sformatf("unknown test %s", test_name));
