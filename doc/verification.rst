@@ -85,3 +85,5 @@ Known weaknesses
 - Credits and queue occupancy are checked only through ``dec_ready`` and through whether allocations land.
 - A branch held in both ways (DR-20) is checked by the returned way and target, and by the next branch of the set taking the older copy's way. The older copy itself is not visible at the ports.
 - The gate-level simulation and equivalence need the routed netlists and run only in the whole sign-off. The four-state reset simulation runs on the RTL (Sign-off scripts).
+- Under the restart rule, a group of another block is dropped for at least eight cycles after every rebuilt group, so the random runs now rebuild about 1,900 to 2,600 groups each, against 6,500 to 8,100 under the earlier rule. Coverage and the mutant scores held, but the history path is exercised less than before.
+- The bench's fetch always answers a history with that history's own ``hist_data``. A marked write whose data differs from the history it answers, apart from the pointer, is outside the rule and is not tested.
