@@ -167,7 +167,7 @@ History rebuild
      - pins
      - ``hist_*`` valid
 
-A same-edge read and write of one checkpoint address returns the old word, which gives the interface's order (group before checkpoint write) without a bypass. Every write to the global history buffer and every change to the chain and the restart flag sits in cycle *t+3*, so acceptance order holds with no cross-stage hazard. The checkpoint SRAM is written in *t+2*, a cycle before the flag it depends on is updated, so whether a group or a checkpoint write is dropped is decided in *t+2* from the flag as the cycle ahead leaves it and from whether a group arrives beside the write. Dropped events are not passed on to *t+3*. The shortest history (5) is shorter than the 8 bits that two back-to-back groups insert, so the outgoing bits of a group can be bits that the group just ahead inserted. Those bits are already in the buffer, because every group writes it at the end of the stage in which the next group reads it, so no bypass is needed. A checkpoint write wins over a rebuild's write to the same bit in one cycle, and a back-end correction wins over both, which gives the interface's order. The 512-to-1 selection of each outgoing bit is split over two cycles (19 candidates a table by the upper pointer bits, then 4 of them by the lower bits), so the read behind the checkpoint SRAM leaves about 250 ps of slack in the trial placement. The fold update for four branches is the only one-cycle loop, and it holds nothing but the start select (held result or checkpoint) and four rotate-and-XOR steps per fold.
+A same-edge read and write of one checkpoint address returns the old word, which gives the interface's order (group before checkpoint write) without a bypass. Every write to the global history buffer and every change to the chain and the restart flag sits in cycle *t+3*, so acceptance order holds with no cross-stage hazard. The checkpoint SRAM is written in *t+2*, a cycle before the flag it depends on is updated, so whether a group or a checkpoint write is dropped is decided in *t+2* from the flag as the cycle ahead leaves it and from whether a group arrives beside the write. For a marked write it also takes the groups rebuilt in the cycle ahead and the six before it (a six-bit record that a back-end flush clears) and the write's pointer against the held one, both from registers, because the held pointer is final whenever no group is rebuilt in the cycle ahead. Dropped events are not passed on to *t+3*. The shortest history (5) is shorter than the 8 bits that two back-to-back groups insert, so the outgoing bits of a group can be bits that the group just ahead inserted. Those bits are already in the buffer, because every group writes it at the end of the stage in which the next group reads it, so no bypass is needed. A checkpoint write wins over a rebuild's write to the same bit in one cycle, and a back-end correction wins over both, which gives the interface's order. The 512-to-1 selection of each outgoing bit is split over two cycles (19 candidates a table by the upper pointer bits, then 4 of them by the lower bits), so the read behind the checkpoint SRAM leaves about 250 ps of slack in the trial placement. The fold update for four branches is the only one-cycle loop, and it holds nothing but the start select (held result or checkpoint) and four rotate-and-XOR steps per fold.
 
 Memories
 --------
