@@ -13,6 +13,40 @@ dict for {name spec} $macros {
   set y [snap [expr {$depth - $macro_inset - [microns [$master getHeight]]}] $outline_grid down]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $spec orient] -exact
   dict lappend pair_spans [dict get $spec pair] $x [expr {$x + $macro_width}]
+  set macro_bottom $y
+  set macro_top [expr {$y + [microns [$master getHeight]]}]
+}
+
+# The core's M5 straps stop at the srams' halos, so beside a pair each row's rails are fed only from the last strap
+# before the halo, and the rail on the halo's lower edge only from the core below it. In rel-13 the clock buffer of
+# u_ckpt0 (a BUFx12) sat at a row's end 3.6 um past the last strap and dropped 0.717% on VDD against the 0.7%
+# allowed, so no cell sits between that strap and the halo, nor in the row under a pair.
+lassign $macro_halo halo_x halo_y
+set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
+set cap [microns [[[ord::get_db] findMaster $tap_cell] getWidth]]
+set strap_pitch 4.32
+set first_strap [expr {$core_margin + 1.08}]
+set strap_pair 0.192
+set beside_bottom [expr {$macro_bottom - $halo_y}]
+set beside_top [expr {min($macro_top + $halo_y, $depth - $core_margin)}]
+proc block_area {left bottom right top} {
+  if {$right - $left < 0.001} {
+    return
+  }
+  odb::dbBlockage_create [ord::get_db_block] [ord::microns_to_dbu $left] [ord::microns_to_dbu $bottom] \
+    [ord::microns_to_dbu $right] [ord::microns_to_dbu $top]
+  puts [format "no cell in %.3f %.3f %.3f %.3f" $left $bottom $right $top]
+}
+dict for {pair edges} $pair_spans {
+  set left [expr {[tcl::mathfunc::min {*}$edges] - $halo_x}]
+  set right [expr {[tcl::mathfunc::max {*}$edges] + $halo_x}]
+  set west_strap [expr {$first_strap + $strap_pair + floor(($left - $first_strap - $strap_pair) / $strap_pitch) * $strap_pitch}]
+  set east_strap [expr {$first_strap + ceil(($right - $first_strap) / $strap_pitch) * $strap_pitch}]
+
+  # the rows' end caps at the halo stay
+  block_area $west_strap $beside_bottom [expr {$left - $cap}] $beside_top
+  block_area [expr {$right + $cap}] $beside_bottom $east_strap $beside_top
+  block_area $left [expr {$beside_bottom - $row_height}] $right $beside_bottom
 }
 
 # The history outputs leave from the logic columns beside and between the pairs, and the checkpoint writes enter
