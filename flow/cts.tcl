@@ -41,6 +41,40 @@ proc feeding_net {net} {
   error "clock net [$net getName] has no driver"
 }
 
+# x within reach of the nearest M5 supply strap of the core grid at height y, straps over a macro or its halo left out
+proc beside_strap {x y reach} {
+  global macro_halo
+  set block [ord::get_db_block]
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend keepouts [list [expr {[microns [$box xMin]] - [lindex $macro_halo 0]}] [expr {[microns [$box xMax]] + [lindex $macro_halo 0]}] \
+        [expr {[microns [$box yMin]] - [lindex $macro_halo 1]}] [expr {[microns [$box yMax]] + [lindex $macro_halo 1]}]]
+    }
+  }
+  set best ""
+  foreach wire [[[$block findNet VDD] getSWires] getWires] {
+    if {[$wire isVia] || [[$wire getTechLayer] getName] ne "M5"} continue
+    set strap [expr {([microns [$wire xMin]] + [microns [$wire xMax]]) / 2}]
+    if {[microns [$wire yMin]] > $y || [microns [$wire yMax]] < $y} continue
+    set covered 0
+    foreach keepout $keepouts {
+      lassign $keepout left right bottom top
+      if {$strap > $left && $strap < $right && $y > $bottom && $y < $top} {
+        set covered 1
+      }
+    }
+    if {!$covered && ($best eq "" || abs($strap - $x) < abs($best - $x))} {
+      set best $strap
+    }
+  }
+  if {$best eq ""} {
+    error "no M5 supply strap at height $y"
+  }
+  return [expr {$best + max(-$reach, min($reach, $x - $best))}]
+}
+
 dict for {name pins} $sram_clocks {
   lassign [lindex $pins 0] iterm registers
   lassign [$iterm getAvgXY] found x y
@@ -53,6 +87,9 @@ dict for {name pins} $sram_clocks {
       set nearest $sink
       set location [list [microns $sink_x] [microns $sink_y]]
     }
+  }
+  if {[info exists sram_buffer_strap_reach]} {
+    lset location 0 [beside_strap {*}$location $sram_buffer_strap_reach]
   }
   set feed [feeding_net [feeding_net [$nearest getNet]]]
   set names {}

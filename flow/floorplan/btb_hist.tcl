@@ -13,56 +13,6 @@ dict for {name spec} $macros {
   set y [snap [expr {$depth - $macro_inset - [microns [$master getHeight]]}] $outline_grid down]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $spec orient] -exact
   dict lappend pair_spans [dict get $spec pair] $x [expr {$x + $macro_width}]
-  set macro_bottom $y
-  set macro_top [expr {$y + [microns [$master getHeight]]}]
-}
-
-# The core's M5 straps stop at the srams' halos, so beside a pair each row's rails are fed only from the last strap
-# before the halo, and the rail on the halo's lower edge only from the core below it. In rel-13 the clock buffer of
-# u_ckpt0 (a BUFx12) sat at a row's end 3.6 um past the last strap and dropped 0.717% on VDD against the 0.7%
-# allowed, so the rows beside a pair end at the last strap, and the row under a pair is cut at the halo's ends. Cut
-# rows rather than blockages keep the taps and end caps on rows.
-proc cut_rows_across {left right bottom top} {
-  set block [ord::get_db_block]
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    lassign [list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]] \
-      row_left row_bottom row_right row_top
-    if {$row_top <= $bottom + 0.001 || $row_bottom >= $top - 0.001 || $row_right <= $left || $row_left >= $right} {
-      continue
-    }
-    set site [$row getSite]
-    set site_width [microns [$site getWidth]]
-    set name [$row getName]
-    set orient [$row getOrient]
-    set spacing [$row getSpacing]
-    odb::dbRow_destroy $row
-    set cut_left [expr {$row_left + floor(($left - $row_left) / $site_width + 1e-6) * $site_width}]
-    set cut_right [expr {$row_left + ceil(($right - $row_left) / $site_width - 1e-6) * $site_width}]
-    foreach {from to side} [list $row_left $cut_left west $cut_right $row_right east] {
-      set sites [expr {round(($to - $from) / $site_width)}]
-      if {$sites > 0} {
-        odb::dbRow_create $block ${name}_$side $site [dbu $from] [dbu $row_bottom] $orient HORIZONTAL $sites $spacing
-      }
-    }
-  }
-  puts [format "rows cut from %.3f to %.3f between %.3f and %.3f" $left $right $bottom $top]
-}
-
-lassign $macro_halo halo_x halo_y
-set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
-set strap_pitch 4.32
-set first_strap [expr {$core_margin + 1.08}]
-set strap_pair 0.192
-set beside_bottom [expr {$macro_bottom - $halo_y}]
-set beside_top [expr {$macro_top + $halo_y}]
-dict for {pair edges} $pair_spans {
-  set left [expr {[tcl::mathfunc::min {*}$edges] - $halo_x}]
-  set right [expr {[tcl::mathfunc::max {*}$edges] + $halo_x}]
-  set west_strap [expr {$first_strap + $strap_pair + floor(($left - $first_strap - $strap_pair) / $strap_pitch) * $strap_pitch}]
-  set east_strap [expr {$first_strap + ceil(($right - $first_strap) / $strap_pitch) * $strap_pitch}]
-  cut_rows_across $west_strap $east_strap $beside_bottom $beside_top
-  cut_rows_across $left $right [expr {$beside_bottom - $row_height}] $beside_bottom
 }
 
 # The history outputs leave from the logic columns beside and between the pairs, and the checkpoint writes enter

@@ -28,3 +28,9 @@ set supply_pin_layer M6
 
 # routing
 set max_layer M6
+
+# sram clock buffers
+# The core's M5 straps stop at the srams' halos, so beside a pair each row's rails are fed from one strap only. In
+# rel-13 the clock buffer of u_ckpt0, a BUFx12 placed at its nearest register, sat 3.2 um past the last strap and
+# dropped 0.717% on VDD against the 0.7% allowed, so each sram's clock buffer goes within 1 um of a strap.
+set sram_buffer_strap_reach 1.0
