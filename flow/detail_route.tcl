@@ -16,6 +16,18 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# nets that route with the default rule in place of the tree's non-default one
+if {[info exists default_rule_nets]} {
+  foreach name $default_rule_nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net eq "NULL"} {
+      error "default_rule_nets: no net $name"
+    }
+    $net setNonDefaultRule NULL
+    puts "default rule on $name"
+  }
+}
+
 # detailed routing
 # The top sets its own number of passes, after which it is written out with the violations left, which the drc
 # check of sign-off then counts. The bank's last passes in the fourth pass took about five minutes each and left 80
