@@ -20,3 +20,8 @@ set route_threads 6
 # twice the spacing. The grade's route left one M5 spacing fault between the two nets there through its last 12
 # passes, so that short net from the pin to the root buffer routes with the default rule.
 set default_rule_nets {clk}
+
+# The grade's first routed bank had two repair buffers' nets (22 and 17 loads) at up to 163.5 ps against the 150 ps
+# limit, and A0's bank in rel-13 five pins at 151.2 ps, so its slews are repaired 35% under the limit at global
+# route, as the history partition's are.
+set slew_margin 35
