@@ -885,6 +885,50 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,836.6
      - 19,175
+   * - rel-13
+     - 929013e (RTL of d8ac349)
+     - ``btb_hist``
+     - final, SIGNOFF FAIL (ir 0.717%)
+     - not read
+     - 0
+     - not read
+     - 0
+     - 0
+     - not read
+     - not read
+   * - rel-13
+     - 929013e, floorplan of e2b90be
+     - ``btb_hist``
+     - final, SIGNOFF FAIL (27 slews, hold -22.8 ps at FF)
+     - +115.2
+     - 0
+     - -3.5 / -22.8
+     - 0
+     - 0
+     - 2,023.8
+     - 15,237
+   * - rel-13h
+     - 68f33c6
+     - ``btb_hist``
+     - final, SIGNOFF PASS
+     - +189.0
+     - 0
+     - +24.9 / +7.6
+     - 0
+     - 0
+     - 1,990.1
+     - 14,862
+   * - rel-13
+     - 929013e
+     - ``btb_bank``
+     - final, sign-off stopped after 26 checks (ir 1.017%, 5 slews at 151.2 ps)
+     - +20.9
+     - 0
+     - +17.2 / +1.2
+     - 0
+     - 1
+     - not read
+     - not read
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -914,3 +958,4 @@ Records:
 - `Sign-off figures and how the command is called <signoff_calls.rst>`_
 - `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
 - `1 GHz grade: build and release 1.1 <grade_build.rst>`_
+- `Restart rule and write record: layout runs rel-13 <restart_rule.rst>`_

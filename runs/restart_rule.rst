@@ -6,7 +6,7 @@ The third RTL change (commit d8ac349) touches the history partition and the bank
 Run
 ---
 
-rel-13 is ``make -j4 signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project's checkout at commit 929013e, with an empty build folder and the lock applied, started at 23:06 UTC. At 23:38, before any sign-off run, the clone took the reference model and bench of commits 7415198 and 9b33229, which change neither the design nor the flow. The machine had 15 cores at 2.0 GHz, and each level's detailed route took two to three times as long as in release 1.0: the history partition's first route took 53 minutes, and the bank's 3 hours, from 23:13 to about 02:45, down from 13,615 violations through 694, 155, 73, 62, 57 and 7.
+rel-13 is ``make -j4 signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project's checkout at commit 929013e, with an empty build folder and the lock applied, started at 23:06 UTC. At 23:38, before any sign-off run, the clone took the reference model and bench of commits 7415198 and 9b33229, which change neither the design nor the flow. The machine had 15 cores at 2.0 GHz, and each level's detailed route took two to three times as long as in release 1.0: the history partition's first route took 53 minutes, and the bank's 3 hours 45 minutes, from 23:13 to 02:58, down from 13,615 violations through 5,230, 4,740, 694, 155, 73, 62, 57 and 7 to 1 at the 24th pass.
 
 Floorplans
 ----------
@@ -46,3 +46,59 @@ The worst VSS drop, 0.66%, stood at the same place. The core's M5 straps are 4.3
 The second build (commits 76448f2 and e2b90be) kept every cell from the rows between the last strap and a pair's halo and from the row under each pair. With placement blockages alone, detailed placement stopped on 362 taps and end caps that it counted as off their rows (DPL-0004). With the rows cut, the build routed clean and passed IR drop (0.500%), but every cell of the partition had moved. Setup at SS fell to +115.2 ps, 27 pins were over the 150 ps slew limit at SS (worst ``u_ckpt2.u_sram/wdata_in[60]`` at 207.2 ps) and hold missed by 22.8 ps at FF on a scan hop (``hist_data[180]`` to ``hist_data[178]/SI``).
 
 The third build (commit 68f33c6, run rel-13h in a second clone, since the change reaches ``flow/cts.tcl`` and rel-13's bank was still routing) has A0's floorplan again and moves only the SRAMs' clock buffers: a level setting puts each within 1 um of the nearest core strap outside the halos. ``clkbuf_sram_u_ckpt0`` moved from 12.80 um to 11.18 um and ``clkbuf_sram_u_ckpt2`` from 64.15 um to 63.02 um; the other two already stood there.
+
+It routed clean and gave SIGNOFF PASS with 27 checks (``signoff run signoff/btb_hist.toml --record`` through make, 02:03 to 03:11 UTC):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - rel-13h
+     - Release 1.0 A0
+   * - Setup at SS / FF (ps)
+     - +189.0 / +308.3
+     - +174.2
+   * - Hold at SS / TT / FF (ps)
+     - +24.9 / +14.0 / +7.6
+     - +24.5 / not read / +5.9
+   * - Setup in ``shift`` at SS (ns)
+     - +6.74
+     - not read
+   * - Static IR drop, VDD / VSS
+     - 0.682% / 0.47%
+     - 0.550%
+   * - Placed cells
+     - 14,862
+     - 14,957
+   * - Cell area (um2)
+     - 1,990.1
+     - 1,997.0
+   * - Power on the workload (mW), leakage
+     - 28.69, 0.534
+     - 28.07, 0.533
+
+The worst VDD drop is now 0.682% at ``clkbuf_3_5_0_clk_regs`` (73.87, 10.80), a clock buffer in the row under pair 1's halo, whose upper rail the SRAM grid leaves without M5 vias. That is 0.018 points from the limit, and it is the weakness that the bank showed (below).
+
+Bank
+----
+
+The bank's A0 (rel-13, commit 929013e) routed with one violation left, the M5 spacing fault between ``clk`` and ``lkp_set[1]`` at the bank's clock pin that the 1 GHz grade had met (the pins stand 24 nm apart and the tree's rule on the clock port's net asks for 48 nm). Its sign-off run was stopped after 26 of its checks had run, when the session's runs were stopped. Setup, hold, routing, drc, lvs, bench, equivalence, gate-level simulation and mutants passed: setup +20.9 ps at SS, hold +17.2 ps at SS and +1.2 ps at FF. Two checks failed:
+
+.. code-block:: none
+
+   FAIL  electrical   11 of 13 items passed, 186 s
+           fail slew/func/SS: 5 pins over; worst place2457/A 0.1512 ns (at most 0.15), _20403_/A2 0.1512 ns (at most 0.15)
+   FAIL  ir           1 of 2 items passed, 761 s
+           fail drop/VDD: 1.0166 % (at most 0.7), 7.12 mV at recent_set[10]$_DFF_P_ (1.161, 6.48)
+
+The drop stands in the row under way 0's halo (the rail at 6.48 um), as in the grade's first bank, and the slews are 1.2 ps over. The grade's patches 65 and 70 fixed all three there (runs record 1 GHz grade, rel-12-b), so they are now part of the flow for A0 and B0 (commits cec1cd0 and 7c78de9): the clock port's net routes with the default rule, no cell sits in the row under a way's halo, and the bank's slews are repaired 35% under the limit at global route. The bank's placement at 7c78de9 legalizes with no cell off its row. The bank has not been routed with them on the new RTL.
+
+Top and B0
+----------
+
+The top's first route (against the partitions' global-route views) was stopped when the history partition was rebuilt, and B0's history ECO, started on the first history build, was stopped too. B0's bank ECO, started on the failing A0 bank, was stopped in its first route. So neither the top nor any level of B0 has a layout on the new RTL, and the project's own scripts, which need every level, have not run.
+
+Next
+----
+
+``make -j4 signoff SIGNOFF_FLAGS=--record`` at the commit that holds these fixes, in a clean clone. At this machine's speed the bank's detailed route alone takes almost four hours, and release 1.0's whole run took 6 hours 39 minutes on a faster one, so the partitions' B0 and the top may need runs of their own on a kept build folder.
