@@ -102,3 +102,10 @@ Next
 ----
 
 ``make -j4 signoff SIGNOFF_FLAGS=--record`` at the commit that holds these fixes, in a clean clone. At this machine's speed the bank's detailed route alone takes almost four hours, and release 1.0's whole run took 6 hours 39 minutes on a faster one, so the partitions' B0 and the top may need runs of their own on a kept build folder.
+
+Picture
+-------
+
+.. image:: pictures/rel13h_btb_hist_6_final.png
+
+The history partition of rel-13h after its final stage (``flow/picture.tcl`` on ``6_final``): the checkpoint SRAM pairs with their halos in the north half and the routed standard cells around them.
