@@ -57,8 +57,8 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x64.lib" }
 start = "build/btb_hist/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
-# 3% of the A0 layout's 14,957 placed cells (its sign-off figure placed_cells, without fill, decap, taps or SRAMs)
+# 3% of the A0 layout's 14,862 placed cells (rel-13h) (its sign-off figure placed_cells, without fill, decap, taps or SRAMs)
 [[goal]]
 figure = "cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 448
+max = 445
