@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 6 minutes (337 s) from a clean clone of commit b748e5f with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took about 17 minutes from a clean clone of commit 7c78de9, on 15 cores shared with a layout run, with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
