@@ -96,7 +96,17 @@ The drop stands in the row under way 0's halo (the rail at 6.48 um), as in the g
 Top and B0
 ----------
 
-The top's first route (against the partitions' global-route views) was stopped when the history partition was rebuilt, and B0's history ECO, started on the first history build, was stopped too. B0's bank ECO, started on the failing A0 bank, was stopped in its first route. So neither the top nor any level of B0 has a layout on the new RTL, and the project's own scripts, which need every level, have not run.
+The top's first route (against the partitions' global-route views) was stopped when the history partition was rebuilt, and B0's history ECO, started on the first history build, was stopped too. B0's bank ECO, started on the failing A0 bank, was stopped in its first route.
+
+B0's ECO on rel-13h's history partition (``make build/signoff/btb_hist_b0.done``, with ``signoff/btb_hist_b0.toml`` of the commit after 7c78de9, whose budget is 3% of the new A0 layout) ran from 03:21 UTC and was still in its third round's route when the session's runs were stopped at 04:31. Its ECO's own reports on the estimated routed wires, against B0's 10 ps of hold uncertainty:
+
+.. code-block:: none
+
+   b0 cells, eco, round 1: 38 added, 226 resized (167 threshold swaps), 32 moved, 0 removed; against A0 70 added or moved against 445 (3% of 14866)
+   hold repaired: slow setup 160.2 hold 20.0, typical setup 234.4 hold 9.1, fast setup 275.8 hold 2.7, setup tns 0.0 ps
+   b0 cells, eco, round 3: 0 added, 3 resized (0 threshold swaps), 1 moved, 0 removed; against A0 78 added or moved against 445 (3% of 14866)
+
+Its first two routes ended without a violation. It has no sign-off run. So neither the top nor any level of B0 has a signed-off layout on the new RTL, and the project's own scripts, which need every level, have not run.
 
 Next
 ----
