@@ -666,8 +666,9 @@ if {$step eq "route"} {
     close $handle
   }
 
-  # the top routes at its own thread count (flow/routing), as its A0 route did
-  set_thread_count [expr {$level in $partitions ? $threads : $route_threads}]
+  # each level routes at its own thread count (flow/routing), as its A0 route did; at four threads, one round of the
+  # bank's route took 56 to 72 minutes
+  set_thread_count $route_threads
   # The router stops once no violation is left. With the top's 8 passes of its A0 ECO, B0's second round at the top
   # still had 9 violations after the sixth.
   detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 -droute_end_iter 64 -verbose 1

@@ -13,7 +13,9 @@ set clock_min_layer M4
 # enqueue paths into the write queue, so the bank's margin covers the 34 ps that the routed wires took.
 set setup_margin 50
 
-set route_threads 6
+# The bank's detailed route is the flow's longest step: 3 h 40 min at 6 threads on 15 cores at 2.0 GHz (rel-13),
+# about 4.7 cores busy, with the other levels' routes beside it for its first hour only.
+set route_threads 10
 
 # A0's route in rel-13 left the same fault after ten passes.
 # The clock pin stands 24 nm from the pin lkp_set[1] on M5, and the tree's rule on the clock port's net asks for
