@@ -57,8 +57,8 @@ lib = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_64x64.lib" }
 start = "build/btb_bank/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic"]
 
-# 3% of the A0 layout's 18,487 placed cells (its sign-off figure placed_cells, without fill, decap, taps or SRAMs)
+# 3% of the A0 layout's 18,731 placed cells (rel-14) (its sign-off figure placed_cells, without fill, decap, taps or SRAMs)
 [[goal]]
 figure = "cells_added_or_moved"
 value = "cells_added + cells_moved"
-max = 554
+max = 561
