@@ -570,8 +570,59 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 set_thread_count $route_threads
-detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 -droute_end_iter $eco_route_passes \
-  -verbose 1
+# The route can stop with DRT-1231 (a pin without an access point) on a register's scan or enable pin whose net the
+# ECO did not touch (rel-14: ckpt_data[176]/SE, 26 minutes in; the 1 GHz grade's top met it twice, on other pins). The
+# error names only its code, and the router's message with the pin goes to the session's log, which make writes to
+# build/LEVEL/logs (flow/route.mk). The net on that pin loses its wires and the route starts again, up to five times;
+# after a sixth stop, or when no pin can be read, every signal net loses its wires and the whole level is routed from
+# the guides, in the passes of its first route.
+set passes $eco_route_passes
+set all_open 0
+set session_log build/$level/logs/6_3_eco_apply.log
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 \
+    -droute_end_iter $passes -verbose 1} message]} {
+    break
+  }
+  if {[string first DRT-1231 $message] < 0} {
+    error $message
+  }
+  if {$all_open} {
+    error "the ECO's detailed route stopped on DRT-1231 after every signal net had lost its wires"
+  }
+  flush stdout
+  set name ""
+  if {[file readable $session_log]} {
+    set handle [open $session_log]
+    foreach line [split [read $handle] \n] {
+      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name
+    }
+    close $handle
+  }
+  set net NULL
+  if {$name ne "" && $attempt < 6} {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 $split-1]]
+    if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $name $split+1 end]]] ne "NULL"} {
+      set net [$iterm getNet]
+    }
+  }
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    puts "eco route, attempt $attempt: stopped on $name, net [$net getName] opened"
+    continue
+  }
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
+  }
+  set passes $route_passes
+  set all_open 1
+  puts "eco route, attempt $attempt: stopped on DRT-1231 (pin '$name'), wires of $destroyed nets removed"
+}
 set drc_count [detailed_route_num_drvs]
 puts "eco drc_violations $drc_count"
 if {![design_is_routed]} {
