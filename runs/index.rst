@@ -929,6 +929,61 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 1
      - not read
      - not read
+   * - rel-14
+     - 0185b10
+     - ``btb_hist``
+     - final, SIGNOFF PASS (rel-13h's figures to the digit)
+     - +189.0
+     - 0
+     - +24.9 / +7.6
+     - 0
+     - 0
+     - 1,990.1
+     - 14,862
+   * - rel-14
+     - 0185b10
+     - ``btb_hist`` B0
+     - final, SIGNOFF FAIL (ir 0.701%)
+     - +156.2
+     - 0
+     - +19.8 / +2.6
+     - 0
+     - 0
+     - 2,001.0
+     - 14,906
+   * - rel-14
+     - 0185b10
+     - ``btb_bank``
+     - final, SIGNOFF FAIL (hold -1.0 ps at FF on one scan hop)
+     - +38.3
+     - 0
+     - +13.2 / -1.0
+     - 0
+     - 0
+     - 2,787.2
+     - 18,731
+   * - rel-14
+     - 0185b10
+     - ``longbill_btb``
+     - ECO route stopped on DRT-1231
+     - not read
+     - not read
+     - -2.3 at FF before the ECO (flat check)
+     - 0
+     - 0 before the ECO
+     - not read
+     - not read
+   * - rel-14h
+     - bddef82
+     - ``btb_hist``
+     - detailed route, 12 violations after 13 passes, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - 12
+     - not read
+     - not read
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -958,4 +1013,4 @@ Records:
 - `Sign-off figures and how the command is called <signoff_calls.rst>`_
 - `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
 - `1 GHz grade: build and release 1.1 <grade_build.rst>`_
-- `Restart rule and write record: layout runs rel-13 <restart_rule.rst>`_
+- `Restart rule and write record: layout runs rel-13 and rel-14 <restart_rule.rst>`_

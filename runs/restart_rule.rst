@@ -1,5 +1,5 @@
-Restart rule and write record: layout runs rel-13
-==================================================
+Restart rule and write record: layout runs rel-13 and rel-14
+=============================================================
 
 The third RTL change (commit d8ac349) touches the history partition and the bank. ``hist_chain`` drops a marked checkpoint write that answers a superseded history, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). It adds six flops and a 9-bit compare to the chain, and four 5-bit counters to the record. The top's RTL is unchanged. The floorplan step now measures the starting utilization on the netlist that placement starts from, and both partitions keep A0's outlines (commit 929013e).
 
@@ -93,8 +93,8 @@ The bank's A0 (rel-13, commit 929013e) routed with one violation left, the M5 sp
 
 The drop stands in the row under way 0's halo (the rail at 6.48 um), as in the grade's first bank, and the slews are 1.2 ps over. The grade's patches 65 and 70 fixed all three there (runs record 1 GHz grade, rel-12-b), so they are now part of the flow for A0 and B0 (commits cec1cd0 and 7c78de9): the clock port's net routes with the default rule, no cell sits in the row under a way's halo, and the bank's slews are repaired 35% under the limit at global route. The bank's placement at 7c78de9 legalizes with no cell off its row. The bank has not been routed with them on the new RTL.
 
-Top and B0
-----------
+Top and B0 in rel-13
+--------------------
 
 The top's first route (against the partitions' global-route views) was stopped when the history partition was rebuilt, and B0's history ECO, started on the first history build, was stopped too. B0's bank ECO, started on the failing A0 bank, was stopped in its first route.
 
@@ -106,12 +106,49 @@ B0's ECO on rel-13h's history partition (``make build/signoff/btb_hist_b0.done``
    hold repaired: slow setup 160.2 hold 20.0, typical setup 234.4 hold 9.1, fast setup 275.8 hold 2.7, setup tns 0.0 ps
    b0 cells, eco, round 3: 0 added, 3 resized (0 threshold swaps), 1 moved, 0 removed; against A0 78 added or moved against 445 (3% of 14866)
 
-Its first two routes ended without a violation. It has no sign-off run. So neither the top nor any level of B0 has a signed-off layout on the new RTL, and the project's own scripts, which need every level, have not run.
+Its first two routes ended without a violation. It has no sign-off run; rel-14 below ran the same ECO to a sign-off.
 
-Next
-----
+rel-14
+------
 
-``make -j4 signoff SIGNOFF_FLAGS=--record`` at the commit that holds these fixes, in a clean clone. At this machine's speed the bank's detailed route alone takes almost four hours, and release 1.0's whole run took 6 hours 39 minutes on a faster one, so the partitions' B0 and the top may need runs of their own on a kept build folder.
+rel-14 is ``make -j4 signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project's checkout at commit 0185b10 (the bank's fixes of cec1cd0 and 7c78de9, and the bank's detailed route at 10 threads), with an empty build folder and the lock applied, started at 04:45 UTC. Before the bank's B0 sign-off could start, the clone took ``signoff/btb_bank_b0.toml`` of commit 681591a, whose budget is 3% of this run's A0 bank (561). The session's runs were stopped at about 10:45 UTC, with the bank's B0 route and the top's ECO unfinished.
+
+History partition. Its stages gave rel-13h's figures to the digit (setup +189.0 ps at SS, hold +7.6 ps at FF, 1,990.1 um2, 14,862 placed cells); its route took 8 passes (8,930, 2,325, 1,894, 96, 15, 3, 3, 0) and its sign-off passed 27 checks. B0's ECO added or moved 78 cells against 445, routed clean, and failed its sign-off on IR drop alone (28 checks passed):
+
+.. code-block:: none
+
+   FAIL  ir           1 of 2 items passed, 395 s
+           fail drop/VDD: 0.701 % (at most 0.7), 4.91 mV at clkbuf_3_5_0_clk_regs (73.872, 10.8)
+
+That is A0's worst point, the clock buffer in the row under pair 1's halo, 0.019 points worse with B0's cells beside it. B0's other figures: setup +156.2 ps at SS, hold +19.8 / +8.9 / +2.6 ps at SS / TT / FF, 2,001.0 um2, 14,906 placed cells, 28.72 mW.
+
+Bank. Detailed routing took 3 hours 47 minutes at 10 threads (04:52 to 08:43), with the other levels' routes and B0's history ECO beside it for most of that: 13,881, 5,759, 5,749, 944, 228, 87, 45, 38, 19, 19, 9, 9 and 0 violations. The clock pin's spacing fault of rel-13 is gone. The sign-off run failed on hold alone (26 checks passed):
+
+.. code-block:: none
+
+   FAIL  slack        34 of 36 items passed, 355 s
+           fail hold/func/FF: -0.001 ns (at least 0), rsp_target[16]$_SDFF_PN0_/QN to u_write_queue.entry_word[1637]$_DFF_P_/SI; 1 of 6287 endpoints miss, by 0.001 ns in all
+           fail hold/shift/FF: -0.001 ns (at least 0), rsp_target[16]$_SDFF_PN0_/QN to u_write_queue.entry_word[1637]$_DFF_P_/SI; 1 of 6287 endpoints miss, by 0.001 ns in all
+
+The miss is a scan hop with no cell between the two flops. The capturing flop's clock passes a write-queue entry's clock gate and arrives 19 ps after the launching flop's. Global route repairs the bank's hold to a 6 ps margin, and the routed ECO swaps thresholds for setup only, so a hop that routing brings under zero stays. The 1 GHz grade's bank met the same kind of miss after the same floorplan change (runs record 1 GHz grade: build and release 1.1, rel-12-b: -4.9 ps at FF). IR drop, at 0.413% (2.89 mV), and every slew now pass. Other figures: setup +38.3 ps at SS, hold +13.2 / +3.5 ps at SS / TT, 2,787.2 um2, 18,731 placed cells, 13.47 mW on the workload (0.285 mW leakage), clock transition 34.0 ps.
+
+B0's bank ECO (round 1: 234 added, 363 resized of which 321 threshold swaps, 21 moved; 255 added or moved against 561; its own estimate of hold 13.1 / 6.1 / 2.0 ps at SS / TT / FF) was in its first route, 5,365 violations after a first pass of 40 minutes, when the runs were stopped.
+
+Top. Its detailed route against the partitions' global-route views ended clean after 10 passes (05:06 to 07:25). Its ECO read the flat check on the partitions' final netlists (port registers of ``u_bank1`` and ``u_bank2`` 31.6 and 33.6 ps from the top's mean against 30, hold -2.3 ps at FF: the figures that the ECO corrects), and its route then stopped 26 minutes in on ``[ERROR DRT-1231] Pin ckpt_data\[176\]$_DFF_P_/SE does not have access point``, a pin whose net the ECO had not touched. Commit 552c58f makes the ECO's route open that pin's net and start again (up to five times, then every signal net from the guides); it has not been run. The top has no final database, and no level of B0 but the history partition has a sign-off run.
+
+rel-14h
+-------
+
+To move the history partition's worst drop away from the limit, commit 0f18c62 keeps every cell out of the row under each SRAM pair's halo, as the bank does under its ways, and commit bddef82 cuts such a blockage at each tap under it (without the cut, detailed placement stopped on DPL-0004 at two taps in that row; the bank's floorplan database is unchanged, byte for byte). rel-14h is ``make -j2 build/signoff/btb_hist.done build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record`` in a second fresh clone at bddef82, started at 08:23 UTC. Placement and global route passed with no overflow, but detailed routing was slower than rel-14's: 9,279, 2,796, 2,538, 431, 243, 150, 138, 95, 65, 65, 35, 12 and 12 violations after 13 passes, where rel-14's route was clean after 8. It was still routing when the runs were stopped, so the new floorplan has no sign-off run.
+
+Misses and open work
+--------------------
+
+- ``btb_bank`` A0: hold -1.0 ps at FF (func and shift), one scan hop. It needs a hold step in the routed ECO with an incremental route, as B0's rounds have, or a larger hold margin at the bank's global route; neither has been run.
+- ``btb_hist`` B0: IR drop 0.701% against 0.7% (rel-14). The floorplan of bddef82 targets it; its route did not finish in rel-14h.
+- ``longbill_btb``: no final database. It must be built again on the history partition that is kept, since the top's floorplan reads the partitions' placed views, with the ECO route of 552c58f.
+- B0 of the bank and the top, and the project's own scripts (which read every level of a revision), have not run on this RTL.
+- Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
 
 Picture
 -------

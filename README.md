@@ -10,23 +10,23 @@ The picture is the top after its routed ECO in the eighth full pass, on the RTL 
 
 The RTL was frozen at commit e3aa936 and changed three times since, each time for a reason that a report or a failing test gave (specification, RTL freeze). The third change, commit d8ac349, mends two faults of the function in the history partition and the bank: a marked checkpoint write that answers a superseded history is now dropped whole, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). The top's RTL is unchanged. The bench, coverage and mutant runs pass on it at every level (doc/verification.rst).
 
-Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done. Run rel-13 ([runs/restart_rule.rst](runs/restart_rule.rst)), `make -j4 signoff SIGNOFF_FLAGS=--record` in a clean clone, built the partitions' A0 layouts, and the A0 column gives what it measured. The history partition, built again at commit 68f33c6 with its SRAMs' clock buffers beside a strap (run rel-13h), gives SIGNOFF PASS. The bank failed on IR drop and five slews, and the fixes for both, and for a router fault at its clock pin, came into the flow afterwards (commits cec1cd0 and 7c78de9) without a routed run. Those two commits also change `flow/detail_route.tcl`, which the history partition reads, in a step that only the bank's setting turns on. The top and revision B0 have not yet been built on this RTL, and the project's own scripts, which read every level, have not run on it. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-14, `make -j4 signoff SIGNOFF_FLAGS=--record` in a clean clone at commit 0185b10, gives the A0 and B0 columns: the history partition's A0 gives SIGNOFF PASS (27 checks), its B0 fails on IR drop alone (0.701% against 0.7%), and the bank's A0 fails on hold alone (-1.0 ps at FF on one scan hop); the bank's B0 and the top's ECO were unfinished when the runs stopped, the top's ECO route having stopped on a router error (DRT-1231) that commit 552c58f handles but has not yet run. Commits 0f18c62 and bddef82 keep cells out of the row under each SRAM pair of the history partition, where both its A0 and B0 drop most; their build (rel-14h) was still routing (12 violations after 13 passes), so the history columns are of the floorplan before them. The project's own scripts, which read every level, have not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
-| Target | Specification | A0 on the RTL of d8ac349 (rel-13) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
+| Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-14) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +189.0 ps (rel-13h); bank +20.9 ps (rel-13, before the bank's flow fixes); top not built | history +174.2 / +173.6 ps, bank +11.0 / +9.9 ps, top +149.5 / +149.1 ps, TNS 0 |
-| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history +24.9 / +7.6 ps; bank +17.2 / +1.2 ps | A0 history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps |
-| Port registers against the top's mean | within 30 ps (flat) | not run (no top) | 23.5 / 24.3 ps at SS (own script) |
-| Max transition, data | 150 ps (A0), 110 ps (B0) | history none over 150 ps; bank 5 pins at 151.2 ps (fail) | none over the limit at any level |
+| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +189.0 / +156.2 ps; bank +38.3 ps / not finished; top not finished | history +174.2 / +173.6 ps, bank +11.0 / +9.9 ps, top +149.5 / +149.1 ps, TNS 0 |
+| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history A0 +24.9 / +7.6 ps, B0 +19.8 / +2.6 ps; bank A0 +13.2 / -1.0 ps (fail, one scan hop) | A0 history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps |
+| Port registers against the top's mean | within 30 ps (flat) | not run (no final top; before the top's ECO 20.7 to 33.6 ps, the figures that the ECO corrects) | 23.5 / 24.3 ps at SS (own script) |
+| Max transition, data | 150 ps (A0), 110 ps (B0) | none over the limit in the history partition (A0, B0) or the bank (A0) | none over the limit at any level |
 | Max transition, clock | 90 ps | not run (own script needs every level) | 84.2, 45.2 and 63.5 ps (A0, own script) |
 | SLVT share, hold buffers | at most 32%, under 8% of cell area | not run (own script needs every level) | A0: SLVT 0 to 0.03%, hold 2.26%, 3.31%, 7.71% |
 | Starting utilization | bank 52%, history 46% | 57.8%, 49.4% of the scanned netlist: misses, in the pending list | 51.9%, 45.5%, of the synthesized area without scan flops |
-| Static IR drop | 2.5% in all (0.7% partition, 1.8% top) | history 0.682%; bank 1.017% in the row under a way's halo (fail) | history 0.550%, bank 0.474%, top 1.307% (A0) |
+| Static IR drop | 2.5% in all (0.7% partition, 1.8% top) | history 0.682% / 0.701% (B0 fails, in the row under an SRAM pair); bank 0.413% (A0) | history 0.550%, bank 0.474%, top 1.307% (A0) |
 | Lookup latency | at most 6 cycles | exactly 5 (bench `test=latency`) | exactly 5 |
 | Lookups, allocations, rebuilt branches per kcycle | 1,000, 3,000, 4,000 | 1,000, 3,000, 4,000 (bench `test=workload`) | 1,000, 3,000, 4,000 |
-| Placed cells | about 105,000 | history 14,862; bank not read (its sign-off run was stopped) | about 105,400 (A0) |
-| Detailed routing | no violations | history none; bank one router fault at its clock pin, not flagged by sign-off's deck | none at any level |
-| Sign-off | SIGNOFF PASS at every level | `btb_hist` SIGNOFF PASS, 27 checks (rel-13h, commit 68f33c6); `btb_bank` failed on ir and electrical (rel-13, commit 929013e); top and B0 not run | SIGNOFF PASS with the release bars at all six levels |
+| Placed cells | about 105,000 | history 14,862 / 14,906; bank 18,731 (A0); top not finished | about 105,400 (A0) |
+| Detailed routing | no violations | none in the history partition (A0, B0) and the bank (A0); the top's ECO route stopped on DRT-1231 | none at any level |
+| Sign-off | SIGNOFF PASS at every level | `btb_hist` A0 SIGNOFF PASS (27 checks), B0 FAIL on ir; `btb_bank` A0 FAIL on slack (hold); top A0, bank and top B0 not reached | SIGNOFF PASS with the release bars at all six levels |
 
 Release 1.0 is commit 864a50b, run against the lock as it stood at that commit. A0's and B0's build inputs have changed since then, so `make release-inputs`, which compares them with that commit, now fails by design. The 1 GHz grade (release 1.1) is deferred; its runs were of the RTL before d8ac349 ([runs/grade_build.rst](runs/grade_build.rst)), and `make test` still runs its bench and early runs.
 
@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took about 17 minutes from a clean clone of commit 7c78de9, on 15 cores shared with a layout run, with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took about 23 minutes from a clean clone of commit bddef82, on 15 cores shared with four layout runs, with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
