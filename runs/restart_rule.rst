@@ -156,3 +156,7 @@ Picture
 .. image:: pictures/rel13h_btb_hist_6_final.png
 
 The history partition of rel-13h after its final stage (``flow/picture.tcl`` on ``6_final``): the checkpoint SRAM pairs with their halos in the north half and the routed standard cells around them.
+
+The bank of run rel-14 (A0, final database), rendered by ``flow/picture.tcl`` as ``make pictures PICTURE_STAGE=6_final`` does, scaled to 600 pixels: its two ways at the west and east edges, the clock pin at the north face's middle, and the blocked row under each way's halo below it.
+
+.. image:: pictures/rel14_btb_bank_6_final.png
