@@ -976,12 +976,12 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
    * - rel-14h
      - bddef82
      - ``btb_hist``
-     - detailed route, 12 violations after 13 passes, stopped
+     - detailed route, clean after 14 passes; no sign-off run
      - not read
      - not read
      - not read
      - 0
-     - 12
+     - 0
      - not read
      - not read
 

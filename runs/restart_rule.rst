@@ -139,13 +139,13 @@ Top. Its detailed route against the partitions' global-route views ended clean a
 rel-14h
 -------
 
-To move the history partition's worst drop away from the limit, commit 0f18c62 keeps every cell out of the row under each SRAM pair's halo, as the bank does under its ways, and commit bddef82 cuts such a blockage at each tap under it (without the cut, detailed placement stopped on DPL-0004 at two taps in that row; the bank's floorplan database is unchanged, byte for byte). rel-14h is ``make -j2 build/signoff/btb_hist.done build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record`` in a second fresh clone at bddef82, started at 08:23 UTC. Placement and global route passed with no overflow, but detailed routing was slower than rel-14's: 9,279, 2,796, 2,538, 431, 243, 150, 138, 95, 65, 65, 35, 12 and 12 violations after 13 passes, where rel-14's route was clean after 8. It was still routing when the runs were stopped, so the new floorplan has no sign-off run.
+To move the history partition's worst drop away from the limit, commit 0f18c62 keeps every cell out of the row under each SRAM pair's halo, as the bank does under its ways, and commit bddef82 cuts such a blockage at each tap under it (without the cut, detailed placement stopped on DPL-0004 at two taps in that row; the bank's floorplan database is unchanged, byte for byte). rel-14h is ``make -j2 build/signoff/btb_hist.done build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record`` in a second fresh clone at bddef82, started at 08:23 UTC. Placement and global route passed with no overflow, but detailed routing was slower than rel-14's: 9,279, 2,796, 2,538, 431, 243, 150, 138, 95, 65, 65, 35, 12, 12 and 0 violations, clean after 14 passes where rel-14's route was clean after 8. Its ECO, final stage and sign-off had not run when the runs were stopped, so the new floorplan has no sign-off run.
 
 Misses and open work
 --------------------
 
 - ``btb_bank`` A0: hold -1.0 ps at FF (func and shift), one scan hop. It needs a hold step in the routed ECO with an incremental route, as B0's rounds have, or a larger hold margin at the bank's global route; neither has been run.
-- ``btb_hist`` B0: IR drop 0.701% against 0.7% (rel-14). The floorplan of bddef82 targets it; its route did not finish in rel-14h.
+- ``btb_hist`` B0: IR drop 0.701% against 0.7% (rel-14). The floorplan of bddef82 targets it; rel-14h routed it clean but had no sign-off run.
 - ``longbill_btb``: no final database. It must be built again on the history partition that is kept, since the top's floorplan reads the partitions' placed views, with the ECO route of 552c58f.
 - B0 of the bank and the top, and the project's own scripts (which read every level of a revision), have not run on this RTL.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).

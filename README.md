@@ -10,7 +10,7 @@ The picture is the top after its routed ECO in the eighth full pass, on the RTL 
 
 The RTL was frozen at commit e3aa936 and changed three times since, each time for a reason that a report or a failing test gave (specification, RTL freeze). The third change, commit d8ac349, mends two faults of the function in the history partition and the bank: a marked checkpoint write that answers a superseded history is now dropped whole, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). The top's RTL is unchanged. The bench, coverage and mutant runs pass on it at every level (doc/verification.rst).
 
-Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-14, `make -j4 signoff SIGNOFF_FLAGS=--record` in a clean clone at commit 0185b10, gives the A0 and B0 columns: the history partition's A0 gives SIGNOFF PASS (27 checks), its B0 fails on IR drop alone (0.701% against 0.7%), and the bank's A0 fails on hold alone (-1.0 ps at FF on one scan hop); the bank's B0 and the top's ECO were unfinished when the runs stopped, the top's ECO route having stopped on a router error (DRT-1231) that commit 552c58f handles but has not yet run. Commits 0f18c62 and bddef82 keep cells out of the row under each SRAM pair of the history partition, where both its A0 and B0 drop most; their build (rel-14h) was still routing (12 violations after 13 passes), so the history columns are of the floorplan before them. The project's own scripts, which read every level, have not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-14, `make -j4 signoff SIGNOFF_FLAGS=--record` in a clean clone at commit 0185b10, gives the A0 and B0 columns: the history partition's A0 gives SIGNOFF PASS (27 checks), its B0 fails on IR drop alone (0.701% against 0.7%), and the bank's A0 fails on hold alone (-1.0 ps at FF on one scan hop); the bank's B0 and the top's ECO were unfinished when the runs stopped, the top's ECO route having stopped on a router error (DRT-1231) that commit 552c58f handles but has not yet run. Commits 0f18c62 and bddef82 keep cells out of the row under each SRAM pair of the history partition, where both its A0 and B0 drop most; their build (rel-14h) routed clean after 14 passes but had no sign-off run, so the history columns are of the floorplan before them. The project's own scripts, which read every level, have not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
 | Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-14) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
 |---|---|---|---|
