@@ -13,18 +13,6 @@ dict for {name spec} $macros {
   set y [snap [expr {$depth - $macro_inset - [microns [$master getHeight]]}] $outline_grid down]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation [dict get $spec orient] -exact
   dict lappend pair_spans [dict get $spec pair] $x [expr {$x + $macro_width}]
-
-  # The row under the pair's halo has its upper rail on the halo's edge, where the SRAMs' grid stops the core's M5
-  # straps, so along the pair that rail is fed only from the core beyond it. A0 (rel-13h) dropped 0.682% on VDD at a
-  # clock buffer in that row under pair 1, and B0's ECO beside it 0.701% against the 0.7% allowed, so no cell sits in
-  # that row under a pair, as in the bank.
-  set halo_x [lindex $macro_halo 0]
-  set row_height [microns [[[lindex [[ord::get_db_block] getRows] 0] getSite] getHeight]]
-  set starved_top [expr {$y - [lindex $macro_halo 1]}]
-  odb::dbBlockage_create [ord::get_db_block] \
-    [ord::microns_to_dbu [expr {$x - $halo_x}]] [ord::microns_to_dbu [expr {$starved_top - $row_height}]] \
-    [ord::microns_to_dbu [expr {$x + $macro_width + $halo_x}]] [ord::microns_to_dbu $starved_top]
-  puts "no cell in the row under [$inst getName]: [format %.3f [expr {$starved_top - $row_height}]] to [format %.3f $starved_top]"
 }
 
 # The history outputs leave from the logic columns beside and between the pairs, and the checkpoint writes enter
