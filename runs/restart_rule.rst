@@ -1,5 +1,5 @@
-Restart rule and write record: layout runs rel-13 and rel-14
-=============================================================
+Restart rule and write record: layout runs rel-13 to rel-15
+============================================================
 
 The third RTL change (commit d8ac349) touches the history partition and the bank. ``hist_chain`` drops a marked checkpoint write that answers a superseded history, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). It adds six flops and a 9-bit compare to the chain, and four 5-bit counters to the record. The top's RTL is unchanged. The floorplan step now measures the starting utilization on the netlist that placement starts from, and both partitions keep A0's outlines (commit 929013e).
 
@@ -139,13 +139,38 @@ Top. Its detailed route against the partitions' global-route views ended clean a
 rel-14h
 -------
 
-To move the history partition's worst drop away from the limit, commit 0f18c62 keeps every cell out of the row under each SRAM pair's halo, as the bank does under its ways, and commit bddef82 cuts such a blockage at each tap under it (without the cut, detailed placement stopped on DPL-0004 at two taps in that row; the bank's floorplan database is unchanged, byte for byte). rel-14h is ``make -j2 build/signoff/btb_hist.done build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record`` in a second fresh clone at bddef82, started at 08:23 UTC. Placement and global route passed with no overflow, but detailed routing was slower than rel-14's: 9,279, 2,796, 2,538, 431, 243, 150, 138, 95, 65, 65, 35, 12, 12 and 0 violations, clean after 14 passes where rel-14's route was clean after 8. Its ECO, final stage and sign-off had not run when the runs were stopped, so the new floorplan has no sign-off run.
+To move the history partition's worst drop away from the limit, commit 0f18c62 keeps every cell out of the row under each SRAM pair's halo, as the bank does under its ways, and commit bddef82 cuts such a blockage at each tap under it (without the cut, detailed placement stopped on DPL-0004 at two taps in that row; the bank's floorplan database is unchanged, byte for byte). rel-14h is ``make -j2 build/signoff/btb_hist.done build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record`` in a second fresh clone at bddef82, started at 08:23 UTC. Placement and global route passed with no overflow, but detailed routing was slower than rel-14's: 9,279, 2,796, 2,538, 431, 243, 150, 138, 95, 65, 65, 35, 12, 12 and 0 violations, clean after 14 passes where rel-14's route was clean after 8. Its ECO, final stage and sign-off ran before the runs were stopped (the sign-off's record was read only in the next session). IR drop fell to 0.500%, but the sign-off failed on slew alone (26 checks passed):
+
+.. code-block:: none
+
+   FAIL  electrical   11 of 13 items passed, 139 s
+           fail slew/func/SS: 9 pins over; worst place2414/A 0.1732 ns (at most 0.15), place2412/Y 0.1721 ns (at most 0.15)
+
+The pins are on the SRAM write-data buffers of ``u_ckpt2`` (``place2411`` to ``place2415``), which placement's repair left 20 to 23 um from their weak drivers. Setup +142.7 ps at SS and hold +6.1 ps at FF. A new floorplan of the history partition changes its placed views, which the top's floorplan reads, so keeping it meant laying out the top again from its floorplan; commit e6794d6 takes 0f18c62 back (bddef82's cut changes no floorplan without that blockage).
+
+rel-15
+------
+
+rel-15 is a fresh clone at commit 34338cf with rel-14's bank, history partition and top build folders copied in (the top's up to its detailed route), since every input of those stages has the same content there: the history partition's floorplan is rel-14's again (commit e6794d6 takes back 0f18c62), and the floorplan databases of all three levels, rebuilt by make at that commit, are byte for byte rel-14's. Commit 34338cf adds a hold step to the partitions' routed ECO (``flow/eco.tcl``): an endpoint under 2 ps of hold has the clock buffers and gates that drive only its register swapped from LVT to their SLVT twins, nearest the register first, each kept only if it lowers the sum of shortfalls under 2 ps and keeps setup. A swap keeps the cell's footprint and pins, so every wire stays. ``make -j4 build/signoff/btb_bank.done build/signoff/btb_hist.done build/signoff/longbill_btb.done SIGNOFF_FLAGS=--record`` started at 13:53 UTC, and ``make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record`` beside it at 14:03 once the bank's final database was written.
+
+History partition. The hold step finds no endpoint under 2 ps (hold +7.6 ps at FF), so the ECO's database is rel-14's and the final stage did not run again. SIGNOFF PASS, 27 checks, with rel-14's figures. Its B0 is rel-14's, whose inputs are unchanged: it fails on IR drop alone (0.701%).
+
+Bank. The hold step swapped four buffers of the write queue's gated trees (entries 23, 11 and 15):
+
+.. code-block:: none
+
+   after the swaps: setup 38.3 ps, 0.0 ps in all, hold -1.0 ps
+   eco hold pass 1: 3 endpoints under 2 ps, 3 clock cells swapped
+   eco hold pass 2: 1 endpoints under 2 ps, 1 clock cells swapped
+   eco hold swaps: 4
+   after the hold swaps: setup 38.3 ps, 0.0 ps in all, hold 2.2 ps
+
+SIGNOFF PASS, 27 checks: setup +38.3 ps at SS, hold +14.1 / +6.7 / +2.2 ps at SS / TT / FF, IR drop 0.413%, 18,731 placed cells, 2,787.2 um2, 13.47 mW (0.285 mW leakage), clock transition 34.0 ps.
 
 Misses and open work
 --------------------
 
-- ``btb_bank`` A0: hold -1.0 ps at FF (func and shift), one scan hop. It needs a hold step in the routed ECO with an incremental route, as B0's rounds have, or a larger hold margin at the bank's global route; neither has been run.
-- ``btb_hist`` B0: IR drop 0.701% against 0.7% (rel-14). The floorplan of bddef82 targets it; rel-14h routed it clean but had no sign-off run.
+- ``btb_hist`` B0: IR drop 0.701% against 0.7% (rel-14, kept in rel-15). B0's slew repair swaps and upsizes cells beside A0's worst point (two ``BUFx5`` became ``BUFx24`` SLVT there). The floorplan of bddef82 and 0f18c62 moved the drop to 0.500% in A0 but left 9 pins over the slew limit (rel-14h, above), and was taken back.
 - ``longbill_btb``: no final database. It must be built again on the history partition that is kept, since the top's floorplan reads the partitions' placed views, with the ECO route of 552c58f.
 - B0 of the bank and the top, and the project's own scripts (which read every level of a revision), have not run on this RTL.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
