@@ -976,14 +976,36 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
    * - rel-14h
      - bddef82
      - ``btb_hist``
-     - detailed route, clean after 14 passes; no sign-off run
-     - not read
-     - not read
-     - not read
+     - final, SIGNOFF FAIL (9 pins over the slew limit, worst 173.2 ps at SS; IR 0.500%); floorplan taken back
+     - +142.7
+     - 0
+     - +23.9 / +6.1
      - 0
      - 0
      - not read
      - not read
+   * - rel-15
+     - 34338cf
+     - ``btb_hist``
+     - final, SIGNOFF PASS (rel-14's database; the hold step changed nothing)
+     - +189.0
+     - 0
+     - +24.9 / +7.6
+     - 0
+     - 0
+     - 1,990.1
+     - 14,862
+   * - rel-15
+     - 34338cf
+     - ``btb_bank``
+     - final, SIGNOFF PASS (four clock buffers to SLVT for hold)
+     - +38.3
+     - 0
+     - +14.1 / +2.2
+     - 0
+     - 0
+     - 2,787.2
+     - 18,731
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -1013,4 +1035,4 @@ Records:
 - `Sign-off figures and how the command is called <signoff_calls.rst>`_
 - `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
 - `1 GHz grade: build and release 1.1 <grade_build.rst>`_
-- `Restart rule and write record: layout runs rel-13 and rel-14 <restart_rule.rst>`_
+- `Restart rule and write record: layout runs rel-13 to rel-15 <restart_rule.rst>`_
