@@ -167,12 +167,14 @@ Bank. The hold step swapped four buffers of the write queue's gated trees (entri
 
 SIGNOFF PASS, 27 checks: setup +38.3 ps at SS, hold +14.1 / +6.7 / +2.2 ps at SS / TT / FF, IR drop 0.413%, 18,731 placed cells, 2,787.2 um2, 13.47 mW (0.285 mW leakage), clock transition 34.0 ps.
 
+Bank B0 and top. The bank's B0 ECO (round 1: 242 added, 363 resized of which 321 threshold swaps, 21 moved; 263 added or moved against 561; its own estimate of hold 13.7 / 6.1 / 2.0 ps at SS / TT / FF) routed 1,694 violations after its third pass, about 70 minutes in. The top's ECO read the same flat check as rel-14 (port registers of ``u_bank1`` and ``u_bank2`` 31.6 and 33.6 ps from the top's mean, hold -2.3 ps at FF). Its route stopped again on DRT-1231 at ``ckpt_data\[176\]$_DFF_P_/SE`` 70% through its first pass; the retry of commit 552c58f opened that pin's net (``net2389``) and routed on, with 15,045 violations after the next first pass (about 25 minutes). Both routes were still running when the runs were stopped at about 16:25 UTC, so neither level has a final database from this run.
+
 Misses and open work
 --------------------
 
 - ``btb_hist`` B0: IR drop 0.701% against 0.7% (rel-14, kept in rel-15). B0's slew repair swaps and upsizes cells beside A0's worst point (two ``BUFx5`` became ``BUFx24`` SLVT there). The floorplan of bddef82 and 0f18c62 moved the drop to 0.500% in A0 but left 9 pins over the slew limit (rel-14h, above), and was taken back.
-- ``longbill_btb``: no final database. It must be built again on the history partition that is kept, since the top's floorplan reads the partitions' placed views, with the ECO route of 552c58f.
-- B0 of the bank and the top, and the project's own scripts (which read every level of a revision), have not run on this RTL.
+- ``longbill_btb``: no final database. Its stages up to the detailed route stand on the partitions kept (rel-14's, byte for byte); its ECO route, with the retry of 552c58f, did not finish in rel-15.
+- B0 of the bank and the top, and the project's own scripts (which read every level of a revision), have not run to the end on this RTL.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
 
 Picture

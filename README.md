@@ -10,12 +10,12 @@ The picture is the top after its routed ECO in the eighth full pass, on the RTL 
 
 The RTL was frozen at commit e3aa936 and changed three times since, each time for a reason that a report or a failing test gave (specification, RTL freeze). The third change, commit d8ac349, mends two faults of the function in the history partition and the bank: a marked checkpoint write that answers a superseded history is now dropped whole, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). The top's RTL is unchanged. The bench, coverage and mutant runs pass on it at every level (doc/verification.rst).
 
-Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-14, `make -j4 signoff SIGNOFF_FLAGS=--record` in a clean clone at commit 0185b10, gives the A0 and B0 columns: the history partition's A0 gives SIGNOFF PASS (27 checks), its B0 fails on IR drop alone (0.701% against 0.7%), and the bank's A0 fails on hold alone (-1.0 ps at FF on one scan hop); the bank's B0 and the top's ECO were unfinished when the runs stopped, the top's ECO route having stopped on a router error (DRT-1231) that commit 552c58f handles but has not yet run. Commits 0f18c62 and bddef82 keep cells out of the row under each SRAM pair of the history partition, where both its A0 and B0 drop most; their build (rel-14h) routed clean after 14 passes but had no sign-off run, so the history columns are of the floorplan before them. The project's own scripts, which read every level, have not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-15, a clean clone at commit 34338cf that took run rel-14's build folders (whose stages have the same inputs there) and ran `make -j4 build/signoff/btb_bank.done build/signoff/btb_hist.done build/signoff/longbill_btb.done SIGNOFF_FLAGS=--record` and `make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record`, gives the A0 and B0 columns. Both partitions' A0 give SIGNOFF PASS (27 checks each); the bank's hold, -1.0 ps at FF in rel-14, is +2.2 ps after the routed ECO's clock-buffer threshold swaps of commit 34338cf. The history partition's B0 (rel-14's, with unchanged inputs) fails on IR drop alone, 0.701% against 0.7%. The bank's B0 (263 cells added or moved against its 561) and the top's A0 ECO were still routing when the runs were stopped; the top's ECO route went on past the pin (DRT-1231) on which rel-14's had stopped, by the retry of commit 552c58f. The top has no final database, so neither it nor its B0 has a sign-off run. The project's own scripts, which read every level, have not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
-| Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-14) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
+| Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-15) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
 |---|---|---|---|
 | Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +189.0 / +156.2 ps; bank +38.3 ps / not finished; top not finished | history +174.2 / +173.6 ps, bank +11.0 / +9.9 ps, top +149.5 / +149.1 ps, TNS 0 |
-| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history A0 +24.9 / +7.6 ps, B0 +19.8 / +2.6 ps; bank A0 +13.2 / -1.0 ps (fail, one scan hop) | A0 history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps |
+| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history A0 +24.9 / +7.6 ps, B0 +19.8 / +2.6 ps; bank A0 +14.1 / +2.2 ps, B0 not finished; top -2.3 ps at FF before its ECO (flat check), not finished | A0 history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps |
 | Port registers against the top's mean | within 30 ps (flat) | not run (no final top; before the top's ECO 20.7 to 33.6 ps, the figures that the ECO corrects) | 23.5 / 24.3 ps at SS (own script) |
 | Max transition, data | 150 ps (A0), 110 ps (B0) | none over the limit in the history partition (A0, B0) or the bank (A0) | none over the limit at any level |
 | Max transition, clock | 90 ps | not run (own script needs every level) | 84.2, 45.2 and 63.5 ps (A0, own script) |
@@ -25,8 +25,8 @@ Every level must be laid out again on that RTL, and A0 and B0 signed off again. 
 | Lookup latency | at most 6 cycles | exactly 5 (bench `test=latency`) | exactly 5 |
 | Lookups, allocations, rebuilt branches per kcycle | 1,000, 3,000, 4,000 | 1,000, 3,000, 4,000 (bench `test=workload`) | 1,000, 3,000, 4,000 |
 | Placed cells | about 105,000 | history 14,862 / 14,906; bank 18,731 (A0); top not finished | about 105,400 (A0) |
-| Detailed routing | no violations | none in the history partition (A0, B0) and the bank (A0); the top's ECO route stopped on DRT-1231 | none at any level |
-| Sign-off | SIGNOFF PASS at every level | `btb_hist` A0 SIGNOFF PASS (27 checks), B0 FAIL on ir; `btb_bank` A0 FAIL on slack (hold); top A0, bank and top B0 not reached | SIGNOFF PASS with the release bars at all six levels |
+| Detailed routing | no violations | none in the history partition (A0, B0) and the bank (A0); the bank's B0 and the top's ECO were routing when the runs stopped | none at any level |
+| Sign-off | SIGNOFF PASS at every level | `btb_hist` A0 SIGNOFF PASS (27 checks), B0 FAIL on ir; `btb_bank` A0 SIGNOFF PASS (27 checks), B0 not reached; top A0 and B0 not reached | SIGNOFF PASS with the release bars at all six levels |
 
 Release 1.0 is commit 864a50b, run against the lock as it stood at that commit. A0's and B0's build inputs have changed since then, so `make release-inputs`, which compares them with that commit, now fails by design. The 1 GHz grade (release 1.1) is deferred; its runs were of the RTL before d8ac349 ([runs/grade_build.rst](runs/grade_build.rst)), and `make test` still runs its bench and early runs.
 
@@ -38,13 +38,13 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took about 23 minutes from a clean clone of commit bddef82, on 15 cores shared with four layout runs, with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 23 minutes from a clean clone of commit 34338cf, on 15 cores shared with three layout runs, with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
     make place LEVEL=btb_bank        # synthesis, floorplan, power grid, placement with scan chains, timing at SS and FF
     make grt LEVEL=btb_hist          # clock tree and global route, with timing reports
-    make final LEVEL=btb_hist        # detailed route, setup ECO on extracted wires (at the top also the routed ECO), final database, netlist, DEF and GDS
+    make final LEVEL=btb_hist        # detailed route, ECO on extracted wires by threshold swaps (setup; in a partition also hold, at clock buffers) (at the top also the routed ECO), final database, netlist, DEF and GDS
     make b0                          # revision B0: the ECO on each level's routed A0 database, partitions first, with its repair rounds
     make signoff                     # both revisions to GDS, signoff at every level of each, then the project's own scripts on each
     make signoff SIGNOFF_FLAGS=--record   # the same, renewing runs/signoff.csv after a change that moves the figures
