@@ -167,7 +167,7 @@ Bank. The hold step swapped four buffers of the write queue's gated trees (entri
 
 SIGNOFF PASS, 27 checks: setup +38.3 ps at SS, hold +14.1 / +6.7 / +2.2 ps at SS / TT / FF, IR drop 0.413%, 18,731 placed cells, 2,787.2 um2, 13.47 mW (0.285 mW leakage), clock transition 34.0 ps.
 
-Bank B0 and top. The bank's B0 ECO (round 1: 242 added, 363 resized of which 321 threshold swaps, 21 moved; 263 added or moved against 561; its own estimate of hold 13.7 / 6.1 / 2.0 ps at SS / TT / FF) routed 1,694 violations after its third pass, about 70 minutes in. The top's ECO read the same flat check as rel-14 (port registers of ``u_bank1`` and ``u_bank2`` 31.6 and 33.6 ps from the top's mean, hold -2.3 ps at FF). Its route stopped again on DRT-1231 at ``ckpt_data\[176\]$_DFF_P_/SE`` 70% through its first pass; the retry of commit 552c58f opened that pin's net (``net2389``) and routed on, with 15,045 violations after the next first pass (about 25 minutes). Both routes were still running when the runs were stopped at about 16:25 UTC, so neither level has a final database from this run.
+Bank B0 and top. The bank's B0 ECO (round 1: 242 added, 363 resized of which 321 threshold swaps, 21 moved; 263 added or moved against 561; its own estimate of hold 13.7 / 6.1 / 2.0 ps at SS / TT / FF) routed 1,694 violations after its third pass, about 70 minutes in. The top's ECO read the same flat check as rel-14 (port registers of ``u_bank1`` and ``u_bank2`` 31.6 and 33.6 ps from the top's mean, hold -2.3 ps at FF). Its route stopped again on DRT-1231 at ``ckpt_data\[176\]$_DFF_P_/SE`` 70% through its first pass; the retry of commit 552c58f opened that pin's net (``net2389``) and routed on: 15,045 and 6,342 violations after the next two passes. In the third it stopped on DRT-1231 again, at ``head_target\[185\]$_DFF_P_/SE`` (``net2275``, another scan-enable net), and started a third attempt with that net opened. The bank's B0 route was at 92 violations after its sixth pass at 15:37 UTC. Neither route had finished when the runs were stopped, so neither level has a final database from this run.
 
 Misses and open work
 --------------------

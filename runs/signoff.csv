@@ -2,18 +2,18 @@ name,figure,value
 btb_bank,bench_allocs_per_kcycle,3000
 btb_bank,bench_lookups_per_kcycle,1000
 btb_bank,bench_rebuilt_branches_per_kcycle,4000
-btb_bank,cell_area_um2,2752.7
+btb_bank,cell_area_um2,2787.16
 btb_bank,core_area_um2,5585.01
 btb_bank,die_area_um2,5668.7
 btb_bank,excepted_endpoints,0
 btb_bank,exceptions,2
-btb_bank,hold_slack_ns,0.002079
+btb_bank,hold_slack_ns,0.002164
 btb_bank,period_ns,1.111
-btb_bank,power_mw,13.4603
-btb_bank,setup_slack_ns,0.010976
-btb_bank,synth_cells,15707
-btb_bank,timed_endpoints,12622
-btb_bank,wire_length_um,147280
+btb_bank,power_mw,13.474
+btb_bank,setup_slack_ns,0.038346
+btb_bank,synth_cells,15926
+btb_bank,timed_endpoints,12702
+btb_bank,wire_length_um,148014
 btb_bank_b0,bench_allocs_per_kcycle,3000
 btb_bank_b0,bench_lookups_per_kcycle,1000
 btb_bank_b0,bench_rebuilt_branches_per_kcycle,4000
@@ -33,18 +33,18 @@ btb_bank_b0,wire_length_um,148583
 btb_hist,bench_allocs_per_kcycle,3000
 btb_hist,bench_lookups_per_kcycle,1000
 btb_hist,bench_rebuilt_branches_per_kcycle,4000
-btb_hist,cell_area_um2,1997.04
+btb_hist,cell_area_um2,1990.07
 btb_hist,core_area_um2,4541.09
 btb_hist,die_area_um2,4618.94
 btb_hist,excepted_endpoints,0
 btb_hist,exceptions,2
-btb_hist,hold_slack_ns,0.005904
+btb_hist,hold_slack_ns,0.007596
 btb_hist,period_ns,1.111
-btb_hist,power_mw,28.0678
-btb_hist,setup_slack_ns,0.174207
-btb_hist,synth_cells,13176
-btb_hist,timed_endpoints,8462
-btb_hist,wire_length_um,129565
+btb_hist,power_mw,28.6923
+btb_hist,setup_slack_ns,0.18904
+btb_hist,synth_cells,13232
+btb_hist,timed_endpoints,8486
+btb_hist,wire_length_um,124375
 btb_hist_b0,bench_allocs_per_kcycle,3000
 btb_hist_b0,bench_lookups_per_kcycle,1000
 btb_hist_b0,bench_rebuilt_branches_per_kcycle,4000
