@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x64 = 2.0
+
+# outline fixed at RTL freeze (97.20 x 58.32 um)
+[[goal]]
+figure = "die_area_um2"
+max = 5669

@@ -27,3 +27,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_64x64 = 0.8
+
+# outline fixed at RTL freeze (97.20 x 47.52 um)
+[[goal]]
+figure = "die_area_um2"
+max = 4619

@@ -79,3 +79,8 @@ min = 4000
 [[goal]]
 figure = "bench_allocs_per_kcycle"
 min = 3000
+
+# strip outline fixed at RTL freeze (511.92 x 90.72 um)
+[[goal]]
+figure = "die_area_um2"
+max = 46442
