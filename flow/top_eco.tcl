@@ -546,59 +546,6 @@ set rerouted [open_changed_nets]
 puts "eco cells: [llength [changed_cells]] new, resized or moved"
 puts "eco nets to route: $rerouted"
 
-# The router chooses a cell's pin access points with its neighbours in the row, so a cell beside a new, resized or
-# moved one can lose the access point that its pins' wires end on, and the route then stops with DRT-1231 on a net
-# that the ECO did not touch (rel-15: ckpt_data[176]/SE and head_target[185]/SE, each stop costing one pass of about
-# 25 minutes). Every signal net of a standard cell within a site's width of a changed cell, in its row or the rows
-# above and below it, is routed again too. Clock nets keep their wires, since they set the arrivals balanced above.
-proc open_neighbour_nets {} {
-  set block [ord::get_db_block]
-  set bin 5000
-  set buckets {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [string match FILLER* [[$inst getMaster] getName]] ||
-      [string match DECAP* [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    for {set x [expr {[$box xMin] / $bin}]} {$x <= [$box xMax] / $bin} {incr x} {
-      dict lappend buckets $x $inst
-    }
-  }
-  set near_x 54
-  set near_y 270
-  set opened 0
-  set cells 0
-  set seen {}
-  foreach name [changed_cells] {
-    set changed [$block findInst $name]
-    set box [$changed getBBox]
-    set x0 [expr {[$box xMin] - $near_x}]
-    set x1 [expr {[$box xMax] + $near_x}]
-    set y0 [expr {[$box yMin] - $near_y}]
-    set y1 [expr {[$box yMax] + $near_y}]
-    for {set x [expr {$x0 / $bin}]} {$x <= $x1 / $bin} {incr x} {
-      if {![dict exists $buckets $x]} continue
-      foreach inst [dict get $buckets $x] {
-        if {[dict exists $seen [$inst getName]]} continue
-        set other [$inst getBBox]
-        if {[$other xMax] < $x0 || [$other xMin] > $x1 || [$other yMax] <= $y0 || [$other yMin] >= $y1} continue
-        dict set seen [$inst getName] 1
-        incr cells
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} continue
-          set wire [$net getWire]
-          if {$wire eq "NULL"} continue
-          odb::dbWire_destroy $wire
-          incr opened
-        }
-      }
-    }
-  }
-  return [list $cells $opened]
-}
-lassign [open_neighbour_nets] neighbours neighbour_nets
-puts "eco neighbours: $neighbours cells beside changed cells, $neighbour_nets more nets to route"
-
 # Global route runs in full, in about half a minute at this level, and gives the open nets their guides. Its
 # incremental mode, after a global route of the session that reproduced every routed net's guides, sent 57 of the
 # open nets (the history partition's outputs into their delay cells, and nets of new slew buffers) round the die, up
