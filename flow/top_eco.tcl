@@ -546,6 +546,26 @@ set rerouted [open_changed_nets]
 puts "eco cells: [llength [changed_cells]] new, resized or moved"
 puts "eco nets to route: $rerouted"
 
+# Pins on which this ECO's route has stopped with DRT-1231 (a pin without an access point) in runs of this level,
+# each costing a new start of the route: their nets are routed again from the start. Their cells are not beside a
+# changed cell (opening the signal nets of the 2,393 cells within a site of one still left the first stop). A pin
+# that this netlist lacks is reported and skipped.
+set stop_pins {ckpt_data[176]$_DFF_P_/SE head_target[185]$_DFF_P_/SE}
+foreach name $stop_pins {
+  set split [string last / $name]
+  set inst [$block findInst [string range $name 0 $split-1]]
+  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $split+1 end]]}]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    puts "eco stop pin $name: not in this netlist"
+    continue
+  }
+  set net [$iterm getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "eco stop pin $name: net [$net getName] opened"
+}
+
 # Global route runs in full, in about half a minute at this level, and gives the open nets their guides. Its
 # incremental mode, after a global route of the session that reproduced every routed net's guides, sent 57 of the
 # open nets (the history partition's outputs into their delay cells, and nets of new slew buffers) round the die, up
