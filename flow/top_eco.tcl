@@ -548,9 +548,9 @@ puts "eco nets to route: $rerouted"
 
 # Pins on which this ECO's route has stopped with DRT-1231 (a pin without an access point) in runs of this level,
 # each costing a new start of the route: their nets are routed again from the start. Their cells are not beside a
-# changed cell (opening the signal nets of the 2,393 cells within a site of one still left the first stop). A pin
-# that this netlist lacks is reported and skipped.
-set stop_pins {ckpt_data[176]$_DFF_P_/SE head_target[185]$_DFF_P_/SE}
+# changed cell (opening the signal nets of the 2,393 cells within a site of one still left the first stop). Names are
+# as the database and the router write them, brackets escaped. A pin that this netlist lacks is reported and skipped.
+set stop_pins [list {ckpt_data\[176\]$_DFF_P_/SE} {head_target\[185\]$_DFF_P_/SE}]
 foreach name $stop_pins {
   set split [string last / $name]
   set inst [$block findInst [string range $name 0 $split-1]]
