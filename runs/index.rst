@@ -1006,6 +1006,39 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,787.2
      - 18,731
+   * - rel-16
+     - b99add2
+     - ``btb_hist``
+     - final, SIGNOFF PASS against the current lock (28 checks)
+     - +189.0
+     - 0
+     - +24.9 / +7.6
+     - 0
+     - 0
+     - 1,990.1
+     - 14,862
+   * - rel-16
+     - b99add2
+     - ``btb_bank``
+     - final, SIGNOFF PASS against the current lock (28 checks)
+     - +38.3
+     - 0
+     - +14.1 / +2.2
+     - 0
+     - 0
+     - 2,787.2
+     - 18,731
+   * - rel-16
+     - b99add2
+     - ``longbill_btb``
+     - final, SIGNOFF FAIL (2 pins at 150.5 ps against 150 at SS); own flat timing misses port registers by 5.4 ps
+     - +127.2
+     - 0
+     - +13.4 / +1.1
+     - 0
+     - 0
+     - 2,514.7
+     - 16,566
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -1035,4 +1068,4 @@ Records:
 - `Sign-off figures and how the command is called <signoff_calls.rst>`_
 - `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
 - `1 GHz grade: build and release 1.1 <grade_build.rst>`_
-- `Restart rule and write record: layout runs rel-13 to rel-15 <restart_rule.rst>`_
+- `Restart rule and write record: layout runs rel-13 to rel-16 <restart_rule.rst>`_

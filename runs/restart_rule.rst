@@ -1,4 +1,4 @@
-Restart rule and write record: layout runs rel-13 to rel-15
+Restart rule and write record: layout runs rel-13 to rel-16
 ============================================================
 
 The third RTL change (commit d8ac349) touches the history partition and the bank. ``hist_chain`` drops a marked checkpoint write that answers a superseded history, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). It adds six flops and a 9-bit compare to the chain, and four 5-bit counters to the record. The top's RTL is unchanged. The floorplan step now measures the starting utilization on the netlist that placement starts from, and both partitions keep A0's outlines (commit 929013e).
@@ -169,12 +169,37 @@ SIGNOFF PASS, 27 checks: setup +38.3 ps at SS, hold +14.1 / +6.7 / +2.2 ps at SS
 
 Bank B0 and top. The bank's B0 ECO (round 1: 242 added, 363 resized of which 321 threshold swaps, 21 moved; 263 added or moved against 561; its own estimate of hold 13.7 / 6.1 / 2.0 ps at SS / TT / FF) routed 1,694 violations after its third pass, about 70 minutes in. The top's ECO read the same flat check as rel-14 (port registers of ``u_bank1`` and ``u_bank2`` 31.6 and 33.6 ps from the top's mean, hold -2.3 ps at FF). Its route stopped again on DRT-1231 at ``ckpt_data\[176\]$_DFF_P_/SE`` 70% through its first pass; the retry of commit 552c58f opened that pin's net (``net2389``) and routed on: 15,045 and 6,342 violations after the next two passes. In the third it stopped on DRT-1231 again, at ``head_target\[185\]$_DFF_P_/SE`` (``net2275``, another scan-enable net), and started a third attempt with that net opened. The bank's B0 route was at 92 violations after its sixth pass at 15:37 UTC. Neither route had finished when the runs were stopped, so neither level has a final database from this run.
 
+rel-16
+------
+
+rel-16 carries rel-15 on in the same build folder, from a fresh clone at commit b99add2, started at 16:50 UTC. Two inputs changed. Commit 692cec9 copies the current lock, whose A0 limits carry each level's outline goal again (the present outlines meet them), so every sign-off run of rel-15 ran again. Commit b99add2 makes the top's ECO open the nets of the two pins on which rel-14's and rel-15's ECO routes stopped with DRT-1231 (``ckpt_data\[176\]$_DFF_P_/SE`` and ``head_target\[185\]$_DFF_P_/SE``) before it routes. An earlier try, commit 05924fd, opened instead the signal nets of the 2,393 cells within a site of a changed cell (2,673 nets more): the route still stopped on ``ckpt_data\[176\]$_DFF_P_/SE`` 70% through its first pass, so the lost access point does not come from a neighbour, and d82e6da takes it back. The top's stages before its ECO kept rel-15's databases.
+
+Partitions, A0. ``make build/signoff/btb_bank.done`` and ``btb_hist.done`` against the new lock: both SIGNOFF PASS, 28 checks each (the 27 of rel-15 and the outline goal), with rel-15's figures.
+
+Top, A0. The ECO read the same flat check as rel-15 (port registers of ``u_bank1`` and ``u_bank2`` 31.6 and 33.6 ps from the top's mean, hold -2.3 ps at FF) and made the same changes: one delay stage at each of ``u_bank1`` and ``u_bank2``, one taken from ``u_hist``, 942 drivers upsized and 145 buffers for slews, 80 hold buffers and 130 delay cells; 855 cells new, resized or moved and 1,573 nets to route. With the two nets opened, the route ran without a stop, from 18:03 to 19:11 UTC: 9,859, 675, 415, 10, 4, 4 and 0 violations in seven passes. The slews phase on the route's own extraction then swapped five drivers to SLVT and left two data pins at 150.5 ps against the 150 ps limit, whose drivers were SLVT already or became so (``place8036/A`` behind ``_06952_``, and ``_11518_/A2`` behind ``place6326``, a ``BUFx8`` that also drives ``_11506_`` and ``head_fold[68]``); the phase reports such pins but does not stop on them.
+
+``make build/signoff/longbill_btb.done SIGNOFF_FLAGS=--record`` (19:51 to 20:45 UTC): SIGNOFF FAIL on slew alone, 28 checks passed:
+
+.. code-block:: none
+
+   FAIL  electrical   11 of 13 items passed, 160 s
+           fail slew/func/SS: 2 pins over; worst place8036/A 0.1505 ns (at most 0.15), _11518_/A2 0.1505 ns (at most 0.15)
+           fail slew/shift/SS: 2 pins over; worst place8036/A 0.1505 ns (at most 0.15), _11518_/A2 0.1505 ns (at most 0.15)
+
+Setup +127.2 ps at SS; hold +13.4 / +5.1 / +1.1 ps at SS / TT / FF; IR drop 1.337% (the top's share: 1.8%), clock skew 78.6 ps, port skew 36.8 ps; 16,566 placed cells, 2,514.7 um2, 94.07 mW; drc, lvs, gate-level simulation, mutants and the level check passed.
+
+The project's own scripts on A0 (``make -k own-checks`` and ``make scan-shift`` in the clone, after the sign-off runs): xcheck, clock transition (bank 49.1 ps, history partition 74.4 ps, top 88.9 ps, against 90), IR shares (2.019% in all against 2.5%) and the scan shift (36 chains, 20,054 bits, no mismatch) passed; flat timing passed at FF in both modes and failed at SS in both: the port registers of ``u_bank1`` lie 35.4 ps and those of ``u_bank2`` 32.4 ps from the top's mean, against 30. The ECO centred them on the top's mean of the flat check before it (363.8 ps): one delay stage each took them from 332.2-365.0 and 330.2-363.0 ps to 356.3-389.1 and 353.3-386.1 ps, but the top's own registers' mean fell to 353.7 ps. The ECO changed the top's clock drivers after it placed the stages (clock gates upsized in its slew repair, and after the route two ``u_intake`` clock buffers swapped to SLVT); which of them moved the mean was not measured. Design shares passed at the top (hold buffers 7.62% of its cell area, against 8%) and failed in both partitions on starting utilization alone (the pending list).
+
+Bank, B0. ``make build/signoff/btb_bank_b0.done`` restarted the bank's B0 route at 16:50 (its round 1: 263 cells added or moved against 561). The route was clean after 14 passes (5,524, 1,925, 1,694, 613, 286, 144, 92, 71, 40, 31, 16, 15, 15, 0 violations) at 18:59. Round 2 on its extracted wires upsized 8 drivers and added 5 buffers for slews and repaired hold (its own estimate 13.6 / 6.1 / 2.0 ps at SS / TT / FF; 277 cells added or moved against 561), and routed again: 1,456, 577, 573, 194, 133, 74 and 62 violations in its first seven passes, and it had not finished when this record was written.
+
 Misses and open work
 --------------------
 
-- ``btb_hist`` B0: IR drop 0.701% against 0.7% (rel-14, kept in rel-15). B0's slew repair swaps and upsizes cells beside A0's worst point (two ``BUFx5`` became ``BUFx24`` SLVT there). The floorplan of bddef82 and 0f18c62 moved the drop to 0.500% in A0 but left 9 pins over the slew limit (rel-14h, above), and was taken back.
-- ``longbill_btb``: no final database. Its stages up to the detailed route stand on the partitions kept (rel-14's, byte for byte); its ECO route, with the retry of 552c58f, did not finish in rel-15.
-- B0 of the bank and the top, and the project's own scripts (which read every level of a revision), have not run to the end on this RTL.
+- ``longbill_btb`` A0, sign-off: two data pins at 150.5 ps against the 150 ps slew limit at SS (``place8036/A``, ``_11518_/A2``), rel-16. The ECO's slews phase measured both at 150.5 ps on its own extraction, found their drivers SLVT already, and wrote the stage all the same. Mending it needs a driver one size up or a buffer on each of the two nets, which moves pins and so needs the ECO's route again (70 minutes here), its final stage and sign-off.
+- ``longbill_btb`` A0, the project's flat-timing check at SS: port registers of ``u_bank1`` and ``u_bank2`` 35.4 and 32.4 ps from the top's mean against 30 (rel-16). The ECO places the partition pins' delay stages before its slew repairs change the top's clock drivers, and does not measure the mean again after them.
+- ``btb_hist`` B0: IR drop 0.701% (4.907 mV) against 0.7%, at ``clkbuf_3_5_0_clk_regs`` between the two checkpoint SRAMs, where A0 reads 0.682% (4.772 mV). The cells within 12 um of that point draw 0.003 mW more in B0 than in A0, and the whole partition 27 uW more (B0's 167 threshold swaps); the M2 rail at y = 10.8 um carries 0.27 uA more toward the point, but which cells' current raises the drop there was not found. The floorplan of bddef82 and 0f18c62 took A0's drop to 0.500% but left 9 pins over the slew limit (rel-14h, above), and was taken back.
+- ``longbill_btb`` B0: not run on this RTL; it needs the top's A0 and both partitions' B0.
+- B0's own scripts (which read every level of B0) have not run on this RTL.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
 
 Picture

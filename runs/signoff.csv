@@ -64,18 +64,18 @@ btb_hist_b0,wire_length_um,130397
 longbill_btb,bench_allocs_per_kcycle,3000
 longbill_btb,bench_lookups_per_kcycle,1000
 longbill_btb,bench_rebuilt_branches_per_kcycle,4000
-longbill_btb,cell_area_um2,2497.71
+longbill_btb,cell_area_um2,2514.69
 longbill_btb,core_area_um2,46116.2
 longbill_btb,die_area_um2,46441.4
 longbill_btb,excepted_endpoints,0
 longbill_btb,exceptions,2
-longbill_btb,hold_slack_ns,0.001947
+longbill_btb,hold_slack_ns,0.001125
 longbill_btb,period_ns,1.111
-longbill_btb,power_mw,92.9908
-longbill_btb,setup_slack_ns,0.149549
+longbill_btb,power_mw,94.0749
+longbill_btb,setup_slack_ns,0.127218
 longbill_btb,synth_cells,8392
 longbill_btb,timed_endpoints,15630
-longbill_btb,wire_length_um,292899
+longbill_btb,wire_length_um,300787
 longbill_btb_b0,bench_allocs_per_kcycle,3000
 longbill_btb_b0,bench_lookups_per_kcycle,1000
 longbill_btb_b0,bench_rebuilt_branches_per_kcycle,4000
