@@ -38,7 +38,7 @@ The test command, which CI runs through `.ci/run`:
 
     make test
 
-It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 23 minutes from a clean clone of commit 34338cf, on 15 cores shared with three layout runs, with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
+It runs, at every level, `signoff run --only lock,design,bench,coverage,mutants`, then the bank through global placement with checks for unconstrained endpoints, constraints that match nothing, illegal macros and unconnected supplies, then `signoff run --early` on every level, and the floorplan and scan-chain checker against its bad inputs. It took 18 minutes from a clean clone of commit 5913a38, on 15 cores shared with a layout run, with an empty HOME and no other environment than `PATH` (`.ci/run` then takes the flow and the kit from their installed folders, `/opt/orfs/flow` and `/opt/pdk`).
 
 The flow, one Tcl script per stage with a database saved after each, is driven by make and reruns a stage only when the content of its inputs changes:
 
