@@ -190,7 +190,7 @@ Setup +127.2 ps at SS; hold +13.4 / +5.1 / +1.1 ps at SS / TT / FF; IR drop 1.33
 
 The project's own scripts on A0 (``make -k own-checks`` and ``make scan-shift`` in the clone, after the sign-off runs): xcheck, clock transition (bank 49.1 ps, history partition 74.4 ps, top 88.9 ps, against 90), IR shares (2.019% in all against 2.5%) and the scan shift (36 chains, 20,054 bits, no mismatch) passed; flat timing passed at FF in both modes and failed at SS in both: the port registers of ``u_bank1`` lie 35.4 ps and those of ``u_bank2`` 32.4 ps from the top's mean, against 30. The ECO centred them on the top's mean of the flat check before it (363.8 ps): one delay stage each took them from 332.2-365.0 and 330.2-363.0 ps to 356.3-389.1 and 353.3-386.1 ps, but the top's own registers' mean fell to 353.7 ps. The ECO changed the top's clock drivers after it placed the stages (clock gates upsized in its slew repair, and after the route two ``u_intake`` clock buffers swapped to SLVT); which of them moved the mean was not measured. Design shares passed at the top (hold buffers 7.62% of its cell area, against 8%) and failed in both partitions on starting utilization alone (the pending list).
 
-Bank, B0. ``make build/signoff/btb_bank_b0.done`` restarted the bank's B0 route at 16:50 (its round 1: 263 cells added or moved against 561). The route was clean after 14 passes (5,524, 1,925, 1,694, 613, 286, 144, 92, 71, 40, 31, 16, 15, 15, 0 violations) at 18:59. Round 2 on its extracted wires upsized 8 drivers and added 5 buffers for slews and repaired hold (its own estimate 13.6 / 6.1 / 2.0 ps at SS / TT / FF; 277 cells added or moved against 561), and routed again: 1,456, 577, 573, 194, 133, 74 and 62 violations in its first seven passes, and it had not finished when this record was written.
+Bank, B0. ``make build/signoff/btb_bank_b0.done`` restarted the bank's B0 route at 16:50 (its round 1: 263 cells added or moved against 561). The route was clean after 14 passes (5,524, 1,925, 1,694, 613, 286, 144, 92, 71, 40, 31, 16, 15, 15, 0 violations) at 18:59. Round 2 on its extracted wires upsized 8 drivers and added 5 buffers for slews and repaired hold (its own estimate 13.6 / 6.1 / 2.0 ps at SS / TT / FF; 277 cells added or moved against 561), and routed again, clean after 11 passes (1,456, 577, 573, 194, 133, 74, 62, 62, 6, 6, 0 violations) at 21:18. Round 3 on those wires found hold +0.9 ps at FF on its own estimate and 19 pins over 105 ps on three nets, 14 of them over the 110 ps limit, so it repaired them and started a third route at about 21:25, which had not finished when this record was written. The bank's B0 has no final database from this run.
 
 Misses and open work
 --------------------

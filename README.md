@@ -10,7 +10,7 @@ The picture is the top's A0 after its routed ECO, on the RTL of commit d8ac349 (
 
 The RTL was frozen at commit e3aa936 and changed three times since, each time for a reason that a report or a failing test gave (specification, RTL freeze). The third change, commit d8ac349, mends two faults of the function in the history partition and the bank: a marked checkpoint write that answers a superseded history is now dropped whole, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). The top's RTL is unchanged. The bench, coverage and mutant runs pass on it at every level (doc/verification.rst).
 
-Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-16 gives the A0 and B0 columns: a clean clone at commit b99add2 on run rel-15's build folder (rel-15 was a clean clone at 34338cf with rel-14's build folders, whose stages have the same inputs there), running `make build/longbill_btb/6_final.odb`, `make build/signoff/LEVEL.done SIGNOFF_FLAGS=--record` for each A0 level, `make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record`, `make -k own-checks` and `make scan-shift`. Both partitions' A0 give SIGNOFF PASS (28 checks each, against the current lock). The top's A0 now has a final database: its ECO route ran clean without a stop once the nets of the two pins on which earlier routes had stopped (DRT-1231) were opened first, and its sign-off fails on slew alone, two pins at 150.5 ps against 150. The project's own scripts on A0 pass but for flat timing at SS, where the port registers of `u_bank1` and `u_bank2` lie 35.4 and 32.4 ps from the top's mean against 30, and starting utilization (pending). The history partition's B0 (rel-14's, with unchanged inputs) fails on IR drop alone, 0.701% against 0.7%. The bank's B0 was in its second route round when the runs were stopped for this record (277 cells added or moved against its 561). The top's B0 has not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-16 gives the A0 and B0 columns: a clean clone at commit b99add2 on run rel-15's build folder (rel-15 was a clean clone at 34338cf with rel-14's build folders, whose stages have the same inputs there), running `make build/longbill_btb/6_final.odb`, `make build/signoff/LEVEL.done SIGNOFF_FLAGS=--record` for each A0 level, `make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record`, `make -k own-checks` and `make scan-shift`. Both partitions' A0 give SIGNOFF PASS (28 checks each, against the current lock). The top's A0 now has a final database: its ECO route ran clean without a stop once the nets of the two pins on which earlier routes had stopped (DRT-1231) were opened first, and its sign-off fails on slew alone, two pins at 150.5 ps against 150. The project's own scripts on A0 pass but for flat timing at SS, where the port registers of `u_bank1` and `u_bank2` lie 35.4 and 32.4 ps from the top's mean against 30, and starting utilization (pending). The history partition's B0 (rel-14's, with unchanged inputs) fails on IR drop alone, 0.701% against 0.7%. The bank's B0 (277 cells added or moved against its 561) routed clean in two rounds, but its third round still found 14 pins over the 110 ps limit on three nets and was routing again when this record was written. The top's B0 has not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
 | Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-16) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
 |---|---|---|---|
