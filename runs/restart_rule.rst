@@ -172,7 +172,7 @@ Bank B0 and top. The bank's B0 ECO (round 1: 242 added, 363 resized of which 321
 rel-16
 ------
 
-rel-16 carries rel-15 on in the same build folder, from a fresh clone at commit b99add2, started at 16:50 UTC. Two inputs changed. Commit 692cec9 copies the current lock, whose A0 limits carry each level's outline goal again (the present outlines meet them), so every sign-off run of rel-15 ran again. Commit b99add2 makes the top's ECO open the nets of the two pins on which rel-14's and rel-15's ECO routes stopped with DRT-1231 (``ckpt_data\[176\]$_DFF_P_/SE`` and ``head_target\[185\]$_DFF_P_/SE``) before it routes. An earlier try, commit 05924fd, opened instead the signal nets of the 2,393 cells within a site of a changed cell (2,673 nets more): the route still stopped on ``ckpt_data\[176\]$_DFF_P_/SE`` 70% through its first pass, so the lost access point does not come from a neighbour, and d82e6da takes it back. The top's stages before its ECO kept rel-15's databases.
+rel-16 carries rel-15 on in the same build folder, from a fresh clone of the project's checkout. It started at 16:50 UTC at commit 05924fd, and the top's ECO started again at 17:50 at commit b99add2 (a start at 17:36 at commit 081144c was stopped, since its pin names, without escaped brackets, matched no cell). Two inputs changed. Commit 692cec9 copies the current lock, whose A0 limits carry each level's outline goal again (the present outlines meet them), so every sign-off run of rel-15 ran again. Commit b99add2 makes the top's ECO open the nets of the two pins on which rel-14's and rel-15's ECO routes stopped with DRT-1231 (``ckpt_data\[176\]$_DFF_P_/SE`` and ``head_target\[185\]$_DFF_P_/SE``) before it routes. An earlier try, commit 05924fd, opened instead the signal nets of the 2,393 cells within a site of a changed cell (2,673 nets more): the route still stopped on ``ckpt_data\[176\]$_DFF_P_/SE`` 70% through its first pass, so the lost access point does not come from a neighbour, and d82e6da takes it back. The top's stages before its ECO kept rel-15's databases.
 
 Partitions, A0. ``make build/signoff/btb_bank.done`` and ``btb_hist.done`` against the new lock: both SIGNOFF PASS, 28 checks each (the 27 of rel-15 and the outline goal), with rel-15's figures.
 
@@ -186,7 +186,7 @@ Top, A0. The ECO read the same flat check as rel-15 (port registers of ``u_bank1
            fail slew/func/SS: 2 pins over; worst place8036/A 0.1505 ns (at most 0.15), _11518_/A2 0.1505 ns (at most 0.15)
            fail slew/shift/SS: 2 pins over; worst place8036/A 0.1505 ns (at most 0.15), _11518_/A2 0.1505 ns (at most 0.15)
 
-Setup +127.2 ps at SS; hold +13.4 / +5.1 / +1.1 ps at SS / TT / FF; IR drop 1.337% (the top's share: 1.8%), clock skew 78.6 ps, port skew 36.8 ps; 16,566 placed cells, 2,514.7 um2, 94.07 mW; drc, lvs, gate-level simulation, mutants and the level check passed.
+Setup +127.2 ps at SS; hold +13.4 / +5.1 / +1.1 ps at SS / TT / FF; IR drop 1.337% (against the top's 1.8%), clock skew 78.6 ps, port skew 36.8 ps; 16,566 placed cells, 2,514.7 um2, 94.07 mW; drc, lvs, gate-level simulation, mutants and the level check passed.
 
 The project's own scripts on A0 (``make -k own-checks`` and ``make scan-shift`` in the clone, after the sign-off runs): xcheck, clock transition (bank 49.1 ps, history partition 74.4 ps, top 88.9 ps, against 90), IR shares (2.019% in all against 2.5%) and the scan shift (36 chains, 20,054 bits, no mismatch) passed; flat timing passed at FF in both modes and failed at SS in both: the port registers of ``u_bank1`` lie 35.4 ps and those of ``u_bank2`` 32.4 ps from the top's mean, against 30. The ECO centred them on the top's mean of the flat check before it (363.8 ps): one delay stage each took them from 332.2-365.0 and 330.2-363.0 ps to 356.3-389.1 and 353.3-386.1 ps, but the top's own registers' mean fell to 353.7 ps. The ECO changed the top's clock drivers after it placed the stages (clock gates upsized in its slew repair, and after the route two ``u_intake`` clock buffers swapped to SLVT); which of them moved the mean was not measured. Design shares passed at the top (hold buffers 7.62% of its cell area, against 8%) and failed in both partitions on starting utilization alone (the pending list).
 
