@@ -4,6 +4,7 @@
 # The top's routed ECO: its netlist is laid out with the partitions' final netlists and every level's extracted wires,
 # the flat-timing check measures the port registers' clock arrivals on them at SS, and the ECO balances the partition
 # pins and repairs slews and hold. The check fails here while the arrivals are off, and the ECO reads its figures.
+# Where the slews phase after its route buffers a pin and routes again, the route is extracted and measured once more.
 TOP_ECO_INPUTS := flow/route.mk flow/top_eco.tcl flow/top_clock.tcl flow/partition_escape.tcl scripts/flat_timing.tcl scripts/annotation.tcl \
 	constraints/longbill_btb.func.sdc $(foreach partition,$(PARTITIONS),build/$(partition)/6_final.v build/$(partition)/6_route.spef \
 	$(foreach corner,$(CORNERS),build/$(partition)/signoff/$(partition)_$(corner).lib))
@@ -24,6 +25,14 @@ define top_eco
 	$(call run,$(1),flow/top_eco.tcl,6_3_eco_apply,PHASE=apply)
 	$(call run,$(1),flow/top_eco.tcl,6_3_eco_extract,PHASE=extract)
 	$(call run,$(1),flow/top_eco.tcl,6_3_eco_slews,PHASE=slews)
+	@if [ -f build/$(1)/6_3_eco_rerouted ]; then \
+	  echo "$(1): 6_3_eco_extract2"; \
+	  LEVEL=$(1) PHASE=extract $(OPENROAD) flow/top_eco.tcl > build/$(1)/logs/6_3_eco_extract2.log 2>&1 || \
+	    { tail -25 build/$(1)/logs/6_3_eco_extract2.log; exit 1; }; \
+	  echo "$(1): 6_3_eco_slews2"; \
+	  LEVEL=$(1) PHASE=slews SLEW_ROUND=2 $(OPENROAD) flow/top_eco.tcl > build/$(1)/logs/6_3_eco_slews2.log 2>&1 || \
+	    { tail -25 build/$(1)/logs/6_3_eco_slews2.log; exit 1; }; \
+	fi
 endef
 
 define route_rules

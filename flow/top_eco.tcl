@@ -4,18 +4,251 @@
 # level's extracted wires as the flat-timing check reads a sign-off run, so that the check measures the clock
 # arrivals that this ECO corrects.
 # PHASE=apply reads the check's figures and then, on the routed wires:
+# - balances the two spines' registers,
+# - repairs slews against the extracted wires,
 # - moves each partition's port registers onto the top's mean by delay stages at its clock pin. The top balances
 #   them at global route, whose estimate of the top's clock nets is slower than extraction: in the fifth pass the
 #   top's registers arrived 58 ps earlier on the routed wires than at global route, the partitions' pins 14 to 25 ps
 #   earlier, and the history partition's port registers landed up to 44.1 ps from the top's mean against 30.
-# - balances the two spines' registers on the routed wires,
-# - repairs hold and slews against the extracted wires,
+# - repairs hold,
 # - legalizes the new cells with every other cell locked, and routes again only the nets that it changed.
+# PHASE=extract and PHASE=slews then measure the routed result and repair what slews it left (below).
 source flow/open.tcl
 source flow/clocked.tcl
 source flow/top_clock.tcl
 source flow/partition_escape.tcl
 set phase $::env(PHASE)
+
+proc net_guides {net} {
+  return [lsort [lmap guide [$net getGuides] { list [[$guide getLayer] getName] {*}[[$guide getBox] ll] {*}[[$guide getBox] ur] }]]
+}
+
+# the connections of a net, to find the nets whose wires must be routed again
+proc net_pins {net} {
+  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
+}
+# the connections of every net, the master and location of every cell, and, with the filler removed, every net's
+# guides, before the ECO changes anything
+proc snapshot_layout {} {
+  global before masters locations guides_before
+  set block [ord::get_db_block]
+  set before {}
+  foreach net [$block getNets] {
+    dict set before [$net getName] [net_pins $net]
+  }
+  set masters {}
+  set locations {}
+  foreach inst [$block getInsts] {
+    dict set masters [$inst getName] [[$inst getMaster] getName]
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  remove_fillers
+  set guides_before {}
+  foreach net [$block getNets] {
+    dict set guides_before [$net getName] [net_guides $net]
+  }
+}
+
+# cells that are new, resized or moved since the routed database was read
+proc changed_cells {} {
+  global masters locations
+  set changed {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
+      [dict get $locations $name] ne [$inst getLocation]} {
+      dict set changed $name 1
+    }
+  }
+  return [dict keys $changed]
+}
+
+# the wires of every net whose pins changed, or one of whose cells is new, resized or moved, are removed so that
+# the net is routed again; the count of such nets is returned
+proc open_changed_nets {} {
+  global before
+  set changed {}
+  foreach name [changed_cells] {
+    dict set changed $name 1
+  }
+  set count 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    set dirty [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]}]
+    if {!$dirty} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed [[$iterm getInst] getName]]} {
+          set dirty 1
+          break
+        }
+      }
+    }
+    if {!$dirty} continue
+    incr count
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return $count
+}
+
+# A buffer of $slew_buffer beside DRIVER's net: a buffer or inverter keeps its net and hands the given slow PINS to a
+# buffer halfway between it and their mean location, and any other cell hands its whole net to a buffer beside it.
+# The loads that the new buffer drives are returned.
+set slew_limit 150.0
+set clock_slew_limit 90.0
+set slew_buffer BUFx6f_ASAP7_75t_L
+proc add_slew_buffer {driver pins buffer_name net_name} {
+  global slew_buffer
+  set net [get_nets -of_objects $driver]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
+  if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
+    set loads $pins
+    set sum_x 0
+    set sum_y 0
+    foreach pin $pins {
+      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
+      set sum_x [expr {$sum_x + $load_x}]
+      set sum_y [expr {$sum_y + $load_y}]
+    }
+    set x [expr {($x + $sum_x / [llength $pins]) / 2}]
+    set y [expr {($y + $sum_y / [llength $pins]) / 2}]
+  } else {
+    set loads [get_pins -of_objects $net -filter "direction == input"]
+  }
+  insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+    -buffer_name $buffer_name -net_name $net_name
+  return $loads
+}
+
+# New and resized cells are legalized with every other cell locked, the nets that changed lose their wires, and the
+# level is routed globally and then in detail; SESSION_LOG is the session's log, where the router writes the pin of a
+# DRT-1231 stop.
+proc eco_route {session_log} {
+  global masters level out eco_route_passes route_passes route_threads guides_before
+  set block [ord::get_db_block]
+  # new and resized cells are legalized, every other cell stays where it is
+  set locked {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  set rerouted [open_changed_nets]
+  puts "eco cells: [llength [changed_cells]] new, resized or moved"
+  puts "eco nets to route: $rerouted"
+
+  # Pins on which this ECO's route has stopped with DRT-1231 (a pin without an access point) in runs of this level,
+  # each costing a new start of the route: their nets are routed again from the start. Their cells are not beside a
+  # changed cell (opening the signal nets of the 2,393 cells within a site of one still left the first stop). Names are
+  # as the database and the router write them, brackets escaped. A pin that this netlist lacks is reported and skipped.
+  set stop_pins [list {ckpt_data\[176\]$_DFF_P_/SE} {head_target\[185\]$_DFF_P_/SE}]
+  foreach name $stop_pins {
+    set split [string last / $name]
+    set inst [$block findInst [string range $name 0 $split-1]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $split+1 end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      puts "eco stop pin $name: not in this netlist"
+      continue
+    }
+    set net [$iterm getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    puts "eco stop pin $name: net [$net getName] opened"
+  }
+
+  # Global route runs in full, in about half a minute at this level, and gives the open nets their guides. Its
+  # incremental mode, after a global route of the session that reproduced every routed net's guides, sent 57 of the
+  # open nets (the history partition's outputs into their delay cells, and nets of new slew buffers) round the die, up
+  # to 285 um for pins 16 um apart and 144 fF, and sign-off then read 3.3 ns of transition and -992 ps of setup
+  # (eighth pass). Nets whose guides stay as they were keep their wires in the detailed route.
+  route_top_globally -allow_congestion
+  set guides_changed 0
+  foreach net [$block getNets] {
+    if {![dict exists $guides_before [$net getName]] || [dict get $guides_before [$net getName]] ne [net_guides $net]} {
+      incr guides_changed
+    }
+  }
+  puts "eco global route: guides of $guides_changed nets new or changed"
+
+  # filler again, then detailed routing of the open nets
+  set filler_cells {}
+  foreach vt {L SL} {
+    lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
+      DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $filler_cells
+  global_connect
+  check_placement -verbose
+  set_thread_count $route_threads
+  # The route can stop with DRT-1231 (a pin without an access point) on a register's scan or enable pin whose net the
+  # ECO did not touch (rel-14: ckpt_data[176]/SE, 26 minutes in; the 1 GHz grade's top met it twice, on other pins). The
+  # error names only its code, and the router's message with the pin goes to the session's log, which make writes to
+  # build/LEVEL/logs (flow/route.mk). The net on that pin loses its wires and the route starts again, up to five times;
+  # after a sixth stop, or when no pin can be read, every signal net loses its wires and the whole level is routed from
+  # the guides, in the passes of its first route.
+  set passes $eco_route_passes
+  set all_open 0
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 \
+      -droute_end_iter $passes -verbose 1} message]} {
+      break
+    }
+    if {[string first DRT-1231 $message] < 0} {
+      error $message
+    }
+    if {$all_open} {
+      error "the ECO's detailed route stopped on DRT-1231 after every signal net had lost its wires"
+    }
+    flush stdout
+    set name ""
+    if {[file readable $session_log]} {
+      set handle [open $session_log]
+      foreach line [split [read $handle] \n] {
+        regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name
+      }
+      close $handle
+    }
+    set net NULL
+    if {$name ne "" && $attempt < 6} {
+      set split [string last / $name]
+      set inst [$block findInst [string range $name 0 $split-1]]
+      if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $name $split+1 end]]] ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      puts "eco route, attempt $attempt: stopped on $name, net [$net getName] opened"
+      continue
+    }
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    set passes $route_passes
+    set all_open 1
+    puts "eco route, attempt $attempt: stopped on DRT-1231 (pin '$name'), wires of $destroyed nets removed"
+  }
+  set drc_count [detailed_route_num_drvs]
+  puts "eco drc_violations $drc_count"
+  if {![design_is_routed]} {
+    error "the ECO's detailed route left nets unrouted"
+  }
+}
+
 set flat $out/eco_flat
 
 if {$phase eq "netlist"} {
@@ -41,7 +274,13 @@ if {$phase eq "netlist"} {
 # PHASE=extract and PHASE=slews follow the ECO's route. Its new and rerouted nets were measured before they had
 # wires, and in the eighth pass two data pins stood at 152.8 ps at SS on the routed result. The route is extracted in a
 # session of its own, and the driver of each pin within 3% of its limit takes its SLVT twin, which shares footprint
-# and pin shapes, so that no wire moves.
+# and pin shapes, so that no wire moves. Where a data pin's driver is SLVT already, the drivers of that cell's inputs
+# take theirs, which sharpens its input. In rel-16 two pins were left at 150.5 ps against 150: one behind an inverter
+# whose input the register before it drove at 64 ps, and one at the far end of a 16-pin net that the route had
+# taken again after its buffer was upsized, with 21.6 fF of wire against 23.1 fF before and 150.5 ps against 103.1 ps
+# at the far pin, on more resistive layers. A pin still over 99% of its limit then gets a buffer beside its driver's
+# slow pins as in the apply phase (SLEW_ROUND 1), and the level is routed again; the route is then extracted, and
+# the second slews phase (SLEW_ROUND 2) swaps thresholds only and reports what is left.
 if {$phase eq "extract"} {
   read_libraries slow
   read_db $out/6_3_eco.odb
@@ -53,45 +292,123 @@ if {$phase eq "extract"} {
   exit
 }
 if {$phase eq "slews"} {
+  set slew_round [expr {[info exists ::env(SLEW_ROUND)] ? $::env(SLEW_ROUND) : 1}]
+  if {$slew_round ni {1 2}} {
+    error "SLEW_ROUND is $slew_round, and must be 1 or 2"
+  }
+  file delete $out/6_3_eco_rerouted
   open_stage 6_3_eco
   read_clocked_constraints func
   foreach corner {slow fast} {
     read_spef -corner $corner $out/6_3_eco.spef
   }
-  proc near_limit {} {
+  proc is_clock {pin} {
+    return [expr {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK"}]
+  }
+  # input pins over the given share of their net's limit
+  proc near_limit {share} {
+    global slew_limit clock_slew_limit
     set found {}
     foreach pin [get_pins -hierarchical *] {
       if {[get_property $pin direction] ne "input"} continue
       set slew [get_property $pin slew_max]
       if {$slew eq ""} continue
-      set limit [expr {[[sta::sta_to_db_net [get_nets -of_objects $pin]] getSigType] eq "CLOCK" ? 90.0 : 150.0}]
-      if {$slew > 0.97 * $limit} {
+      if {$slew > $share * [expr {[is_clock $pin] ? $clock_slew_limit : $slew_limit}]} {
         lappend found $pin
       }
     }
     return $found
   }
+  # the SLVT twin of an LVT cell, or nothing
+  proc slvt_twin {cell} {
+    set master [get_property $cell ref_name]
+    if {![string match *_ASAP7_75t_L $master]} {
+      return ""
+    }
+    return [lindex [get_lib_cells -quiet */[string range $master 0 end-1]SL] 0]
+  }
+  proc driver_of {pin} {
+    return [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  }
   set swapped 0
-  foreach pin [near_limit] {
-    set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  foreach pin [near_limit 0.97] {
+    set driver [driver_of $pin]
     set before [format %.1f [get_property $pin slew_max]]
     if {$driver eq ""} {
       puts "  [get_full_name $pin] $before ps: a port drives it"
       continue
     }
     set cell [get_cells -of_objects $driver]
-    set master [get_property $cell ref_name]
-    if {![string match *_ASAP7_75t_L $master] || [get_lib_cells -quiet */[string range $master 0 end-1]SL] eq ""} {
-      puts "  [get_full_name $pin] $before ps: [get_full_name $cell] ($master) has no SLVT twin"
+    set twin [slvt_twin $cell]
+    if {$twin eq ""} {
+      puts "  [get_full_name $pin] $before ps: [get_full_name $cell] ([get_property $cell ref_name]) has no SLVT twin"
       continue
     }
-    replace_cell $cell [lindex [get_lib_cells */[string range $master 0 end-1]SL] 0]
+    replace_cell $cell $twin
     incr swapped
     puts "  [get_full_name $pin] $before ps to [format %.1f [get_property $pin slew_max]] ps: [get_full_name $cell] to SLVT"
   }
-  puts "eco slews after route: $swapped drivers to SLVT, [llength [near_limit]] pins within 3% of their limit left"
+  set upstream 0
+  foreach pin [near_limit 0.97] {
+    set driver [driver_of $pin]
+    if {$driver eq "" || [is_clock $pin]} continue
+    set before [format %.1f [get_property $pin slew_max]]
+    foreach input [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+      if {[get_nets -quiet -of_objects $input] eq "" || [is_clock $input]} continue
+      set source [driver_of $input]
+      if {$source eq ""} continue
+      set cell [get_cells -of_objects $source]
+      set twin [slvt_twin $cell]
+      if {$twin eq ""} continue
+      replace_cell $cell $twin
+      incr upstream
+      puts "  [get_full_name $pin] $before ps to [format %.1f [get_property $pin slew_max]] ps: [get_full_name $cell],\
+        which drives [get_full_name $input], to SLVT"
+    }
+  }
+  set over [near_limit 0.99]
+  puts "eco slews after route, round $slew_round: $swapped drivers and $upstream drivers of their inputs to SLVT,\
+    [llength [near_limit 0.97]] pins within 3% of their limit left, [llength $over] within 1%,\
+    [llength [near_limit 1.0]] over it"
+  foreach pin $over {
+    puts "  over 99%: [get_full_name $pin] [format %.1f [get_property $pin slew_max]] ps"
+  }
   puts "after route: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps"
+  if {![llength $over] || $slew_round == 2} {
+    write_stage 6_3_eco
+    exit
+  }
+
+  # buffers on the data nets with a pin still over 99%, each driving that net's pins within 3%, and the route again
+  source flow/routing/$level.tcl
+  set_routing_layers -signal $min_layer-$max_layer -clock $clock_min_layer-$max_layer
+  snapshot_layout
+  set nets {}
+  foreach pin $over {
+    if {[is_clock $pin] || [driver_of $pin] eq ""} {
+      puts "  not buffered: [get_full_name $pin], a clock net or a port's"
+      continue
+    }
+    dict set nets [get_full_name [get_nets -of_objects $pin]] 1
+  }
+  set near [near_limit 0.97]
+  set buffered 0
+  foreach name [dict keys $nets] {
+    set pins {}
+    foreach pin $near {
+      if {[get_full_name [get_nets -of_objects $pin]] eq $name} {
+        lappend pins $pin
+      }
+    }
+    incr buffered
+    add_slew_buffer [driver_of [lindex $pins 0]] $pins eco_slew_route_$buffered eco_slew_route_net_$buffered
+  }
+  puts "eco slews after route: $buffered buffers added, the level routed again"
+  eco_route build/$level/logs/6_3_eco_slews.log
   write_stage 6_3_eco
+  set handle [open $out/6_3_eco_rerouted w]
+  puts $handle "$buffered slew buffers after the ECO's route"
+  close $handle
   exit
 }
 
@@ -193,76 +510,7 @@ set worst_offset [expr {[dict size $optimistic] ? [tcl::mathfunc::max {*}[dict v
 puts "views against flat timing: [dict size $view_offsets] top endpoints, [dict size $optimistic] optimistic on the\
   views, by up to [format %.1f $worst_offset] ps; $outside ports or endpoints inside partitions"
 
-proc net_guides {net} {
-  return [lsort [lmap guide [$net getGuides] { list [[$guide getLayer] getName] {*}[[$guide getBox] ll] {*}[[$guide getBox] ur] }]]
-}
-
-# the connections of every net before the ECO, to find the nets whose wires must be routed again
-proc net_pins {net} {
-  set pins [lmap iterm [$net getITerms] { string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-  return [lsort [concat $pins [lmap bterm [$net getBTerms] { $bterm getName }]]]
-}
-set before {}
-foreach net [$block getNets] {
-  dict set before [$net getName] [net_pins $net]
-}
-set masters {}
-set locations {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-  dict set locations [$inst getName] [$inst getLocation]
-}
-
-remove_fillers
-
-set guides_before {}
-foreach net [$block getNets] {
-  dict set guides_before [$net getName] [net_guides $net]
-}
-
-# cells that are new, resized or moved since the routed database was read
-proc changed_cells {} {
-  global masters locations
-  set changed {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName] ||
-      [dict get $locations $name] ne [$inst getLocation]} {
-      dict set changed $name 1
-    }
-  }
-  return [dict keys $changed]
-}
-
-# the wires of every net whose pins changed, or one of whose cells is new, resized or moved, are removed so that
-# the net is routed again; the count of such nets is returned
-proc open_changed_nets {} {
-  global before
-  set changed {}
-  foreach name [changed_cells] {
-    dict set changed $name 1
-  }
-  set count 0
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    set dirty [expr {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne [net_pins $net]}]
-    if {!$dirty} {
-      foreach iterm [$net getITerms] {
-        if {[dict exists $changed [[$iterm getInst] getName]]} {
-          set dirty 1
-          break
-        }
-      }
-    }
-    if {!$dirty} continue
-    incr count
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  return $count
-}
+snapshot_layout
 
 set flat_hold_target [expr {$hold_margin + 2}]
 
@@ -327,42 +575,11 @@ for {set added 0} {$added < $stages - $removed} {incr added} {
     -buffer_name clkdelay_spine_${early_spine}_eco_$index -net_name clknet_delay_spine_${early_spine}_eco_$index
 }
 lassign [spine_means] north_after south_after
-set view_mean_shift [expr {[top_mean] - $view_mean_before}]
+set spine_mean_shift [expr {[top_mean] - $view_mean_before}]
 puts [format "spines: north %.1f and south %.1f ps, %s spine %d stages removed, %s spine %d added: north %.1f and south\
   %.1f ps, the top's mean %+.1f ps" $north $south $late_spine $removed $early_spine $added $north_after $south_after \
-  $view_mean_shift]
+  $spine_mean_shift]
 report_slack "spines balanced"
-
-# Partition pins
-# Each partition's port registers are centred on the top's mean, the nearest whole number of stages away, so that
-# the earliest and the latest lie as near it as they can. Flat timing's mean moves as the spines moved the views'.
-set top_mean [expr {$top_mean + $view_mean_shift}]
-puts "top's mean for the partition pins: [format %.1f $top_mean] ps"
-foreach name [partition_names] {
-  lassign [dict get $spans $name] low mean high
-  set shift [expr {$top_mean - ($low + $high) / 2.0}]
-  set stages [expr {round($shift / $stage_delay)}]
-  set added 0
-  set removed 0
-  for {} {$added < $stages} {incr added} {
-    set index 1
-    while {[$block findInst clkdelay_${name}_$index] ne "NULL"} {
-      incr index
-    }
-    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/clk] \
-      -buffer_name clkdelay_${name}_$index -net_name clknet_delay_${name}_$index
-  }
-  for {} {$removed < -$stages} {incr removed} {
-    set stage [pin_delay_stage $name]
-    if {$stage eq ""} {
-      error "$name needs [expr {-$stages}] delay stages removed and has only $removed"
-    }
-    remove_delay_stage $stage
-  }
-  set residual [expr {$shift - $stages * $stage_delay}]
-  puts [format "%s port registers %.1f to %.1f ps against the top's mean %.1f: %+.1f ps, %d delay stages added, %d\
-    removed, %+.1f ps left" $name $low $high $top_mean $shift $added $removed $residual]
-}
 
 # Slews, on the extracted wires. A buffer, inverter or clock gate that drives a pin over 70% of its net's limit takes
 # the next drive strength of its kind, round by round for at most ten rounds, which leaves every net's wires as they
@@ -377,9 +594,6 @@ foreach name [partition_names] {
 # data pins up to 155.9 ps on 100 um nets along the same spine, which the ECO had left under 120 ps on the first
 # route's wires (sixth pass).
 set slew_share 0.7
-set slew_limit 150.0
-set clock_slew_limit 90.0
-set slew_buffer BUFx6f_ASAP7_75t_L
 set strengths {
   BUF {BUFx2 BUFx3 BUFx4 BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx16f}
   INV {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -448,26 +662,9 @@ dict for {name pins} [slow_drivers $slew_share] {
     dict set skipped [get_full_name [get_nets -of_objects $driver]] "the largest clock gate drives it"
     continue
   }
-  set net [get_nets -of_objects $driver]
-  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found x y
-  if {[regexp {^(BUF|INV)} [get_property [get_cells -of_objects $driver] ref_name]]} {
-    set loads $pins
-    set sum_x 0
-    set sum_y 0
-    foreach pin $pins {
-      lassign [[sta::sta_to_db_pin $pin] getAvgXY] found load_x load_y
-      set sum_x [expr {$sum_x + $load_x}]
-      set sum_y [expr {$sum_y + $load_y}]
-    }
-    set x [expr {($x + $sum_x / [llength $pins]) / 2}]
-    set y [expr {($y + $sum_y / [llength $pins]) / 2}]
-  } else {
-    set loads [get_pins -of_objects $net -filter "direction == input"]
-  }
-  dict set stale [get_full_name $net] 1
+  dict set stale [get_full_name [get_nets -of_objects $driver]] 1
   incr buffered
-  insert_buffer -buffer_cell $slew_buffer -load_pins $loads -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
-    -buffer_name eco_slew_$buffered -net_name eco_slew_net_$buffered
+  set loads [add_slew_buffer $driver $pins eco_slew_$buffered eco_slew_net_$buffered]
   dict set stale [get_full_name [get_nets -of_objects [lindex $loads 0]]] 1
 }
 set over [slow_pins 1.0]
@@ -480,6 +677,44 @@ dict for {name reason} $skipped {
   puts "  not repaired: $name, $reason"
 }
 report_slack "slews repaired"
+
+# Partition pins
+# Each partition's port registers are centred on the top's mean, the nearest whole number of stages away, so that
+# the earliest and the latest lie as near it as they can. Flat timing's mean moves as the views' mean has moved since
+# the routed database was read: with the spines, and with the clock gates that the slew repair upsized. In rel-16 the
+# stages were set before the slew repair, whose larger clock gates then brought the top's allocation registers 38 ps
+# and the intake's 13 ps earlier, the top's mean fell from 363.8 to 353.7 ps, and the first two banks' port registers
+# ended 35.4 and 32.4 ps from it against 30.
+set view_mean_shift [expr {[top_mean] - $view_mean_before}]
+set top_mean [expr {$top_mean + $view_mean_shift}]
+puts "top's mean for the partition pins: [format %.1f $top_mean] ps, [format %+.1f $view_mean_shift] ps on the views\
+  since the routed database was read"
+foreach name [partition_names] {
+  lassign [dict get $spans $name] low mean high
+  set shift [expr {$top_mean - ($low + $high) / 2.0}]
+  set stages [expr {round($shift / $stage_delay)}]
+  set added 0
+  set removed 0
+  for {} {$added < $stages} {incr added} {
+    set index 1
+    while {[$block findInst clkdelay_${name}_$index] ne "NULL"} {
+      incr index
+    }
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list $name/clk] \
+      -buffer_name clkdelay_${name}_$index -net_name clknet_delay_${name}_$index
+  }
+  for {} {$removed < -$stages} {incr removed} {
+    set stage [pin_delay_stage $name]
+    if {$stage eq ""} {
+      error "$name needs [expr {-$stages}] delay stages removed and has only $removed"
+    }
+    remove_delay_stage $stage
+  }
+  set residual [expr {$shift - $stages * $stage_delay}]
+  puts [format "%s port registers %.1f to %.1f ps against the top's mean %.1f: %+.1f ps, %d delay stages added, %d\
+    removed, %+.1f ps left" $name $low $high $top_mean $shift $added $removed $residual]
+}
+report_slack "partition pins balanced"
 
 # hold last, with scan_en free so that the shift paths count too
 set_dont_use $place_dont_use
@@ -529,123 +764,5 @@ dict for {name estimate} $flat_hold_short {
 }
 report_slack "flat hold repaired"
 
-# new and resized cells are legalized, every other cell stays where it is
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} continue
-  if {[$inst getPlacementStatus] ne "PLACED"} continue
-  $inst setPlacementStatus LOCKED
-  lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-set rerouted [open_changed_nets]
-puts "eco cells: [llength [changed_cells]] new, resized or moved"
-puts "eco nets to route: $rerouted"
-
-# Pins on which this ECO's route has stopped with DRT-1231 (a pin without an access point) in runs of this level,
-# each costing a new start of the route: their nets are routed again from the start. Their cells are not beside a
-# changed cell (opening the signal nets of the 2,393 cells within a site of one still left the first stop). Names are
-# as the database and the router write them, brackets escaped. A pin that this netlist lacks is reported and skipped.
-set stop_pins [list {ckpt_data\[176\]$_DFF_P_/SE} {head_target\[185\]$_DFF_P_/SE}]
-foreach name $stop_pins {
-  set split [string last / $name]
-  set inst [$block findInst [string range $name 0 $split-1]]
-  set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name $split+1 end]]}]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    puts "eco stop pin $name: not in this netlist"
-    continue
-  }
-  set net [$iterm getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  puts "eco stop pin $name: net [$net getName] opened"
-}
-
-# Global route runs in full, in about half a minute at this level, and gives the open nets their guides. Its
-# incremental mode, after a global route of the session that reproduced every routed net's guides, sent 57 of the
-# open nets (the history partition's outputs into their delay cells, and nets of new slew buffers) round the die, up
-# to 285 um for pins 16 um apart and 144 fF, and sign-off then read 3.3 ns of transition and -992 ps of setup
-# (eighth pass). Nets whose guides stay as they were keep their wires in the detailed route.
-route_top_globally -allow_congestion
-set guides_changed 0
-foreach net [$block getNets] {
-  if {![dict exists $guides_before [$net getName]] || [dict get $guides_before [$net getName]] ne [net_guides $net]} {
-    incr guides_changed
-  }
-}
-puts "eco global route: guides of $guides_changed nets new or changed"
-
-# filler again, then detailed routing of the open nets
-set filler_cells {}
-foreach vt {L SL} {
-  lappend filler_cells DECAPx10_ASAP7_75t_$vt DECAPx6_ASAP7_75t_$vt DECAPx4_ASAP7_75t_$vt DECAPx2_ASAP7_75t_$vt \
-    DECAPx1_ASAP7_75t_$vt FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $filler_cells
-global_connect
-check_placement -verbose
-set_thread_count $route_threads
-# The route can stop with DRT-1231 (a pin without an access point) on a register's scan or enable pin whose net the
-# ECO did not touch (rel-14: ckpt_data[176]/SE, 26 minutes in; the 1 GHz grade's top met it twice, on other pins). The
-# error names only its code, and the router's message with the pin goes to the session's log, which make writes to
-# build/LEVEL/logs (flow/route.mk). The net on that pin loses its wires and the route starts again, up to five times;
-# after a sixth stop, or when no pin can be read, every signal net loses its wires and the whole level is routed from
-# the guides, in the passes of its first route.
-set passes $eco_route_passes
-set all_open 0
-set session_log build/$level/logs/6_3_eco_apply.log
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $out/reports/6_3_eco.drc.rpt -drc_report_iter_step 10 \
-    -droute_end_iter $passes -verbose 1} message]} {
-    break
-  }
-  if {[string first DRT-1231 $message] < 0} {
-    error $message
-  }
-  if {$all_open} {
-    error "the ECO's detailed route stopped on DRT-1231 after every signal net had lost its wires"
-  }
-  flush stdout
-  set name ""
-  if {[file readable $session_log]} {
-    set handle [open $session_log]
-    foreach line [split [read $handle] \n] {
-      regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> name
-    }
-    close $handle
-  }
-  set net NULL
-  if {$name ne "" && $attempt < 6} {
-    set split [string last / $name]
-    set inst [$block findInst [string range $name 0 $split-1]]
-    if {$inst ne "NULL" && [set iterm [$inst findITerm [string range $name $split+1 end]]] ne "NULL"} {
-      set net [$iterm getNet]
-    }
-  }
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    puts "eco route, attempt $attempt: stopped on $name, net [$net getName] opened"
-    continue
-  }
-  set destroyed 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr destroyed
-    }
-  }
-  set passes $route_passes
-  set all_open 1
-  puts "eco route, attempt $attempt: stopped on DRT-1231 (pin '$name'), wires of $destroyed nets removed"
-}
-set drc_count [detailed_route_num_drvs]
-puts "eco drc_violations $drc_count"
-if {![design_is_routed]} {
-  error "the ECO's detailed route left nets unrouted"
-}
+eco_route build/$level/logs/6_3_eco_apply.log
 write_stage 6_3_eco
