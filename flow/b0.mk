@@ -14,6 +14,12 @@ define b0_run
 	@LEVEL=$(1) STEP=$(2) $(4) $(OPENROAD) flow/b0_eco.tcl > build/$(1)/b0/logs/$(3).log 2>&1 || { tail -25 build/$(1)/b0/logs/$(3).log; exit 1; }
 endef
 
+# $(call b0_script,LEVEL,SCRIPT,LOG): a script of the level's own on its B0 database
+define b0_script
+	@echo "$(1) b0: $(3)"
+	@LEVEL=$(1) $(OPENROAD) $(2) > build/$(1)/b0/logs/$(3).log 2>&1 || { tail -25 build/$(1)/b0/logs/$(3).log; exit 1; }
+endef
+
 define b0_rules
 build/$(1)/b0/stamps/extract: build/$(1)/6_final.odb $$(B0_INPUTS) $(2) FORCE
 	$$(stamp)
@@ -27,9 +33,10 @@ build/$(1)/b0/stamps/eco: build/$(1)/6_final.odb build/$(1)/b0/6_3_extract.spef 
 build/$(1)/b0/6_3_eco_place.odb: build/$(1)/b0/stamps/eco
 	$$(call b0_run,$(1),eco,6_3_eco_place)
 
-# the route and its repair rounds on the routed wires
-build/$(1)/b0/6_3_eco.odb: build/$(1)/b0/6_3_eco_place.odb flow/b0_rounds.sh
+# the route and its repair rounds on the routed wires, and then the level's own step on the routed database, if any
+build/$(1)/b0/6_3_eco.odb: build/$(1)/b0/6_3_eco_place.odb flow/b0_rounds.sh $(5)
 	@OPENROAD="$$(OPENROAD)" bash flow/b0_rounds.sh $(1)
+$(if $(5),	$$(call b0_script,$(1),$(5),6_3_rows))
 
 build/$(1)/b0/stamps/final: build/$(1)/b0/6_3_eco.odb $$(B0_INPUTS) $(3) FORCE
 	$$(stamp)
@@ -61,8 +68,11 @@ build/signoff/$(1)_b0.done: build/$(1)/b0/6_final.odb build/$(1)/b0/6_final.gds 
 	@mv $$@.status $$@
 endef
 
-# $(call b0_rules,LEVEL,ECO INPUTS,FINAL INPUTS,SIGN-OFF INPUTS)
-$(foreach partition,$(PARTITIONS),$(eval $(call b0_rules,$(partition),,,)))
+# $(call b0_rules,LEVEL,ECO INPUTS,FINAL INPUTS,SIGN-OFF INPUTS,STEP AFTER THE ROUTE)
+# The history partition's B0 moves its added cells off the rows along the SRAMs' halos (flow/b0_rows.tcl), where
+# its A0 drop stands 0.018 points from the limit; the bank's B0 drops 0.41% against 0.7%.
+B0_ROWS_btb_hist := flow/b0_rows.tcl
+$(foreach partition,$(PARTITIONS),$(eval $(call b0_rules,$(partition),,,,$(B0_ROWS_$(partition)))))
 $(eval $(call b0_rules,longbill_btb,$(B0_VIEWS),$(B0_PARTITION_LAYOUTS),$(B0_VIEWS) $(B0_PARTITION_LAYOUTS) $(foreach partition,$(PARTITIONS),build/signoff/$(partition)_b0.done)))
 
 b0: b0-partitions b0-top
