@@ -56,7 +56,7 @@ A net that crosses a partition edge is split between the top's parasitics and th
 
 The port registers of a partition are the registers that its inputs reach and that drive its outputs through combinational logic alone. Its ``clk`` and ``scan_en`` pins are left out, because they reach every register. The top's mean is taken over every register outside the partitions. The top's constraints choose their reference register among all registers of the flat design, so port budgets count from a slightly different point than in the top's own sign-off run.
 
-The top's routed ECO (``flow/top_eco.tcl``) runs the same script in ``func`` at SS and FF on the top's routed database, with each level's netlist and extracted wires laid out as a sign-off run lays them out (``SIGNOFF_OUT=build/longbill_btb/eco_flat``), and reads its ``top_mean_latency_ps`` and ``port_registers`` lines to set the partition pins' delay stages. With ``HOLD_LIST_PS`` set (30 there), the script also prints a ``hold_endpoint`` line for every endpoint whose hold slack lies below that figure, and a ``hold_endpoints_listed`` count; the ECO compares each top-level endpoint's slack on the partitions' views with the flat one and corrects hold by the difference. There the script's verdict is not used, and the ECO stops if a line is missing or the count does not match the lines.
+The top's routed ECO (``flow/top_eco.tcl``) runs the same script in ``func`` at SS and FF on the top's routed database, with each level's netlist and extracted wires laid out as a sign-off run lays them out (``SIGNOFF_OUT=build/longbill_btb/eco_flat``), and reads its ``top_mean_latency_ps`` and ``port_registers`` lines to set the partition pins' delay stages, after its slew repair, on that mean moved by as much as the views' mean of the top's registers has moved since the routed database was read. With ``HOLD_LIST_PS`` set (30 there), the script also prints a ``hold_endpoint`` line for every endpoint whose hold slack lies below that figure, and a ``hold_endpoints_listed`` count; the ECO compares each top-level endpoint's slack on the partitions' views with the flat one and corrects hold by the difference. There the script's verdict is not used, and the ECO stops if a line is missing or the count does not match the lines.
 
 Four-state simulation
 ~~~~~~~~~~~~~~~~~~~~~

@@ -1039,6 +1039,39 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,514.7
      - 16,566
+   * - rel-17
+     - 8d448c9
+     - ``longbill_btb``
+     - final, SIGNOFF PASS (29 checks); own flat timing passes (port registers within 24.1 ps of the top's mean at SS)
+     - +127.5
+     - 0
+     - +13.4 / +1.3
+     - 0
+     - 0
+     - 2,514.5
+     - 16,564
+   * - rel-17
+     - c231ca0
+     - ``btb_hist`` B0
+     - final, SIGNOFF PASS (29 checks; ir 0.682%)
+     - +156.3
+     - 0
+     - +20.0 / +2.7
+     - 0
+     - 0
+     - 2,001.0
+     - 14,906
+   * - rel-17
+     - 85bbd4c
+     - ``btb_bank`` B0
+     - final, SIGNOFF PASS (29 checks; 302 cells added or moved against 561)
+     - +35.4
+     - 0
+     - +14.6 / +0.9
+     - 0
+     - 0
+     - 2,824.1
+     - 19,009
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -1068,4 +1101,4 @@ Records:
 - `Sign-off figures and how the command is called <signoff_calls.rst>`_
 - `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
 - `1 GHz grade: build and release 1.1 <grade_build.rst>`_
-- `Restart rule and write record: layout runs rel-13 to rel-16 <restart_rule.rst>`_
+- `Restart rule and write record: layout runs rel-13 to rel-17 <restart_rule.rst>`_

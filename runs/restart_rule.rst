@@ -1,4 +1,4 @@
-Restart rule and write record: layout runs rel-13 to rel-16
+Restart rule and write record: layout runs rel-13 to rel-17
 ============================================================
 
 The third RTL change (commit d8ac349) touches the history partition and the bank. ``hist_chain`` drops a marked checkpoint write that answers a superseded history, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). It adds six flops and a 9-bit compare to the chain, and four 5-bit counters to the record. The top's RTL is unchanged. The floorplan step now measures the starting utilization on the netlist that placement starts from, and both partitions keep A0's outlines (commit 929013e).
@@ -192,15 +192,33 @@ The project's own scripts on A0 (``make -k own-checks`` and ``make scan-shift`` 
 
 Bank, B0. ``make build/signoff/btb_bank_b0.done`` restarted the bank's B0 route at 16:50 (its round 1: 263 cells added or moved against 561). The route was clean after 14 passes (5,524, 1,925, 1,694, 613, 286, 144, 92, 71, 40, 31, 16, 15, 15, 0 violations) at 18:59. Round 2 on its extracted wires upsized 8 drivers and added 5 buffers for slews and repaired hold (its own estimate 13.6 / 6.1 / 2.0 ps at SS / TT / FF; 277 cells added or moved against 561), and routed again, clean after 11 passes (1,456, 577, 573, 194, 133, 74, 62, 62, 6, 6, 0 violations) at 21:18. Round 3 on those wires found hold +0.9 ps at FF on its own estimate and 19 pins over 105 ps on three nets, 14 of them over the 110 ps limit, so it repaired them and started a third route at about 21:25, which had not finished when this record was written. The bank's B0 has no final database from this run.
 
+rel-17
+------
+
+rel-17 carries rel-16 on in the same build folder, from a fresh clone of the project's checkout (``git pull`` brought in each commit below as it landed). Two inputs changed, and the bank's B0, whose inputs did not, was started again where rel-16 had left it:
+
+- Commit 8d448c9, the top's ECO (``flow/top_eco.tcl``). The apply phase now places the partition pins' delay stages after its slew repair, on the top's mean as the views give it at that point: rel-16 had placed them before, on the flat check's 363.8 ps, and the repair's larger clock gates then brought the top's allocation registers 38 ps and the intake's 13 ps earlier (a probe on rel-16's databases with the views and each stage's extraction: top mean 363.8 ps before the ECO, 353.7 ps after, of which 1.1 ps came from the two ``u_intake`` clock buffers swapped to SLVT after the route). After the route, the slews phase still swaps a near-limit pin's driver to its SLVT twin, then also the drivers of that cell's inputs where the driver is SLVT already, and a data pin still over 99% of its limit gets a buffer beside its slow pins and the level is routed again, extracted and measured once more (``SLEW_ROUND=2``, threshold swaps only). The route's steps are one procedure, ``eco_route``, for both routes.
+- Commit c231ca0, the history partition's B0 (``flow/b0_rows.tcl``, and ``flow/b0.mk`` runs it after the route's rounds for that partition alone). rel-14's B0 read 0.701% of IR drop against 0.7%. Its slew buffer ``b0_slew_153917`` (``BUFx6f``, 1.0 uW) stood in the row under pair 1's halo (origin 69.606, 10.530 um), whose upper rail at 10.80 um is the one on which A0's worst point ``clkbuf_3_5_0_clk_regs`` stands: the core's M5 straps stop at the halo, so that rail is fed along its length. ``signoff run signoff/btb_hist_b0.toml --only ir`` in a scratch clone, on rel-14's final database with that one buffer moved two rows lower (wires unchanged), read 0.683%. The new step moves every cell that B0 added out of the row along each SRAM's halo, to the nearest free place at least two rows from it, removes its nets' wires and routes again.
+Commands, in that clone: ``make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record`` (from 22:24 UTC, at 85bbd4c; the flow files it reads did not change later), ``make build/longbill_btb/6_final.odb`` and then ``make build/signoff/longbill_btb.done SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` (from 22:35, at 8d448c9), ``make build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record`` (from 23:00, at c231ca0, at nice 10), then ``make -k -j4 own-checks``, ``make scan-shift`` and ``make picture PICTURE_STAGE=6_final``. The partitions' A0 sign-off results were rel-16's; their ``.done`` files were touched so that make, whose sign-off targets follow file dates, would not run them again on the fresh clone's dates.
+
+Top, A0. The flat check before the ECO read what rel-16's did (the top's mean 363.8 ps). The ECO balanced the spines (no change), repaired slews (942 drivers upsized, 145 buffers), and then read the top's mean on the views at 354.6 ps (-9.2 ps): no stage at ``u_bank0`` to ``u_bank3``, one taken from ``u_hist``; 80 hold buffers and 130 delay cells for flat hold, 852 cells new, resized or moved and 1,567 nets to route. The route ran clean in seven passes (9,909, 649, 405, 8, 6, 6, 0 violations, 23:57 to about 01:00 UTC, with the bank's and the history partition's routes beside it). On its extraction, the slews phase swapped five drivers to SLVT and two of their inputs' drivers (``alloc_target[158]$_DFF_P_`` took ``place8036/A`` from 150.4 to 148.7 ps); ``place8036/A`` stayed over 99% and took a buffer, and ``clkbuf_leaf_19_u_intake.head_clk/A`` at 89.2 ps against 90, on a clock net, was reported and left. The second route ran clean in six passes (150, 71, 70, 1, 1, 0), and the second slews phase found no pin over its limit (one within 1%, the same clock pin). Setup +127.5 ps and hold +1.3 ps on the views.
+
+``make build/signoff/longbill_btb.done`` (01:20 to 02:14 UTC): SIGNOFF PASS, 29 checks. Setup +127.5 ps at SS; hold +13.4 / +5.1 / +1.3 ps at SS / TT / FF; IR drop 1.337%; clock skew 79.6 ps, port skew 37.4 ps; 16,564 placed cells, 2,514.5 um2, 94.07 mW.
+
+The project's own scripts on A0 (after the sign-off runs): flat timing passes at SS and FF in both modes, the port registers now 14.3 to 24.1 ps from the top's mean at SS (top mean 353.1 ps; ``u_bank2`` 328.9 to 361.7 ps) and 10.9 to 20.1 ps at FF; xcheck, IR shares (1.337%, 0.413% and 0.682%, 2.019% in all against 2.5%), clock transition (49.1, 74.4 and 89.2 ps in the bank, the history partition and the top, against 90) and design shares at the top (hold buffers 7.61% of its cell area, against 8%) pass; the scan shift of 36 chains passes; both partitions' design shares fail on starting utilization alone (the pending list).
+
+History partition, B0. The route of rel-14's last placement ran clean again, and round 2 found nothing to repair; the new step moved one cell, ``b0_slew_153917``, from (69.606, 10.530) to (70.038, 9.180) um and routed its two nets again without a violation. ``make build/signoff/btb_hist_b0.done``: SIGNOFF PASS, 29 checks. IR drop 0.682% (4.777 mV), as in A0; setup +156.3 ps at SS; hold +20.0 / +9.0 / +2.7 ps at SS / TT / FF; 78 cells added or moved against the 3% allowed.
+
+Bank, B0. The route of round 3's placement (started again at 22:24 UTC) was clean after nine passes (651, 273, 230, 69, 36, 33, 32, 32, 0) at 00:38. Round 2 on its wires found setup -4.3 ps at SS and 9 pins over 105 ps on two nets, 4 of them over 110 ps: one driver to SLVT, one upsized and one buffer took them under, which also gave setup +18.0 ps, and it routed again, clean after seven passes (253, 136, 115, 11, 7, 7, 0) at 01:42. Round 3 found no pin over 105 ps, hold +1.9 ps at FF and no router violation, and stopped. ``make build/signoff/btb_bank_b0.done``: SIGNOFF PASS, 29 checks. Setup +35.4 ps at SS; hold +14.6 / +6.3 / +0.9 ps at SS / TT / FF; IR drop 0.413%; 302 cells added or moved against the 561 allowed (278 added, 24 moved), 366 resized; 19,009 placed cells.
+
 Misses and open work
 --------------------
 
-- ``longbill_btb`` A0, sign-off: two data pins at 150.5 ps against the 150 ps slew limit at SS (``place8036/A``, ``_11518_/A2``), rel-16. The ECO's slews phase measured both at 150.5 ps on its own extraction, found their drivers SLVT already, and wrote the stage all the same. Mending it needs a driver one size up or a buffer on each of the two nets, which moves pins and so needs the ECO's route again (70 minutes here), its final stage and sign-off.
-- ``longbill_btb`` A0, the project's flat-timing check at SS: port registers of ``u_bank1`` and ``u_bank2`` 35.4 and 32.4 ps from the top's mean against 30 (rel-16). The ECO places the partition pins' delay stages before its slew repairs change the top's clock drivers, and does not measure the mean again after them.
-- ``btb_hist`` B0: IR drop 0.701% (4.907 mV) against 0.7%, at ``clkbuf_3_5_0_clk_regs`` between the two checkpoint SRAMs, where A0 reads 0.682% (4.772 mV). The cells within 12 um of that point draw 0.003 mW more in B0 than in A0, and the whole partition 27 uW more (B0's 167 threshold swaps); the M2 rail at y = 10.8 um carries 0.27 uA more toward the point, but which cells' current raises the drop there was not found. The floorplan of bddef82 and 0f18c62 took A0's drop to 0.500% but left 9 pins over the slew limit (rel-14h, above), and was taken back.
-- ``longbill_btb`` B0: not run on this RTL; it needs the top's A0 and both partitions' B0.
+- ``longbill_btb`` B0: not run on this RTL. It now has all its inputs: the top's A0 (rel-17) and both partitions' B0 with their views (the history partition's three views were written in rel-17 by ``make build/btb_hist/b0/signoff/btb_hist_CORNER.lib``).
 - B0's own scripts (which read every level of B0) have not run on this RTL.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
+- The round check of B0 (``flow/b0_eco.tcl``, a later round's start) stops on slews, hold and router violations, not on setup: in rel-17 the bank's round 2 started at -4.3 ps of setup at SS, and only its slew repair, on the same nets, brought it back to +18.0 ps. A round that started with a setup miss and no slew or hold miss would stop with it, and sign-off would find it.
+- The top's clock pin ``clkbuf_leaf_19_u_intake.head_clk/A`` stands at 89.2 ps against 90 at SS, driven by an SLVT ``BUFx8`` of the tree that the ECO leaves as it is.
 
 Picture
 -------

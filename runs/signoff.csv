@@ -17,19 +17,19 @@ btb_bank,wire_length_um,148014
 btb_bank_b0,bench_allocs_per_kcycle,3000
 btb_bank_b0,bench_lookups_per_kcycle,1000
 btb_bank_b0,bench_rebuilt_branches_per_kcycle,4000
-btb_bank_b0,cell_area_um2,2795.79
-btb_bank_b0,cells_added_or_moved,372
+btb_bank_b0,cell_area_um2,2824.13
+btb_bank_b0,cells_added_or_moved,302
 btb_bank_b0,core_area_um2,5585.01
 btb_bank_b0,die_area_um2,5668.7
 btb_bank_b0,excepted_endpoints,0
 btb_bank_b0,exceptions,2
-btb_bank_b0,hold_slack_ns,0.002043
+btb_bank_b0,hold_slack_ns,0.000903
 btb_bank_b0,period_ns,1.111
-btb_bank_b0,power_mw,13.4893
-btb_bank_b0,setup_slack_ns,0.009856
-btb_bank_b0,synth_cells,15707
-btb_bank_b0,timed_endpoints,12622
-btb_bank_b0,wire_length_um,148583
+btb_bank_b0,power_mw,13.5088
+btb_bank_b0,setup_slack_ns,0.03542
+btb_bank_b0,synth_cells,15926
+btb_bank_b0,timed_endpoints,12702
+btb_bank_b0,wire_length_um,149550
 btb_hist,bench_allocs_per_kcycle,3000
 btb_hist,bench_lookups_per_kcycle,1000
 btb_hist,bench_rebuilt_branches_per_kcycle,4000
@@ -48,34 +48,34 @@ btb_hist,wire_length_um,124375
 btb_hist_b0,bench_allocs_per_kcycle,3000
 btb_hist_b0,bench_lookups_per_kcycle,1000
 btb_hist_b0,bench_rebuilt_branches_per_kcycle,4000
-btb_hist_b0,cell_area_um2,2013.15
-btb_hist_b0,cells_added_or_moved,108
+btb_hist_b0,cell_area_um2,2001.02
+btb_hist_b0,cells_added_or_moved,78
 btb_hist_b0,core_area_um2,4541.09
 btb_hist_b0,die_area_um2,4618.94
 btb_hist_b0,excepted_endpoints,0
 btb_hist_b0,exceptions,2
-btb_hist_b0,hold_slack_ns,0.002282
+btb_hist_b0,hold_slack_ns,0.002653
 btb_hist_b0,period_ns,1.111
-btb_hist_b0,power_mw,28.1232
-btb_hist_b0,setup_slack_ns,0.173609
-btb_hist_b0,synth_cells,13176
-btb_hist_b0,timed_endpoints,8462
-btb_hist_b0,wire_length_um,130397
+btb_hist_b0,power_mw,28.7194
+btb_hist_b0,setup_slack_ns,0.156317
+btb_hist_b0,synth_cells,13232
+btb_hist_b0,timed_endpoints,8486
+btb_hist_b0,wire_length_um,125346
 longbill_btb,bench_allocs_per_kcycle,3000
 longbill_btb,bench_lookups_per_kcycle,1000
 longbill_btb,bench_rebuilt_branches_per_kcycle,4000
-longbill_btb,cell_area_um2,2514.69
+longbill_btb,cell_area_um2,2514.53
 longbill_btb,core_area_um2,46116.2
 longbill_btb,die_area_um2,46441.4
 longbill_btb,excepted_endpoints,0
 longbill_btb,exceptions,2
-longbill_btb,hold_slack_ns,0.001125
+longbill_btb,hold_slack_ns,0.001253
 longbill_btb,period_ns,1.111
-longbill_btb,power_mw,94.0749
-longbill_btb,setup_slack_ns,0.127218
+longbill_btb,power_mw,94.0715
+longbill_btb,setup_slack_ns,0.127548
 longbill_btb,synth_cells,8392
 longbill_btb,timed_endpoints,15630
-longbill_btb,wire_length_um,300787
+longbill_btb,wire_length_um,300774
 longbill_btb_b0,bench_allocs_per_kcycle,3000
 longbill_btb_b0,bench_lookups_per_kcycle,1000
 longbill_btb_b0,bench_rebuilt_branches_per_kcycle,4000

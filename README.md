@@ -2,31 +2,31 @@
 
 longbill-btb is the decode-side target buffer allocator and history repair unit of a server core's front end. Decode reports up to four branches a cycle that the predictor missed. The unit allocates them into a 2,048-entry branch target buffer in four banks, rebuilds the predictor's folded histories for their fetch block, and answers one fetch lookup a cycle in exactly five cycles. It is built in ASAP7 for 900 MHz at the SS corner as three levels: four `btb_bank` partitions with two 256x64 SRAMs each, one `btb_hist` partition with four 64x64 register files, and the `longbill_btb` top.
 
-![Top level after the routed ECO (rel-16)](doc/layout.png)
+![Top level after the routed ECO (rel-17)](doc/layout.png)
 
-The picture is the top's A0 after its routed ECO, on the RTL of commit d8ac349 (run rel-16, rendered by `flow/picture.tcl` from the final database, as `make picture PICTURE_STAGE=6_final` does; the partitions' are in [runs/pictures](runs/pictures)): banks 0 and 1, the history partition and banks 2 and 3 west to east on a 511.92 um strip, with the north spine above them, the lookup, checkpoint and history registers above the history partition, and the intake and router logic in the south spine under it, where most of the top's wiring runs. The channels between the partitions and at both ends are closed to signals (drawn as blockages), and the clock port's net runs straight down over the history partition on M7.
+The picture is the top's A0 after its routed ECO, on the RTL of commit d8ac349 (run rel-17, rendered by `flow/picture.tcl` from the final database, as `make picture PICTURE_STAGE=6_final` does; the partitions' are in [runs/pictures](runs/pictures)): banks 0 and 1, the history partition and banks 2 and 3 west to east on a 511.92 um strip, with the north spine above them, the lookup, checkpoint and history registers above the history partition, and the intake and router logic in the south spine under it, where most of the top's wiring runs. The channels between the partitions and at both ends are closed to signals (drawn as blockages), and the clock port's net runs straight down over the history partition on M7.
 
 ## Targets and results
 
 The RTL was frozen at commit e3aa936 and changed three times since, each time for a reason that a report or a failing test gave (specification, RTL freeze). The third change, commit d8ac349, mends two faults of the function in the history partition and the bank: a marked checkpoint write that answers a superseded history is now dropped whole, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). The top's RTL is unchanged. The bench, coverage and mutant runs pass on it at every level (doc/verification.rst).
 
-Every level must be laid out again on that RTL, and A0 and B0 signed off again. That is not done ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-16 gives the A0 and B0 columns: a clean clone at commit b99add2 on run rel-15's build folder (rel-15 was a clean clone at 34338cf with rel-14's build folders, whose stages have the same inputs there), running `make build/longbill_btb/6_final.odb`, `make build/signoff/LEVEL.done SIGNOFF_FLAGS=--record` for each A0 level, `make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record`, `make -k own-checks` and `make scan-shift`. Both partitions' A0 give SIGNOFF PASS (28 checks each, against the current lock). The top's A0 now has a final database: its ECO route ran clean without a stop once the nets of the two pins on which earlier routes had stopped (DRT-1231) were opened first, and its sign-off fails on slew alone, two pins at 150.5 ps against 150. The project's own scripts on A0 pass but for flat timing at SS, where the port registers of `u_bank1` and `u_bank2` lie 35.4 and 32.4 ps from the top's mean against 30, and starting utilization (pending). The history partition's B0 (rel-14's, with unchanged inputs) fails on IR drop alone, 0.701% against 0.7%. The bank's B0 (277 cells added or moved against its 561) routed clean in two rounds, but its third round still found 14 pins over the 110 ps limit on three nets and was routing again when this record was written. The top's B0 has not run on this RTL. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+Every level must be laid out again on that RTL, and A0 and B0 signed off again. A0 is done at every level, and B0 at both partitions; the top's B0 is not run yet ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-17 gives the A0 and B0 columns: a clean clone of the project's checkout on the build folder of runs rel-15 and rel-16 (rel-15 was a clean clone at 34338cf with rel-14's build folders, whose stages have the same inputs there), running `make build/longbill_btb/6_final.odb` and `make build/signoff/longbill_btb.done SIGNOFF_FLAGS=--record` at commit 8d448c9, `make build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record` at c231ca0, `make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record` at 85bbd4c (its flow files are unchanged since), then `make -k own-checks` and `make scan-shift`. The partitions' A0 figures are rel-16's, against the current lock. Every level of A0 and both partitions' B0 give SIGNOFF PASS (28 checks at each partition's A0, 29 at the top and at each partition's B0). The project's own scripts on A0 pass, flat timing among them (port registers 14.3 to 24.1 ps from the top's mean at SS), but for starting utilization (pending). The top's B0 has not run on this RTL, so B0's own scripts, which read every level of it, have not run either. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
-| Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-16) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
+| Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-17) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +189.0 / +156.2 ps; bank +38.3 ps / not finished; top +127.2 ps / not run | history +174.2 / +173.6 ps, bank +11.0 / +9.9 ps, top +149.5 / +149.1 ps, TNS 0 |
-| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history A0 +24.9 / +7.6 ps, B0 +19.8 / +2.6 ps; bank A0 +14.1 / +2.2 ps, B0 not finished; top A0 +13.4 / +1.1 ps | A0 history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps |
-| Port registers against the top's mean | within 30 ps (flat) | A0: 13.6 to 35.4 ps at SS (misses at `u_bank1` 35.4 and `u_bank2` 32.4 ps), 12.9 to 23.2 ps at FF (own script) | 23.5 / 24.3 ps at SS (own script) |
-| Max transition, data | 150 ps (A0), 110 ps (B0) | top A0: two pins at 150.5 ps (a miss); none over the limit in the history partition (A0, B0) or the bank (A0) | none over the limit at any level |
-| Max transition, clock | 90 ps | A0: 49.1, 74.4 and 88.9 ps in the bank, history partition and top (own script) | 84.2, 45.2 and 63.5 ps (A0, own script) |
-| SLVT share, hold buffers | at most 32%, under 8% of cell area | A0: SLVT 0 to 0.18%; hold buffers 3.62%, 2.26%, 7.62% of cell area in the bank, history partition and top (own script) | A0: SLVT 0 to 0.03%, hold 2.26%, 3.31%, 7.71% |
+| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +189.0 / +156.3 ps; bank +38.3 / +35.4 ps; top +127.5 ps / not run | history +174.2 / +173.6 ps, bank +11.0 / +9.9 ps, top +149.5 / +149.1 ps, TNS 0 |
+| Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history A0 +24.9 / +7.6 ps, B0 +20.0 / +2.7 ps; bank A0 +14.1 / +2.2 ps, B0 +14.6 / +0.9 ps; top A0 +13.4 / +1.3 ps | A0 history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps |
+| Port registers against the top's mean | within 30 ps (flat) | A0: 14.3 to 24.1 ps at SS, 10.9 to 20.1 ps at FF (own script) | 23.5 / 24.3 ps at SS (own script) |
+| Max transition, data | 150 ps (A0), 110 ps (B0) | none over the limit at any level of A0, nor in either partition's B0 | none over the limit at any level |
+| Max transition, clock | 90 ps | A0: 49.1, 74.4 and 89.2 ps in the bank, history partition and top (own script) | 84.2, 45.2 and 63.5 ps (A0, own script) |
+| SLVT share, hold buffers | at most 32%, under 8% of cell area | A0: SLVT 0 to 0.18%; hold buffers 3.62%, 2.26%, 7.61% of cell area in the bank, history partition and top (own script) | A0: SLVT 0 to 0.03%, hold 2.26%, 3.31%, 7.71% |
 | Starting utilization | bank 52%, history 46% | 57.8%, 49.4% of the scanned netlist: misses, in the pending list | 51.9%, 45.5%, of the synthesized area without scan flops |
-| Static IR drop | 2.5% in all (0.7% partition, 1.8% top) | A0: top 1.337%, bank 0.413%, history 0.682%, 2.019% in all (own script); history B0 0.701% (a miss) | history 0.550%, bank 0.474%, top 1.307% (A0) |
+| Static IR drop | 2.5% in all (0.7% partition, 1.8% top) | A0: top 1.337%, bank 0.413%, history 0.682%, 2.019% in all (own script); B0: bank 0.413%, history 0.682% | history 0.550%, bank 0.474%, top 1.307% (A0) |
 | Lookup latency | at most 6 cycles | exactly 5 (bench `test=latency`) | exactly 5 |
 | Lookups, allocations, rebuilt branches per kcycle | 1,000, 3,000, 4,000 | 1,000, 3,000, 4,000 (bench `test=workload`) | 1,000, 3,000, 4,000 |
-| Placed cells | about 105,000 | A0: 106,352 (top 16,566, four banks of 18,731, history 14,862); history B0 14,906 | about 105,400 (A0) |
-| Detailed routing | no violations | none at any level of A0, nor in the history partition's B0; the bank's B0 was routing | none at any level |
-| Sign-off | SIGNOFF PASS at every level | A0: `btb_hist` and `btb_bank` SIGNOFF PASS (28 checks each), `longbill_btb` FAIL on electrical (slew) alone, 28 passed; B0: `btb_hist` FAIL on ir alone, `btb_bank` not finished, top not run | SIGNOFF PASS with the release bars at all six levels |
+| Placed cells | about 105,000 | A0: 106,350 (top 16,564, four banks of 18,731, history 14,862); B0: bank 19,009, history 14,906 | about 105,400 (A0) |
+| Detailed routing | no violations | none at any level of A0, nor in either partition's B0 | none at any level |
+| Sign-off | SIGNOFF PASS at every level | A0: SIGNOFF PASS at `btb_hist`, `btb_bank` (28 checks each) and `longbill_btb` (29); B0: SIGNOFF PASS at `btb_hist` and `btb_bank` (29 each), top not run | SIGNOFF PASS with the release bars at all six levels |
 
 Release 1.0 is commit 864a50b, run against the lock as it stood at that commit. A0's and B0's build inputs have changed since then, so `make release-inputs`, which compares them with that commit, now fails by design. The 1 GHz grade (release 1.1) is deferred; its runs were of the RTL before d8ac349 ([runs/grade_build.rst](runs/grade_build.rst)), and `make test` still runs its bench and early runs.
 
@@ -45,7 +45,7 @@ The flow, one Tcl script per stage with a database saved after each, is driven b
     make place LEVEL=btb_bank        # synthesis, floorplan, power grid, placement with scan chains, timing at SS and FF
     make grt LEVEL=btb_hist          # clock tree and global route, with timing reports
     make final LEVEL=btb_hist        # detailed route, ECO on extracted wires by threshold swaps (setup; in a partition also hold, at clock buffers) (at the top also the routed ECO), final database, netlist, DEF and GDS
-    make b0                          # revision B0: the ECO on each level's routed A0 database, partitions first, with its repair rounds
+    make b0                          # revision B0: the ECO on each level's routed A0 database, partitions first, with its repair rounds (and in the history partition, its added cells moved off the rows along the SRAMs' halos)
     make signoff                     # both revisions to GDS, signoff at every level of each, then the project's own scripts on each
     make signoff SIGNOFF_FLAGS=--record   # the same, renewing runs/signoff.csv after a change that moves the figures
     make release                     # make signoff SIGNOFF_FLAGS=--record, then signoff run --release on every level of both revisions
