@@ -198,7 +198,7 @@ rel-17
 rel-17 carries rel-16 on in the same build folder, from a fresh clone of the project's checkout (``git pull`` brought in each commit below as it landed). Two inputs changed, and the bank's B0, whose inputs did not, was started again where rel-16 had left it:
 
 - Commit 8d448c9, the top's ECO (``flow/top_eco.tcl``). The apply phase now places the partition pins' delay stages after its slew repair, on the top's mean as the views give it at that point: rel-16 had placed them before, on the flat check's 363.8 ps, and the repair's larger clock gates then brought the top's allocation registers 38 ps and the intake's 13 ps earlier (a probe on rel-16's databases with the views and each stage's extraction: top mean 363.8 ps before the ECO, 353.7 ps after, of which 1.1 ps came from the two ``u_intake`` clock buffers swapped to SLVT after the route). After the route, the slews phase still swaps a near-limit pin's driver to its SLVT twin, then also the drivers of that cell's inputs where the driver is SLVT already, and a data pin still over 99% of its limit gets a buffer beside its slow pins and the level is routed again, extracted and measured once more (``SLEW_ROUND=2``, threshold swaps only). The route's steps are one procedure, ``eco_route``, for both routes.
-- Commit c231ca0, the history partition's B0 (``flow/b0_rows.tcl``, and ``flow/b0.mk`` runs it after the route's rounds for that partition alone). rel-14's B0 read 0.701% of IR drop against 0.7%. Its slew buffer ``b0_slew_153917`` (``BUFx6f``, 1.0 uW) stood in the row under pair 1's halo (origin 69.606, 10.530 um), whose upper rail at 10.80 um is the one on which A0's worst point ``clkbuf_3_5_0_clk_regs`` stands: the core's M5 straps stop at the halo, so that rail is fed along its length. ``signoff run signoff/btb_hist_b0.toml --only ir`` in a scratch clone, on rel-14's final database with that one buffer moved two rows lower (wires unchanged), read 0.683%. The new step moves every cell that B0 added out of the row along each SRAM's halo, to the nearest free place at least two rows from it, removes its nets' wires and routes again.
+- Commit c231ca0, the history partition's B0 (``flow/b0_rows.tcl``, and ``flow/b0.mk`` runs it after the route's rounds for that partition alone). rel-14's B0 read 0.701% of IR drop against 0.7%. Its slew buffer ``b0_slew_153917`` (``BUFx6f``, 1.0 uW) stood in the row under pair 1's halo (origin 69.606, 10.530 um), whose upper rail at 10.80 um is the one on which A0's worst point ``clkbuf_3_5_0_clk_regs`` stands: the core's M5 straps stop at the halo, so that rail is fed along its length. ``signoff run signoff/btb_hist_b0.toml --only ir`` in a scratch clone, on rel-14's final database with that one buffer moved six rows lower, to 8.910 um (wires unchanged), read 0.683%. (Commit c231ca0's message and the script's heading said two rows; a later commit mends the heading, a comment only.) The new step moves every cell that B0 added out of the row along each SRAM's halo, to the nearest free place at least two rows from it, removes its nets' wires and routes again.
 Commands, in that clone: ``make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record`` (from 22:24 UTC, at 85bbd4c; the flow files it reads did not change later), ``make build/longbill_btb/6_final.odb`` and then ``make build/signoff/longbill_btb.done SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` (from 22:35, at 8d448c9), ``make build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record`` (from 23:00, at c231ca0, at nice 10), then ``make -k -j4 own-checks``, ``make scan-shift`` and ``make picture PICTURE_STAGE=6_final``. The partitions' A0 sign-off results were rel-16's; their ``.done`` files were touched so that make, whose sign-off targets follow file dates, would not run them again on the fresh clone's dates.
 
 Top, A0. The flat check before the ECO read what rel-16's did (the top's mean 363.8 ps). The ECO balanced the spines (no change), repaired slews (942 drivers upsized, 145 buffers), and then read the top's mean on the views at 354.6 ps (-9.2 ps): no stage at ``u_bank0`` to ``u_bank3``, one taken from ``u_hist``; 80 hold buffers and 130 delay cells for flat hold, 852 cells new, resized or moved and 1,567 nets to route. The route ran clean in seven passes (9,909, 649, 405, 8, 6, 6, 0 violations, 23:57 to about 01:00 UTC, with the bank's and the history partition's routes beside it). On its extraction, the slews phase swapped five drivers to SLVT and two of their inputs' drivers (``alloc_target[158]$_DFF_P_`` took ``place8036/A`` from 150.4 to 148.7 ps); ``place8036/A`` stayed over 99% and took a buffer, and ``clkbuf_leaf_19_u_intake.head_clk/A`` at 89.2 ps against 90, on a clock net, was reported and left. The second route ran clean in six passes (150, 71, 70, 1, 1, 0), and the second slews phase found no pin over its limit (one within 1%, the same clock pin). Setup +127.5 ps and hold +1.3 ps on the views.
