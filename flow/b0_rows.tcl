@@ -2,7 +2,7 @@
 # SRAM's halo.
 #
 # The core's M5 straps stop at the SRAMs' halos, so the rails of the row along a halo's edge have no M5 via above the
-# SRAM and are fed along the rail from the straps beside it. In the history partition's B0 (rel-14h), the slew
+# SRAM and are fed along the rail from the straps beside it. In the history partition's B0 (rel-14), the slew
 # buffer b0_slew_153917 (a BUFx6f drawing 1.0 uW) landed in the row under pair 1's halo, beside the point where A0
 # drops 0.682% on VDD, and B0 read 0.701% against 0.7%; the same database with that buffer six rows lower read
 # 0.683% (a sign-off run of the IR check alone). Each such cell moves to the nearest free place at least two rows
