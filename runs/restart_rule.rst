@@ -214,7 +214,7 @@ Bank, B0. The route of round 3's placement (started again at 22:24 UTC) was clea
 Misses and open work
 --------------------
 
-- ``longbill_btb`` B0: not run on this RTL. It now has all its inputs: the top's A0 (rel-17) and both partitions' B0 with their views (the history partition's three views were written in rel-17 by ``make build/btb_hist/b0/signoff/btb_hist_CORNER.lib``).
+- ``longbill_btb`` B0: not run on this RTL. It now has all its inputs: the top's A0 (rel-17) and both partitions' B0 with their views (the history partition's three views were written in rel-17 by ``make build/btb_hist/b0/signoff/btb_hist_CORNER.lib``). Its first ECO stage ran in rel-17 (``make build/longbill_btb/b0/6_3_eco_place.odb`` at ba6af7f, which also wrote the bank's B0 views): at the start, hold -3.7 ps at FF on the B0 constraints and setup +127.5 ps at SS; the slew repair swapped 186 drivers to SLVT, upsized 80 and added 25 buffers, and hold and setup then stood at +2.1 ps at FF and +127.4 ps at SS on its estimate; 135 cells added or moved against the 497 allowed, 233 nets to route, no global-route overflow. Its route, final stage and sign-off have not run.
 - B0's own scripts (which read every level of B0) have not run on this RTL.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
 - The round check of B0 (``flow/b0_eco.tcl``, a later round's start) stops on slews, hold and router violations, not on setup: in rel-17 the bank's round 2 started at -4.3 ps of setup at SS, and only its slew repair, on the same nets, brought it back to +18.0 ps. A round that started with a setup miss and no slew or hold miss would stop with it, and sign-off would find it.
