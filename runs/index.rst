@@ -1072,6 +1072,61 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,824.1
      - 19,009
+   * - rel-18
+     - 93b2586
+     - ``btb_hist``
+     - final, SIGNOFF PASS (28 checks), from an empty build folder
+     - +189.0
+     - 0
+     - +24.9 / +7.6
+     - 0
+     - 0
+     - 1,990.1
+     - 14,862
+   * - rel-18
+     - 93b2586
+     - ``btb_bank``
+     - final, SIGNOFF PASS (28 checks), from an empty build folder
+     - +38.3
+     - 0
+     - +14.1 / +2.2
+     - 0
+     - 0
+     - 2,787.2
+     - 18,731
+   * - rel-18
+     - 93b2586
+     - ``longbill_btb``
+     - final, SIGNOFF PASS (29 checks); own scripts pass but for starting utilization
+     - +127.5
+     - 0
+     - +13.4 / +1.3
+     - 0
+     - 0
+     - 2,514.5
+     - 16,564
+   * - rel-18
+     - 93b2586
+     - ``btb_hist`` B0
+     - final, SIGNOFF PASS (29 checks; 78 cells added or moved)
+     - +156.3
+     - 0
+     - +20.0 / +2.7
+     - 0
+     - 0
+     - 2,001.0
+     - 14,906
+   * - rel-18
+     - 93b2586
+     - ``btb_bank`` B0
+     - final, SIGNOFF PASS (29 checks; 302 cells added or moved against 561)
+     - +35.4
+     - 0
+     - +14.6 / +0.9
+     - 0
+     - 0
+     - 2,824.1
+     - 19,009
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 
@@ -1101,4 +1156,4 @@ Records:
 - `Sign-off figures and how the command is called <signoff_calls.rst>`_
 - `1 GHz grade: feasibility of the bank <grade_feasibility.rst>`_
 - `1 GHz grade: build and release 1.1 <grade_build.rst>`_
-- `Restart rule and write record: layout runs rel-13 to rel-17 <restart_rule.rst>`_
+- `Restart rule and write record: layout runs rel-13 to rel-18 <restart_rule.rst>`_

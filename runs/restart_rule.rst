@@ -1,4 +1,4 @@
-Restart rule and write record: layout runs rel-13 to rel-17
+Restart rule and write record: layout runs rel-13 to rel-18
 ============================================================
 
 The third RTL change (commit d8ac349) touches the history partition and the bank. ``hist_chain`` drops a marked checkpoint write that answers a superseded history, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). It adds six flops and a 9-bit compare to the chain, and four 5-bit counters to the record. The top's RTL is unchanged. The floorplan step now measures the starting utilization on the netlist that placement starts from, and both partitions keep A0's outlines (commit 929013e).
@@ -211,13 +211,35 @@ History partition, B0. The route of rel-14's last placement ran clean again, and
 
 Bank, B0. The route of round 3's placement (started again at 22:24 UTC) was clean after nine passes (651, 273, 230, 69, 36, 33, 32, 32, 0) at 00:38. Round 2 on its wires found setup -4.3 ps at SS and 9 pins over 105 ps on two nets, 4 of them over 110 ps: one driver to SLVT, one upsized and one buffer took them under, which also gave setup +18.0 ps, and it routed again, clean after seven passes (253, 136, 115, 11, 7, 7, 0) at 01:42. Round 3 found no pin over 105 ps, hold +1.9 ps at FF and no router violation, and stopped. ``make build/signoff/btb_bank_b0.done``: SIGNOFF PASS, 29 checks. Setup +35.4 ps at SS; hold +14.6 / +6.3 / +0.9 ps at SS / TT / FF; IR drop 0.413%; 302 cells added or moved against the 561 allowed (278 added, 24 moved), 366 resized; 19,009 placed cells.
 
+rel-18
+------
+
+rel-18 is ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside the project's checkout at commit 93b2586, with an empty build folder and the lock applied, started at 23:44 UTC on a machine of 15 cores at 2.45 GHz, on which no earlier build folder was left. No input changed during the run. The bank's stages ran at nice 0 and the other levels' OpenROAD sessions at nice 5, since the bank's route and B0's rounds after it are the longest chain. ``make -k -j4 own-checks`` and ``make scan-shift`` for A0 ran by hand in the clone (03:06 to about 03:20 UTC) once A0 was signed off at every level, beside B0's bank rounds.
+
+Synthesis to global route took 3 to 11 minutes a level (the top's global route ended at 23:55). The detailed routes gave the pass counts of the earlier runs: the history partition clean after eight passes (8,930, 2,325, 1,894, 96, 15, 3, 3, 0; ended 00:12), the top against the partitions' global-route views after ten (11,363, 2,707, 1,774, 146, 23, 13, 13, 7, 7, 0; 00:54) and the bank at 10 threads after thirteen, the sequence of rel-14 (13,881, 5,759, 5,749, 944, 228, 87, 45, 38, 19, 19, 9, 9, 0; 01:10). The top's flat check before its ECO read rel-16's and rel-17's figures (the top's mean 363.8 ps; ``u_bank1`` and ``u_bank2`` port registers 31.6 and 33.6 ps from it; hold -2.3 ps at FF).
+
+Every sign-off run that ended gave the figures of the runs whose databases rel-17 used, to the last digit written, and ``runs/signoff.csv`` was written again unchanged:
+
+- ``btb_hist`` (ended 00:21): SIGNOFF PASS, 28 checks; setup +189.0 ps, hold +24.9 / +7.6 ps at SS / FF, IR drop 0.682%, 14,862 placed cells.
+- ``btb_bank`` (01:21): SIGNOFF PASS, 28 checks; setup +38.3 ps, hold +14.1 / +2.2 ps, IR drop 0.413%, 18,731 placed cells.
+- ``btb_hist`` B0 (01:30): SIGNOFF PASS, 29 checks; three routed rounds, the fourth round's check found nothing, and the halo-row step moved its one slew buffer; setup +156.3 ps, hold +20.0 / +2.7 ps, IR drop 0.682%, 78 cells added or moved (44 added, 34 moved).
+- ``longbill_btb`` (02:51): SIGNOFF PASS, 29 checks; setup +127.5 ps, hold +13.4 / +5.1 / +1.3 ps at SS / TT / FF, IR drop 1.337%, clock skew 79.6 ps, port skew 37.4 ps, 16,564 placed cells, 2,514.5 um2, 94.07 mW.
+- ``btb_bank`` B0 (04:17): SIGNOFF PASS, 29 checks; four routes (5,524 violations after the first pass of the first, clean after 14 passes; then 11, 9 and 7 passes): round 2 found 57 pins over 105 ps and hold -6.9 ps at FF on the first route's wires, round 3 19 pins over 105 ps on three nets (its route is rel-17's: 651, 273, 230, 69, 36, 33, 32, 32, 0), and round 4 setup -4.3 ps at SS and 9 pins over 105 ps on two nets (one driver to SLVT, one upsized, one buffer, which also mended setup; 253, 136, 115, 11, 7, 7, 0). Round 4 is the script's last, so no round checked its route, and the sign-off run is the only check of it. Setup +35.4 ps, hold +14.6 / +6.3 / +0.9 ps, IR drop 0.413%, 302 cells added or moved against 561 (278 added, 24 moved), 19,009 placed cells.
+
+The project's own scripts on A0 gave rel-17's figures: flat timing passes at SS and FF in both modes (the top's mean 353.1 ps at SS, port registers 14.3 to 24.1 ps from it; 10.9 to 20.1 ps at FF), xcheck, IR shares (2.019% in all), clock transition (49.1, 74.4 and 89.2 ps) and the top's design shares (hold buffers 7.61%) pass, and both partitions' design shares fail on starting utilization alone (57.76% and 49.40%, the pending list). The scan shift simulation passed: 36 chains of 367 to 510 flops, 20,054 bits in 1,028 cycles, no mismatch.
+
+The top's B0 started once the bank's B0 views were written (04:06). Its ECO placement gave rel-17's figures: 186 drivers swapped to SLVT, 80 upsized and 25 slew buffers, 73 hold buffers, hold +12.6 / +6.3 / +2.1 ps at SS / TT / FF and setup +127.4 ps on its estimate, 135 cells added or moved against the 497 allowed, 233 nets to route, no global-route overflow.
+
+TOP_B0_RESULT
+
 Misses and open work
 --------------------
 
-- ``longbill_btb`` B0: not run on this RTL. It now has all its inputs: the top's A0 (rel-17) and both partitions' B0 with their views (the history partition's three views were written in rel-17 by ``make build/btb_hist/b0/signoff/btb_hist_CORNER.lib``). Its first ECO stage ran in rel-17 (``make build/longbill_btb/b0/6_3_eco_place.odb`` at ba6af7f, which also wrote the bank's B0 views): at the start, hold -3.7 ps at FF on the B0 constraints and setup +127.5 ps at SS; the slew repair swapped 186 drivers to SLVT, upsized 80 and added 25 buffers, and hold and setup then stood at +2.1 ps at FF and +127.4 ps at SS on its estimate; 135 cells added or moved against the 497 allowed, 233 nets to route, no global-route overflow. Its route, final stage and sign-off have not run.
+- ``longbill_btb`` B0: not signed off on this RTL. Its ECO placement ran in rel-17 and again in rel-18 with the same figures (135 cells added or moved against the 497 allowed, hold +2.1 ps at FF and setup +127.4 ps at SS on its estimate, 233 nets to route, no global-route overflow); its route, final stage and sign-off had not ended when this record was written.
 - B0's own scripts (which read every level of B0) have not run on this RTL.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
-- The round check of B0 (``flow/b0_eco.tcl``, a later round's start) stops on slews, hold and router violations, not on setup: in rel-17 the bank's round 2 started at -4.3 ps of setup at SS, and only its slew repair, on the same nets, brought it back to +18.0 ps. A round that started with a setup miss and no slew or hold miss would stop with it, and sign-off would find it.
+- The round check of B0 (``flow/b0_eco.tcl``, a later round's start) stops on slews, hold and router violations, not on setup: in rel-17 the bank's round 2 (round 4 in rel-18) started at -4.3 ps of setup at SS, and only its slew repair, on the same nets, brought it back to +18.0 ps. A round that started with a setup miss and no slew or hold miss would stop with it, and sign-off would find it.
+- ``flow/b0_rounds.sh`` checks a route only at the start of the next round, and round 4 is its last: a fourth route, as the bank's in rel-18, is checked by nothing but the sign-off run.
 - The top's clock pin ``clkbuf_leaf_19_u_intake.head_clk/A`` stands at 89.2 ps against 90 at SS, driven by an SLVT ``BUFx8`` of the tree that the ECO leaves as it is.
 
 Picture

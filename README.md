@@ -10,11 +10,11 @@ The picture is the top's A0 after its routed ECO, on the RTL of commit d8ac349 (
 
 The RTL was frozen at commit e3aa936 and changed three times since, each time for a reason that a report or a failing test gave (specification, RTL freeze). The third change, commit d8ac349, mends two faults of the function in the history partition and the bank: a marked checkpoint write that answers a superseded history is now dropped whole, and the bank's record of writes keeps each entry for 32 cycles (interface specification, History rebuild, and Decode groups and allocation). The top's RTL is unchanged. The bench, coverage and mutant runs pass on it at every level (doc/verification.rst).
 
-Every level must be laid out again on that RTL, and A0 and B0 signed off again. A0 is done at every level, and B0 at both partitions; the top's B0 is not run yet ([runs/restart_rule.rst](runs/restart_rule.rst)). Run rel-17 gives the A0 and B0 columns: a clean clone of the project's checkout on the build folder of runs rel-15 and rel-16 (rel-15 was a clean clone at 34338cf with rel-14's build folders, whose stages have the same inputs there), running `make build/longbill_btb/6_final.odb` and `make build/signoff/longbill_btb.done SIGNOFF_FLAGS=--record` at commit 8d448c9, `make build/signoff/btb_hist_b0.done SIGNOFF_FLAGS=--record` at c231ca0, `make build/signoff/btb_bank_b0.done SIGNOFF_FLAGS=--record` at 85bbd4c (its flow files are unchanged since), then `make -k own-checks` and `make scan-shift`. The partitions' A0 figures are rel-16's, against the current lock. Every level of A0 and both partitions' B0 give SIGNOFF PASS (28 checks at each partition's A0, 29 at the top and at each partition's B0). The project's own scripts on A0 pass, flat timing among them (port registers 14.3 to 24.1 ps from the top's mean at SS), but for starting utilization (pending). The top's B0 has not run on this RTL, so B0's own scripts, which read every level of it, have not run either. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
+Every level must be laid out again on that RTL, and A0 and B0 signed off again. A0 is signed off at every level, and B0 at both partitions. The top's B0 is not signed off on the RTL of d8ac349: its ECO placement ran, and its route, final stage and sign-off had not ended when this table was written ([runs/restart_rule.rst](runs/restart_rule.rst)). The last layout of the whole block whose B0 finished is release 1.0, commit 864a50b, on the earlier RTL. Run rel-18 gives the A0 and B0 columns: `make -j3 signoff SIGNOFF_FLAGS=--record` in a fresh clone of commit 93b2586 with an empty build folder, and `make -k own-checks` and `make scan-shift` on A0 by hand in that clone once A0 was signed off at every level. It repeated, to the last digit written, every sign-off figure of the runs rel-14 to rel-17, whose databases gave the table before it. Every level of A0 and both partitions' B0 give SIGNOFF PASS (28 checks at each partition's A0, 29 at the top and at each partition's B0). The project's own scripts on A0 pass, flat timing among them (port registers 14.3 to 24.1 ps from the top's mean at SS), but for starting utilization (pending). B0's own scripts read every level of B0, so they have not run on this RTL either. The release 1.0 column is the earlier RTL's, from run rel-2 at commit 864a50b ([runs/release.rst](runs/release.rst)), and no longer describes the design. Slack rests on the SRAMs' typical-only views derated by 10%, so it is an estimate.
 
-| Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-17) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
+| Target | Specification | A0 / B0 on the RTL of d8ac349 (rel-18) | Release 1.0, A0 / B0 (earlier RTL, rel-2) |
 |---|---|---|---|
-| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +189.0 / +156.3 ps; bank +38.3 / +35.4 ps; top +127.5 ps / not run | history +174.2 / +173.6 ps, bank +11.0 / +9.9 ps, top +149.5 / +149.1 ps, TNS 0 |
+| Core clock, setup at SS (func) | 1,111 ps, WNS >= 0, TNS 0 | history +189.0 / +156.3 ps; bank +38.3 / +35.4 ps; top +127.5 ps / not signed off | history +174.2 / +173.6 ps, bank +11.0 / +9.9 ps, top +149.5 / +149.1 ps, TNS 0 |
 | Hold at SS and FF | WNS >= 0 with 5 ps (A0) or 10 ps (B0) of uncertainty | history A0 +24.9 / +7.6 ps, B0 +20.0 / +2.7 ps; bank A0 +14.1 / +2.2 ps, B0 +14.6 / +0.9 ps; top A0 +13.4 / +1.3 ps | A0 history +24.5 / +5.9 ps, bank +16.8 / +2.1 ps, top +18.9 / +1.9 ps |
 | Port registers against the top's mean | within 30 ps (flat) | A0: 14.3 to 24.1 ps at SS, 10.9 to 20.1 ps at FF (own script) | 23.5 / 24.3 ps at SS (own script) |
 | Max transition, data | 150 ps (A0), 110 ps (B0) | none over the limit at any level of A0, nor in either partition's B0 | none over the limit at any level |
@@ -26,7 +26,7 @@ Every level must be laid out again on that RTL, and A0 and B0 signed off again. 
 | Lookups, allocations, rebuilt branches per kcycle | 1,000, 3,000, 4,000 | 1,000, 3,000, 4,000 (bench `test=workload`) | 1,000, 3,000, 4,000 |
 | Placed cells | about 105,000 | A0: 106,350 (top 16,564, four banks of 18,731, history 14,862); B0: bank 19,009, history 14,906 | about 105,400 (A0) |
 | Detailed routing | no violations | none at any level of A0, nor in either partition's B0 | none at any level |
-| Sign-off | SIGNOFF PASS at every level | A0: SIGNOFF PASS at `btb_hist`, `btb_bank` (28 checks each) and `longbill_btb` (29); B0: SIGNOFF PASS at `btb_hist` and `btb_bank` (29 each), top not run | SIGNOFF PASS with the release bars at all six levels |
+| Sign-off | SIGNOFF PASS at every level | A0: SIGNOFF PASS at `btb_hist`, `btb_bank` (28 checks each) and `longbill_btb` (29); B0: SIGNOFF PASS at `btb_hist` and `btb_bank` (29 each); the top's B0 not signed off | SIGNOFF PASS with the release bars at all six levels |
 
 Release 1.0 is commit 864a50b, run against the lock as it stood at that commit. A0's and B0's build inputs have changed since then, so `make release-inputs`, which compares them with that commit, now fails by design. The 1 GHz grade (release 1.1) is deferred; its runs were of the RTL before d8ac349 ([runs/grade_build.rst](runs/grade_build.rst)), and `make test` still runs its bench and early runs.
 
