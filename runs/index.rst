@@ -1127,6 +1127,17 @@ Fifth full pass, on the RTL of e553e9c, every level built with ``make`` at the c
      - 0
      - 2,824.1
      - 19,009
+   * - rel-18
+     - 93b2586
+     - ``longbill_btb`` B0
+     - final, SIGNOFF PASS (30 checks; 165 cells added or moved against 497); own flat timing fails at FF (hold -0.8 ps in ``u_bank1``)
+     - +128.3
+     - 0
+     - +12.3 / +2.1
+     - 0
+     - 0
+     - 2,536.3
+     - 16,688
 
 Placed cells exclude tap cells (781 in a bank, 1,027 in the history partition, 2,100 in the top) and macros. Cell area is standard-cell area without taps. trial-2 used the bank of depth-24. trial-3 is the bank again after the flush rule of DR-11 (one gate on the hit), whose placement moved the worst path by 48 ps. Hold is not repaired at placement, and every fast-corner miss lies at an SRAM input.
 

@@ -218,7 +218,7 @@ rel-18 is ``make -j3 signoff SIGNOFF_FLAGS=--record`` in a fresh clone beside th
 
 Synthesis to global route took 3 to 11 minutes a level (the top's global route ended at 23:55). The detailed routes gave the pass counts of the earlier runs: the history partition clean after eight passes (8,930, 2,325, 1,894, 96, 15, 3, 3, 0; ended 00:12), the top against the partitions' global-route views after ten (11,363, 2,707, 1,774, 146, 23, 13, 13, 7, 7, 0; 00:54) and the bank at 10 threads after thirteen, the sequence of rel-14 (13,881, 5,759, 5,749, 944, 228, 87, 45, 38, 19, 19, 9, 9, 0; 01:10). The top's flat check before its ECO read rel-16's and rel-17's figures (the top's mean 363.8 ps; ``u_bank1`` and ``u_bank2`` port registers 31.6 and 33.6 ps from it; hold -2.3 ps at FF).
 
-Every sign-off run that ended gave the figures of the runs whose databases rel-17 used, to the last digit written, and ``runs/signoff.csv`` was written again unchanged:
+Every A0 sign-off run and both partitions' B0 runs gave the figures of the runs whose databases rel-17 used, to the last digit written, and ``runs/signoff.csv`` was written again unchanged:
 
 - ``btb_hist`` (ended 00:21): SIGNOFF PASS, 28 checks; setup +189.0 ps, hold +24.9 / +7.6 ps at SS / FF, IR drop 0.682%, 14,862 placed cells.
 - ``btb_bank`` (01:21): SIGNOFF PASS, 28 checks; setup +38.3 ps, hold +14.1 / +2.2 ps, IR drop 0.413%, 18,731 placed cells.
@@ -230,17 +230,22 @@ The project's own scripts on A0 gave rel-17's figures: flat timing passes at SS 
 
 The top's B0 started once the bank's B0 views were written (04:06). Its ECO placement gave rel-17's figures: 186 drivers swapped to SLVT, 80 upsized and 25 slew buffers, 73 hold buffers, hold +12.6 / +6.3 / +2.1 ps at SS / TT / FF and setup +127.4 ps on its estimate, 135 cells added or moved against the 497 allowed, 233 nets to route, no global-route overflow.
 
-TOP_B0_RESULT
+The top's B0 rounds (``flow/b0_rounds.sh`` at 8 threads): the first route was clean after five passes (3,472, 228, 134, 3, 0). Round 2 found 13 pins over 105 ps on 11 nets and hold +0.6 ps at FF on its wires; 11 drivers upsized, 5 buffers and 18 hold cells, then a route clean after six passes (554, 69, 59, 14, 14, 0). Round 3 found 7 pins over 105 ps on 3 nets and hold +1.8 ps; 2 drivers to SLVT, 1 upsized, 2 buffers and 1 hold cell, then a route clean after six passes (78, 43, 43, 9, 9, 0). Round 4 found no pin over 105 ps, hold +2.1 ps at FF and no router violation, and stopped. The final stage ended at 05:24.
+
+The main run was stopped when it started the top's B0 sign-off (05:24), and that sign-off was run by hand in the clone with more jobs, the same target and flags otherwise: ``make build/signoff/longbill_btb_b0.done SIGNOFF_FLAGS=--record SIGNOFF_JOBS=12`` (05:24 to 05:39), with ``make scan-shift REVISION=b0`` beside it and ``make -k -j4 own-checks REVISION=b0`` after it (05:39 to 05:41).
+
+``longbill_btb`` B0: SIGNOFF PASS, 30 checks. Setup +128.3 ps at SS; hold +12.3 / +6.8 / +2.1 ps at SS / TT / FF; IR drop 1.339%; clock skew 79.6 ps, port skew 37.5 ps; 165 cells added or moved against the 497 allowed (124 added, 41 moved), 272 resized; 16,688 placed cells, 2,536.3 um2, 94.34 mW. ``runs/signoff.csv`` took the top's B0 figures of this run in place of release 1.0's.
+
+The project's own scripts on B0: xcheck, IR shares (1.339%, 0.413% and 0.682%, 2.021% in all against 2.5%), clock transition (74.3, 49.6 and 87.3 ps in the history partition, the bank and the top, against 90) and the top's design shares (SLVT 1.66% of its cells, hold buffers 7.92% of its cell area, against 8%) pass, and the scan shift passes (36 chains of 367 to 510 flops, 20,054 bits in 1,028 cycles, no mismatch). Flat timing passes at SS in both modes (the top's mean 352.9 ps, port registers 14.5 to 24.2 ps from it) and fails at FF in both: hold -0.8 ps, TNS -4.7 ps, with B0's 10 ps of hold uncertainty. Its worst path lies inside ``u_bank1``, from ``u_write_queue.entry_word[1470]`` into the SRAM input ``u_way1.u_sram/wd_in[0]``: the bank's own B0 sign-off reads +0.9 ps at FF. On the flat netlists the two clock paths share the top's tree down to the bank's delay stage (``clkdelay_u_bank1_110687``) and part inside the bank, the register's through the write queue's gate and the SRAM's through the bank's register tree; where the 1.7 ps between the two figures comes from was not analysed. Both partitions' design shares fail on starting utilization alone (the pending list). The flat hold miss stands in the pending list with its figure; it was not repaired in this run.
 
 Misses and open work
 --------------------
 
-- ``longbill_btb`` B0: not signed off on this RTL. Its ECO placement ran in rel-17 and again in rel-18 with the same figures (135 cells added or moved against the 497 allowed, hold +2.1 ps at FF and setup +127.4 ps at SS on its estimate, 233 nets to route, no global-route overflow); its route, final stage and sign-off had not ended when this record was written.
-- B0's own scripts (which read every level of B0) have not run on this RTL.
+- Flat timing of B0 at FF: hold -0.8 ps (TNS -4.7 ps) in ``func`` and ``shift``, inside ``u_bank1`` from the write queue into a way's SRAM (pending list). The bank's B0 ECO repairs hold on the bank alone, where the same path reads +0.9 ps.
 - Starting utilization 57.8% and 49.4% against 52% and 46% (pending list).
 - The round check of B0 (``flow/b0_eco.tcl``, a later round's start) stops on slews, hold and router violations, not on setup: in rel-17 the bank's round 2 (round 4 in rel-18) started at -4.3 ps of setup at SS, and only its slew repair, on the same nets, brought it back to +18.0 ps. A round that started with a setup miss and no slew or hold miss would stop with it, and sign-off would find it.
 - ``flow/b0_rounds.sh`` checks a route only at the start of the next round, and round 4 is its last: a fourth route, as the bank's in rel-18, is checked by nothing but the sign-off run.
-- The top's clock pin ``clkbuf_leaf_19_u_intake.head_clk/A`` stands at 89.2 ps against 90 at SS, driven by an SLVT ``BUFx8`` of the tree that the ECO leaves as it is.
+- The top's clock pin ``clkbuf_leaf_19_u_intake.head_clk/A`` stands at 89.2 ps in A0 and 87.3 ps in B0 against 90 at SS, driven by an SLVT ``BUFx8`` of the tree that the ECO leaves as it is.
 
 Picture
 -------

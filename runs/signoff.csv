@@ -79,16 +79,16 @@ longbill_btb,wire_length_um,300774
 longbill_btb_b0,bench_allocs_per_kcycle,3000
 longbill_btb_b0,bench_lookups_per_kcycle,1000
 longbill_btb_b0,bench_rebuilt_branches_per_kcycle,4000
-longbill_btb_b0,cell_area_um2,2513.33
-longbill_btb_b0,cells_added_or_moved,97
+longbill_btb_b0,cell_area_um2,2536.31
+longbill_btb_b0,cells_added_or_moved,165
 longbill_btb_b0,core_area_um2,46116.2
 longbill_btb_b0,die_area_um2,46441.4
 longbill_btb_b0,excepted_endpoints,0
 longbill_btb_b0,exceptions,2
-longbill_btb_b0,hold_slack_ns,0.001689
+longbill_btb_b0,hold_slack_ns,0.002077
 longbill_btb_b0,period_ns,1.111
-longbill_btb_b0,power_mw,93.243
-longbill_btb_b0,setup_slack_ns,0.149146
+longbill_btb_b0,power_mw,94.3367
+longbill_btb_b0,setup_slack_ns,0.128338
 longbill_btb_b0,synth_cells,8392
 longbill_btb_b0,timed_endpoints,15630
-longbill_btb_b0,wire_length_um,292512
+longbill_btb_b0,wire_length_um,300600
